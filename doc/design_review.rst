@@ -1,0 +1,154 @@
+Design review
+=============
+
+The plan was reviewed against the requirements by working concrete cases
+through it. Each row below gives the failing case, how serious it is, what we
+changed, and the bench run or layout run that covers it. Bench runs are named
+by their plusargs (``+test=NAME``) in ``design.json``. A second review of the
+plan added rows 12 to 16, and the change in row 17 was reviewed the same way.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 9 31 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - Sharp filter at the half-sample phase in both directions, with window
+       rows of 0 and 1023 matched to the tap signs. The vertical output of
+       36,956 wraps in 16 bits signed and the averaged sample clips to 0
+       instead of 1023.
+     - serious
+     - Predictions are carried as 16-bit unsigned values offset by 24,576,
+       and every blend removes the offset.
+     - ``corners`` (directed extreme pattern), model known-answer test
+   * - 2
+     - One swap of window and source buffers at a new sub-block. The last
+       window read of the old block and the first source read of the new one
+       are cycles apart in opposite order, so every sub-block gets a wrong
+       cost.
+     - serious
+     - A new-sub-block flag travels with the pass. The window select changes
+       at the first window read and the source select at the first source
+       read, and a buffer returns to its loader after its last read.
+     - ``workload``, ``single``, ``stalls``
+   * - 3
+     - ``res_ready`` registered before use. With ``res_ready`` high in two
+       cycles, beat 0 is still on the port in the second and is taken twice.
+     - serious
+     - ``res_ready`` drives the load enable of the result output registers in
+       the same cycle. No input has a combinational path to an output.
+     - ``stalls`` (random ``res_ready``)
+   * - 4
+     - A wedge slot read before it is loaded, or overwritten while an
+       accepted pass still reads it.
+     - serious
+     - Loaded flag and use count per slot (see rows 12 and 13).
+     - ``masks``
+   * - 5
+     - Reset of one domain alone with a toggle-based configuration transfer.
+       The core's values after the reset depend on the number of earlier
+       ring writes and differ from the ring's read-back.
+     - serious
+     - After its reset the core asks for a resend and holds ``cmd_ready`` low
+       until the values arrive. After its reset the ring sends its reset
+       values once.
+     - ``core_reset``, ``ring_reset``, ``ring``
+   * - 6
+     - Macro clocks hung behind the stall clock gates. A ``src_wait`` stall
+       stops the write clock, the word is never written and the stall never
+       ends.
+     - serious
+     - Macro clock pins hang on ungated branches, and only the wrapper
+       enables stop pass accesses.
+     - ``stalls`` (late source words); own floorplan check of macro clock
+       nets
+   * - 7
+     - A 25 um channel between a bank pair leaves about 168 um2 for a pipe's
+       read and horizontal stages, which need about 590 um2.
+     - serious
+     - Channels of about 50 um, pairs flush with the side edges, the window
+       loader in the gap between the pairs, halos of 2 um and a
+       density-limited zone in front of each pin edge.
+     - Placement run in ``runs/``
+   * - 8
+     - Source stored two samples per word. A pass reads 128 words, which
+       leaves 56 free cycles, so a pass at one pass per sub-block takes 256
+       cycles.
+     - moderate
+     - Three samples per word in the lanes' read order, 86 words per block,
+       98 free cycles per pass.
+     - ``single`` (``FIGURE pass_cycles_single``)
+   * - 9
+     - After a core reset in mid-command the sender goes on with lane beats,
+       which the block takes as a header. After a reset in mid-result the
+       receiver pairs beats of two results.
+     - moderate
+     - Header beats and last result beats are marked. After a core reset the
+       block drops beats until a header, and a result in progress is cut
+       off.
+     - ``core_reset``
+   * - 10
+     - Throughput timed from the start of the run includes the first fill and
+       the pipeline latency.
+     - moderate
+     - Timed from the first result of the second sub-block.
+     - ``workload``, ``single``
+   * - 11
+     - The broadcast was counted as 84 bits. With two bytes from each mask
+       macro it is 116.
+     - moderate
+     - The plan and the congestion estimate use 116 bits.
+     - Placement and global-route runs in ``runs/``
+   * - 12
+     - A command accepted before its wedge mask is loaded. The pass waits for
+       the mask, and a loader that holds every beat for a slot in use waits
+       for the pass.
+     - serious
+     - A beat is held only when its slot is loaded and in use. A command
+       accepted before the first beat of a reload uses the old mask, and one
+       accepted after it waits for the new one.
+     - ``masks`` (command before the mask and after beat 16)
+   * - 13
+     - Two passes of one sub-block use the same slot while a reload waits.
+       One in-use flag is cleared by the first pass's last read, and the
+       second pass reads new or mixed weights.
+     - serious
+     - A use count per slot, raised when a command is accepted and lowered
+       after that pass's last mask read. A reload waits for zero.
+     - ``masks`` (overlapping passes)
+   * - 14
+     - The next sub-block's pass starts before its window has arrived, stalls
+       on it, and holds the previous pass's result in the stalled pipeline.
+       If that window depends on the result the encoder hangs.
+     - serious
+     - ``win_wait`` is no longer a stall. A new sub-block starts only with
+       both windows complete and its first 22 source words stored.
+     - ``masks`` (next window withheld)
+   * - 15
+     - A core reset discards prefetched windows and source blocks while the
+       senders go on, so every later command pairs with the wrong data, and
+       a window cut by the reset is completed by the next one's beats.
+     - serious
+     - The interface requires the senders to abandon their packets and
+       commands at a core reset and restart together at a new sub-block.
+     - ``core_reset`` (prefetched data, reset in mid-window)
+   * - 16
+     - Asynchronous reset assertion reaches the D inputs of synchronously
+       reset registers at different times, and a ready output still high at
+       the first edge in reset accepts a beat for logic in reset.
+     - serious
+     - Two more flops after each synchronizer make assertion synchronous.
+       Ready outputs take the reset one cycle earlier than the logic behind
+       them.
+     - ``core_reset``, ``ring_reset``
+   * - 17
+     - Change review of row 14. Without ``win_wait`` a window that is not
+       complete when its sub-block starts would be read as stale data.
+     - moderate
+     - The start condition covers every read of the pass, because passes of
+       one sub-block read only its windows, which are complete.
+     - ``stalls`` (windows sent late and in random order)

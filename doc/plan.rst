@@ -1,0 +1,278 @@
+Siquijor-IFS implementation plan
+================================
+
+Siquijor-IFS is the interpolation filter search unit of an AV1 encoder core.
+For one 16x16 sub-block at a time it filters the two reference windows with
+one filter pair, blends the two predictions in ``LANES`` ways (average,
+distance weights, a stored wedge mask or difference weighting), and returns
+one rate-distortion cost per way together with the winning lane. Every result
+is bit-exact to the reference model in ``model/``. The block is implemented
+flat in ASAP7 at 833 ps (1.2 GHz) with seven SRAM macros and about 50,000
+placed cells. The ports, beat formats and ring registers are specified in
+``doc/interface.rst``.
+
+Throughput
+----------
+
+A pass produces 256 predicted samples per reference. Each filter pipe
+computes two output columns per cycle and walks the block in four strips, each
+four samples wide. A strip needs 23 input rows (16 plus the 7 that fill the
+vertical filter) and each row takes two cycles, so a pass takes
+4 x 23 x 2 = 184 cycles.
+
+A strip row needs 11 input samples, which lie in at most three 64-bit words of
+six samples. The two cycles of a row read them from the two banks of the
+reference, which hold alternate words, so no bank is read twice in a cycle.
+Strips two samples wide would need 207 reads per bank per pass, which is more
+than the 184 cycles, and the four-wide strip lines up with the 4x4 transform.
+
+At 4K60 the block must evaluate 3840 x 2160 x 60 / 256 = 1,944,000 sub-blocks
+per second. At three passes per sub-block that is 5,832,000 passes or
+1.073 G cycles per second, against 1.2 G cycles. The margin is 10.6%, which
+covers the gap between sub-blocks at a window or source hand-over and the
+odd stall.
+
+We measure throughput as the number of cycles per pass from the first result
+of the second sub-block to the last result, over at least 24 passes. The bench
+prints it as ``FIGURE pass_cycles`` at three passes per sub-block and
+``FIGURE pass_cycles_single`` at one pass per sub-block. Both must be 184 or
+less.
+
+The streams keep up at one pass per sub-block:
+
+- Two windows are 92 reference beats, which fit in the 184 cycles of a pass.
+- A source block is 86 words. A pass reads each word once, which leaves 98
+  cycles of the single-port source macro for the 86 writes of the next block.
+- A wedge mask is 32 words, read once per pass from a macro that is otherwise
+  free.
+
+Units
+-----
+
+============================  ====================  ===============================================================
+Unit                          Module                Function
+============================  ====================  ===============================================================
+Command and pass control      ``ifs_cmd``           Accepts commands, decodes the wedge order, starts passes and issues the 184 read slots of each
+Window loader                 ``ifs_window_loader`` Writes 46-beat windows into the free buffer of the reference's two banks
+Source loader                 ``ifs_source_loader`` Writes 43-beat source blocks as 86 words into the free half of the source macro
+Mask loader                   ``ifs_mask_loader``   Writes 32-beat masks into a slot, with a loaded flag and a use count per slot
+Filter pipe (x2)              ``ifs_filter_pipe``   Horizontal then vertical 8-tap filter, two columns per cycle
+Blend-and-cost lane (xK)      ``ifs_lane``          Blend, clip to 10 bits, 4x4 Hadamard SATD, saturating cost
+Result                        ``ifs_result``        Winner and ``LANES`` result beats, in command order
+Stall                         ``ifs_stall``         Condition registers and their copies per region
+Ring node                     ``ifs_ring_node``     Ring registers on ``ring_clk``
+Configuration crossing        ``ifs_config_sync``   Handshake crossings of the ring values and the status
+Wrappers                      ``ifs_sram_*``, ``ifs_clock_gate``, ``ifs_sync``, ``ifs_reset_sync``
+============================  ====================  ===============================================================
+
+Arithmetic
+----------
+
+The horizontal stage produces 16-bit signed intermediates (-7,161 to 23,529
+for 10-bit samples). The vertical stage's compound prediction ranges from
+-20,588 to 36,956. The upper end is reached by the sharp filter at the
+half-sample phase in both directions, with rows of 0 and 1023 matched to the
+tap signs. It does not fit 16 bits signed, so we carry each prediction as a
+16-bit unsigned value offset by 24,576, and each blend removes the offset.
+
+Each tap multiplies a sample by a coefficient that changes every pass, so the
+multipliers are general. Coefficients, compound types, weights, rates and
+lambda travel with the pass: each stage loads its own copy when the first row
+of a new pass reaches it, because the vertical stage and the lanes still
+finish the previous pass while the horizontal stage starts the next one.
+
+The unnormalized 4x4 Hadamard transform scales the Euclidean norm of a
+block by 4, so a 4x4 block of residuals of at most 1023 gives a sum of
+absolute coefficients of at most 4 x 16 x 1023 = 65,472, and SATD of a 16x16
+block is at most 1,047,552 (20 bits). With a 16-bit lambda and a 16-bit rate the cost can exceed 32 bits, so it
+saturates.
+
+Memories
+--------
+
+==================  ==========================  =====  ==============================================================
+Role                Macro                       Count  Organization
+==================  ==========================  =====  ==============================================================
+Reference banks     ``fakeregfile_128x64``      4      Two banks per reference, six samples per word, word w of row r in bank w mod 2, buffer b at address 64b + 2r + (w >> 1)
+Source              ``fakeram7_256x32``         1      Three samples per word in the lanes' read order, 86 words per block, halves of 128 words
+Wedge masks         ``fakeram_256x64``          2      Eight bytes per word, eight slots of 32 words per macro
+==================  ==========================  =====  ==============================================================
+
+A reference beat carries twelve samples, so it writes one word to each bank
+in the same cycle, and a window takes 46 beats. The reference banks have a
+separate read and write port, and a pass reads only a complete buffer while
+the loader writes only the other one. The source and mask macros have one
+port each, so a read takes the cycle and the loader writes in the cycles
+without a read.
+
+The macro area is 4 x 280.9 + 351.1 + 2 x 702.2 = 2,879 um2. The ASAP7 macro
+views are timing abstracts with a typical corner only, so the constraints
+derate them by 10% and every figure that rests on SRAM timing is an
+estimate. The read path from the macro's 218 ps clock-to-output, 240 ps with
+the derate, leaves more than half of the period for the wrapper and the first
+register.
+
+Each wrapper registers the macro output in the cycle after a read and passes
+the macro output through in that cycle. Its output therefore holds from the
+cycle after a read until the cycle after the next read, and a read issued
+before a stall completes into the wrapper and waits there. The 1RW wrappers
+need this, because the loaders write the source and mask macros during a
+stall, and without it a stall would block the writes that end it.
+
+Pipeline and stall
+------------------
+
+The pass sequencer in ``ifs_cmd`` issues one read slot per cycle (strip,
+window row and half) to both pipes, which run in lockstep. The predictions and
+a copy of the slot leave the pipes together. The source and mask read logic
+issues its reads from that copy, and the predictions are delayed by a register
+so that they reach every lane's own input register in the same cycle as the
+source samples and mask bytes. The broadcast is 116 bits (two offset samples
+from each pipe, two source samples and two bytes from each mask macro).
+
+The stall is the OR of two condition registers, each computed one cycle ahead
+from registered state:
+
+- ``src_wait``: the source word that the lanes read next has not been written
+  yet.
+- ``res_wait``: a finished result cannot be handed to the result port
+  because an earlier one is still waiting there.
+
+The stall holds every pipeline register and every SRAM read of the pass in
+the next cycle. We keep it at one cycle and meet timing by structure:
+
+- The condition registers are copied per region (each pipe, each lane, the
+  source and mask read logic, pass control), and each copy drives only local
+  loads.
+- Pipeline registers are clock gated in groups through ``ifs_clock_gate``,
+  with the stall in the gate enable, so the stall drives a few hundred gate
+  enables and not every flop.
+- The loaders and the result port are never stalled. They use their own
+  stream flow control.
+- Macro clock pins are never behind a stall clock gate. A gated write clock
+  would stop the very write that ends ``src_wait``.
+
+The plan first had a third condition, ``win_wait``, for a window row that had
+not arrived. A pass stalled on the next sub-block's window would hold the
+previous pass's result inside the stalled pipeline, and the reference cache
+may need that result before it can send the window. So a new sub-block now
+starts only when both of its windows are complete and the first strip of its
+source block (22 words) is stored. Windows never stall a pass, and
+``src_wait`` can only stall a pass after the previous pass's result has left
+the lanes.
+
+A new-sub-block flag travels with the pass. The window buffer select changes
+at the first window read of a new sub-block and the source half select at its
+first source read, which comes several cycles later. A loader gets a buffer
+back only after the last read from it has been issued.
+
+Clocks and resets
+-----------------
+
+==============  ==============  ===============  =================  ================
+Clock           Period (func)   Period (shift)   Setup uncertainty  Hold uncertainty
+==============  ==============  ===============  =================  ================
+``clk``         833 ps          10 ns            25 ps              10 ps
+``ring_clk``    5 ns            10 ns            150 ps             10 ps
+==============  ==============  ===============  =================  ================
+
+The clocks are asynchronous. ``LAMBDA`` and ``LANE_ENABLE`` cross from
+``ring_clk`` to ``clk`` as held data behind a two-flop synchronized toggle
+with an acknowledge toggle back, and the core applies them only when a pass
+starts. ``PASS_COUNT`` and ``FLAGS`` cross back the same way. After a core
+reset the core asks the ring for a resend and holds ``cmd_ready`` low until
+the values arrive. After a ring reset the ring sends its reset values once.
+Either way the core ends up with the values that the ring reads back.
+
+Each reset is asserted asynchronously into a two-flop synchronizer in its own
+domain and passes through two more plain flops, so that both its assertion
+and its release reach the logic synchronously. Every other register uses a
+synchronous reset, because ASAP7 has no scan flop with an asynchronous reset.
+The ready outputs and ``res_valid`` take the reset from the third flop, so
+they fall one cycle before the logic behind them is reset, and no port accepts
+a transfer while its logic is in reset. ``scan_mode`` bypasses the
+synchronizers so that the reset pins control the resets in test.
+
+Scan uses the functional clocks, three chains on ``clk`` and one on
+``ring_clk``. Chains do not mix clock domains and never end on a
+synchronizer's first stage. Clock gates take ``scan_en`` on their test
+enable. The flow maps flops to DFFHQN cells, and a script of our own swaps
+them for SDFH cells and stitches the chains by location.
+
+Port budgets
+------------
+
+The budgets count from the mean clock arrival at the port registers. Every
+output comes straight from a register and every input ends at one, so each
+budget leaves the rest of the period for one buffer, the wire to the edge and
+the register.
+
+=================================  ========  ===================================
+Interface                          Budget    Left inside (period - budget - uncertainty)
+=================================  ========  ===================================
+Reference stream (north)           455 ps    353 ps
+Source, mask and command (west)    375 ps    433 ps
+Result (east)                      333 ps    475 ps
+Ring (south, ``ring_clk``)         2.0 ns    2.85 ns
+Scan (south, shift, 10 ns)         2.0 ns    7.98 ns
+=================================  ========  ===================================
+
+A ready output gets the budget of its interface's inputs. ``res_ready`` may
+drive the load enable of the result output registers in the same cycle, so
+that a beat is never sent twice. Every port is driven by a BUFx2 and loads
+4 fF.
+
+Floorplan
+---------
+
+The outline is a 3:2 rectangle sized so that standard cells, taps and macros
+fill 52% of the core at placement with scan inserted. With C um2 of cells and
+2,879 um2 of macros the core area is (C + 2,879) / 0.52, its width is the
+square root of 1.5 times that area and its height two thirds of the width.
+The first estimate of 5,500 um2 of cells gives a core of about 156 x 104 um.
+The outline is set again from the first synthesis and fixed at RTL freeze.
+
+Every macro has its signal pins on M4 along one long edge. M4 runs
+horizontally, so macros are only mirrored (R0, MY, MX, R180), never turned by
+90 degrees, and each pin edge faces east or west.
+
+- The four reference banks stand along the north edge in two pairs, one per
+  reference, flush with the west and east edges. The banks of a pair face
+  each other across a channel of about 50 um that holds that pipe's read,
+  sample selection and horizontal stages (about 590 um2 of cells).
+- The window loader sits in the gap of about 22 um between the two pairs,
+  under the ``ref_`` pins.
+- The source macro and the two mask macros stand side by side in the
+  south-west, below the ``src_``, ``mask_`` and ``cmd_`` pins, with their pin
+  edges facing east toward the lanes. The source and mask read logic sits in
+  front of them.
+- Each pipe's vertical stage lies below its pair. The lanes fill the middle
+  band below the pipes, west to east, so that the broadcast runs north to
+  south and the costs run east to the result unit at the east edge.
+- The ring node, the configuration crossing and the scan ports are on the
+  south edge. The clock enters at the middle of the south edge.
+- Every macro has a hard halo of about 2 um and a density-limited zone to
+  10 um in front of its pin edge, which keeps room for pin escape and for the
+  few hold buffers that each macro input needs. Macros sit flush with the
+  core edge or at least 14 um from it, because rows under 14 um beside a
+  macro get no tap.
+
+Routing uses M2 to M7. One track in three of M7 is kept free across the
+block for chip routes by routing blockages, so global routing sees two thirds
+of M7. The power grid has M1 and M2 rails, M5 and M6 straps, and M8 and M9
+straps joined by stacked vias through M7. M5 straps cross each macro's M4
+supply pins.
+
+Risks
+-----
+
+- The stall's fanout and the 116-bit broadcast meet beside the reference
+  banks' pin edges on M5 and M6, where a third of M7 is gone. The broadcast's
+  source registers sit at the pipes' south edge and every lane has its own
+  input register.
+- Coefficients reach all 32 taps of each pipe. Each pipe keeps its own
+  coefficient registers next to its multipliers.
+- The vertical filter stage is the longest path. Its pipeline depth is set
+  from the first placed timing.
+- Placement density and the SLVT share (at most 28% of cells) are judged at
+  global route, before detailed routing is started.
