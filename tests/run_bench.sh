@@ -1,0 +1,68 @@
+#!/usr/bin/env bash
+set -euo pipefail
+
+root=$(cd "$(dirname "$0")/.." && pwd)
+cd "$root"
+out=build/bench
+filter=${1:-}
+mkdir -p "$out"
+
+# SOURCES FROM design.json AND THE MACRO MODELS
+python3 - "$out" <<'EOF'
+import json, pathlib, sys, tomllib
+out = pathlib.Path(sys.argv[1])
+design = json.loads(pathlib.Path("design.json").read_text())
+bench = design["bench"]
+config = tomllib.loads(pathlib.Path("signoff/siquijor_ifs.toml").read_text())
+models = [path for macro in config.get("macro", []) for path in macro.get("model", [])]
+files = design["files"] + models + bench["files"]
+for path in files:
+    if not pathlib.Path(path).is_file():
+        sys.exit(f"missing source {path}")
+inc = (design.get("inc") or []) + (bench.get("inc") or [])
+inc = list(dict.fromkeys(inc + [str(pathlib.Path(path).parent) for path in files]))
+(out / "files.txt").write_text("\n".join(files) + "\n")
+(out / "inc.txt").write_text("\n".join(inc) + "\n")
+(out / "top.txt").write_text(bench["top"] + "\n")
+(out / "runs.txt").write_text("\n".join(bench["plusargs"]) + "\n")
+(out / "period.txt").write_text(str(design["clocks"][0]["period_ns"]) + "\n")
+EOF
+
+# BUILD
+mapfile -t files < "$out/files.txt"
+mapfile -t inc < "$out/inc.txt"
+top=$(cat "$out/top.txt")
+period=$(cat "$out/period.txt")
+verilator --binary --timing --timescale 1ns/1ps -j 4 \
+  -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-TIMESCALEMOD \
+  --x-initial unique --x-assign unique \
+  --top-module "$top" --Mdir "$out/obj" -o bench \
+  "${inc[@]/#/-I}" "${files[@]}" > "$out/build.log" 2>&1 || {
+  grep -m 5 "%Error" "$out/build.log" || tail -20 "$out/build.log"
+  echo "BUILD FAIL (see $out/build.log)"
+  exit 1
+}
+
+# RUNS
+failed=0
+total_ms=0
+while IFS= read -r plusargs; do
+  [[ -z "$plusargs" ]] && continue
+  [[ -n "$filter" && "$plusargs" != *"$filter"* ]] && continue
+  name=$(echo "$plusargs" | tr -d '+' | tr ' ' ',')
+  log="$out/$name.log"
+  read -ra args <<< "$plusargs"
+  start=$(date +%s%N)
+  "$out/obj/bench" +verilator+seed+1 "${args[@]}" "+period_ns=$period" > "$log" 2>&1 || true
+  milliseconds=$(( ($(date +%s%N) - start) / 1000000 ))
+  total_ms=$((total_ms + milliseconds))
+  verdict=$(grep -v "^- \|^FIGURE " "$log" | grep -v '^\s*$' | tail -1 || true)
+  figures=$(grep "^FIGURE pass_cycles" "$log" | cut -d' ' -f2- | tr '\n' ' ' || true)
+  if [[ "$verdict" != "BENCH PASS" ]] || grep -q "BENCH FAIL\|%Error" "$log"; then
+    failed=$((failed + 1))
+    verdict="BENCH FAIL"
+  fi
+  printf '%-28s %-10s %7d ms  %s\n' "$name" "$verdict" "$milliseconds" "$figures"
+done < "$out/runs.txt"
+printf 'total %d ms, %d failed\n' "$total_ms" "$failed"
+[[ $failed -eq 0 ]]
