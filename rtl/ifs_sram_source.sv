@@ -1,0 +1,51 @@
+// Source block store: one 256x32 single-port SRAM with a held read port.
+module ifs_sram_source (
+  input  logic        clk,
+  input  logic        reset,
+  input  logic        read,
+  input  logic [7:0]  read_address,
+  output logic [31:0] read_data,
+  input  logic        write,
+  input  logic [7:0]  write_address,
+  input  logic [31:0] write_data
+);
+
+  logic [31:0] macro_data;
+  logic        read_last;    // a read was issued in the previous cycle
+  logic [31:0] read_hold;
+
+  // Reads have priority. The loader is told about every read and writes only
+  // in the cycles between them.
+  fakeram7_256x32 u_macro (
+    .clk     (clk),
+    .ce_in   (read | write),
+    .we_in   (write & ~read),
+    .addr_in (read ? read_address : write_address),
+    .wd_in   (write_data),
+    .rd_out  (macro_data)
+  );
+
+  // READ HOLD
+  // A write in the cycles after a read changes the macro output, so the word
+  // is held here from the second cycle on.
+  always_ff @(posedge clk) begin
+    if (reset)
+      read_last <= 1'b0;
+    else
+      read_last <= read;
+  end
+
+  always_ff @(posedge clk) begin
+    if (read_last)
+      read_hold <= macro_data;
+  end
+
+  assign read_data = read_last ? macro_data : read_hold;
+
+  // CHECKS
+  always_ff @(posedge clk) begin
+    if (!reset)
+      assert (!(read && write));
+  end
+
+endmodule
