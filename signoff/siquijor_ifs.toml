@@ -1,0 +1,37 @@
+include = "signoff/siquijor_ifs.limits.toml"
+design = "design.json"
+patience = 4
+
+[files]
+synth = "build/flow/results/asap7/siquijor_ifs/base/1_2_yosys.v"
+odb = "build/flow/results/asap7/siquijor_ifs/base/6_final.odb"
+gds = "build/flow/results/asap7/siquijor_ifs/base/6_final.gds"
+
+# MODES
+[[mode]]
+name = "func"
+sdc = ["constraints/siquijor_ifs_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/siquijor_ifs_shift.sdc"]
+
+# MACROS
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["tb/macros/fakeregfile_128x64.sv"]
+
+[[macro]]
+name = "fakeram7_256x32"
+model = ["tb/macros/fakeram7_256x32.sv"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["tb/macros/fakeram_256x64.sv"]
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0, scan_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and stitched by location after floorplan; the RTL ties scan_out low"
