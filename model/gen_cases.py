@@ -804,10 +804,10 @@ def case_core_reset(name, seed):
     case.wait_cycles(30)
     case.core_reset_assert()
 
-    # ring values written while the core is in reset must reach it
+    # ring values written while the core is in reset must reach it, after one write here and two at
+    # the next reset, so that a crossing that counts writes is caught either way
     case.next_phase()
     case.ring_write(m.REG_LAMBDA, 0x0155)
-    case.ring_write(m.REG_LANE_ENABLE, 0b101)
     case.wait_ring()
     case.wait_ns(RING_SETTLE_NS)
     case.res_limit(NO_LIMIT)
@@ -837,9 +837,12 @@ def case_core_reset(name, seed):
     case.wait_index("mask", mask_start + 9)
     case.wait_cycles(10)
     case.core_reset_assert()
-    case.wait_cycles(40)
-    case.core_reset_release()
     case.next_phase()
+    case.ring_write(m.REG_LAMBDA, 0x00AA)
+    case.ring_write(m.REG_LANE_ENABLE, 0b110)
+    case.wait_ring()
+    case.wait_ns(RING_SETTLE_NS)
+    case.core_reset_release()
 
     # the first command after the reset starts a new sub-block without NEW_BLOCK
     case.send_mask(1, 6, codebook[2])
@@ -848,8 +851,8 @@ def case_core_reset(name, seed):
     block_f = case.new_block(f_windows, f_source)
     case.send_block(block_f, order=(1, 0))
     case.command(encoder_header(0, 0, f_phases),
-                 [m.Lane(m.TYPE_WEDGE, 300, slot=3), m.Lane(m.TYPE_WEDGE, 400, slot=6),
-                  m.Lane(m.TYPE_DIFFERENCE, 500)])
+                 [m.Lane(m.TYPE_DIFFERENCE, 500), m.Lane(m.TYPE_WEDGE, 300, slot=3),
+                  m.Lane(m.TYPE_WEDGE, 400, slot=6)])
     case.command(encoder_header(0, 2, f_phases), encoder_lanes(rng, 1, 4))
     g_windows, g_source, g_phases = content.random_block()
     block_g = case.new_block(g_windows, g_source)

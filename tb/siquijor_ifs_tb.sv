@@ -166,6 +166,7 @@ module siquijor_ifs_tb;
   int ring_rst_edges;
   bit armed;
   bit ring_armed;
+  bit ring_open;              // ring traffic allowed after the first release settled
   bit finished;
   real period_ns;
   real low_ns;
@@ -191,19 +192,23 @@ module siquijor_ifs_tb;
   bit switched [256];
 
   task automatic report_error(string text);
+    if (finished) return;
     errors++;
     $display("ERROR %0.3f ns: %s", $realtime, text);
     if (errors >= MAX_ERRORS) begin
       $display("stopping after %0d errors", errors);
       $display("BENCH FAIL");
+      finished = 1'b1;
       $finish;
     end
   endtask
 
   task automatic fatal_error(string text);
+    if (finished) return;
     errors++;
     $display("ERROR %0.3f ns: %s", $realtime, text);
     $display("BENCH FAIL");
+    finished = 1'b1;
     $finish;
   endtask
 
@@ -279,6 +284,7 @@ module siquijor_ifs_tb;
     ring_rst_edges = 0;
     armed = 1'b0;
     ring_armed = 1'b0;
+    ring_open = 1'b0;
     finished = 1'b0;
     release_ns = 0.0;
     release_check = 1'b0;
@@ -545,7 +551,7 @@ module siquijor_ifs_tb;
     bit send;
     ring_in_valid = 1'b0;
     send = 1'b0;
-    if (ring_armed) begin
+    if (ring_armed && ring_open) begin
       if (probe_wait) begin
         if (probe_verdict == 1) begin
           probe_wait = 1'b0;
@@ -717,16 +723,16 @@ module siquijor_ifs_tb;
         report_error($sformatf("throughput: only %0d passes ended after the first result of the second sub-block", figure_passes));
       end
       else begin
-        $display("FIGURE %s %0.2f", figure_mode == 1 ? "pass_cycles" : "pass_cycles_single",
-                 real'(figure_end_cycle - figure_start_cycle) / real'(figure_passes));
+        if (figure_mode == 1) $display("FIGURE pass_cycles %0.2f", real'(figure_end_cycle - figure_start_cycle) / real'(figure_passes));
+        else $display("FIGURE pass_cycles_single %0.2f", real'(figure_end_cycle - figure_start_cycle) / real'(figure_passes));
         $display("FIGURE measure_start_ns %0.1f", figure_start_ns);
         $display("FIGURE measure_end_ns %0.1f", figure_end_ns);
       end
     end
     $display("%0d result beats, %0d ring words checked in %0d cycles", index[S_RES], ring_done, cycle);
-    finished = 1'b1;
     if (errors == 0) $display("BENCH PASS");
     else $display("BENCH FAIL");
+    finished = 1'b1;
     $finish;
   endtask
 
@@ -735,7 +741,7 @@ module siquijor_ifs_tb;
     logic [63:0] argument;
     int operation;
     int aux;
-    for (int step = 0; step < count[S_CTL]; step++) begin
+    for (int step = 0; step < count[S_CTL] && !finished; step++) begin
       entry = stream_entry(S_CTL, step);
       operation = entry_flags(entry);
       aux = entry_aux(entry);
@@ -803,7 +809,7 @@ module siquijor_ifs_tb;
         default: fatal_error($sformatf("step %0d: unknown control operation %0d", step, operation));
       endcase
     end
-    fatal_error("the case has no end step");
+    if (!finished) fatal_error("the case has no end step");
   endtask
 
   initial begin
@@ -815,7 +821,8 @@ module siquijor_ifs_tb;
     @(posedge ring_clk);
     #(0.9);
     ring_rst_n = 1'b1;
-    #(20.0);
+    repeat (4) @(posedge ring_clk);
+    ring_open = 1'b1;
     core_release();
     run_control();
   end
