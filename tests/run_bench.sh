@@ -29,6 +29,7 @@ inc = list(dict.fromkeys(inc + [str(pathlib.Path(path).parent) for path in files
 EOF
 
 # BUILD
+# Kit cells that the RTL instantiates come from the unit tests' models (-y).
 mapfile -t files < "$out/files.txt"
 mapfile -t inc < "$out/inc.txt"
 top=$(cat "$out/top.txt")
@@ -37,7 +38,7 @@ verilator --binary --timing --timescale 1ns/1ps -j 4 \
   -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-TIMESCALEMOD \
   --x-initial unique --x-assign unique \
   --top-module "$top" --Mdir "$out/obj" -o bench \
-  "${inc[@]/#/-I}" "${files[@]}" > "$out/build.log" 2>&1 || {
+  -y tests/unit "${inc[@]/#/-I}" "${files[@]}" > "$out/build.log" 2>&1 || {
   grep -m 5 "%Error" "$out/build.log" || tail -20 "$out/build.log"
   echo "BUILD FAIL (see $out/build.log)"
   exit 1
