@@ -49,8 +49,6 @@ RING_SETTLE_NS = 100
 # SCENE CONTENT
 
 class Scene:
-    """Smooth 10-bit picture content with edges, sampled at fractional positions."""
-
     def __init__(self, rng):
         self.level = rng.uniform(300, 700)
         self.waves = [(rng.uniform(20, 120), rng.uniform(0.01, 0.12), rng.uniform(0.01, 0.12),
@@ -75,8 +73,6 @@ def quantize(value):
 
 
 class Content:
-    """Source blocks and reference windows cut from one scene, with sub-sample motion."""
-
     def __init__(self, rng, noise=4.0):
         self.rng = rng
         self.scene = Scene(rng)
@@ -135,8 +131,7 @@ SHARP_POSITIVE = {1, 3, 4, 6}
 
 
 def extreme_window(high):
-    """Window for sharp/sharp at phase 8 that reaches 36,956 (high) or -20,588 (low) at every
-    output sample (y, x) with y and x in {0, 8}."""
+    # sharp/sharp at phase 8 gives 36,956 (high) or -20,588 (low) where y and x are 0 or 8
     window = []
     for r in range(23):
         row = []
@@ -384,15 +379,13 @@ class Case:
         self.wait_index("ring", self.index("ring"))
 
     def change_ring(self, writes):
-        """Writes (address, data) pairs after the waits so far, then settles."""
         self.next_phase()
         for address, data in writes:
             self.ring_write(address, data)
         self.settle_ring_values()
 
     def settle_ring_values(self):
-        """Waits until the ring words sent so far have left, plus the crossing time, and moves to a
-        new phase whose passes use the ring's values."""
+        # commands of the new phase start 100 ns after the last ring word left
         self.wait_ring()
         self.wait_ns(RING_SETTLE_NS)
         self.next_phase()
@@ -400,7 +393,7 @@ class Case:
         self.alt_values = None
 
     def ambiguous_from(self, first_pass):
-        """Passes from first_pass on may use the old or the ring's new values."""
+        # these passes may start before or after the new values arrive
         self.group += 1
         self.alt_values = (self.ring.lam, self.ring.lane_enable)
         for record in self.passes[first_pass:]:
@@ -452,8 +445,6 @@ def entry_line(stream, segment, phase, flags, aux, payload):
 # LANE CHOICES
 
 def encoder_lanes(rng, pass_index, codebook_slots=8):
-    """Candidates as an encoder would try them: average, distance weights, then a wedge or a
-    difference-weighted blend."""
     lanes = [m.Lane(m.TYPE_AVERAGE, rng.randrange(40, 400)),
              m.Lane(m.TYPE_DISTANCE, rng.randrange(200, 900), dist_index=rng.randrange(4),
                     invert=rng.randrange(2))]
@@ -466,7 +457,6 @@ def encoder_lanes(rng, pass_index, codebook_slots=8):
 
 
 def random_lanes(rng, lanes=m.LANES):
-    """Any mix of types, with at most two wedge lanes and noise in the fields a type ignores."""
     chosen = []
     wedges = 0
     for _ in range(lanes):
@@ -682,10 +672,8 @@ def case_masks(name, seed):
     content = Content(rng)
     case.timeout(4000, 200000)
     base = wedge_codebook()
-    rates = lambda: [rng.randrange(100, 900) for _ in range(3)]  # noqa: E731
-
     def wedge_pair(slot0, slot1, new_block):
-        r = rates()
+        r = [rng.randrange(100, 900) for _ in range(3)]
         lanes = [m.Lane(m.TYPE_WEDGE, r[0], slot=slot0, invert=rng.randrange(2)),
                  m.Lane(m.TYPE_WEDGE, r[1], slot=slot1, invert=rng.randrange(2)),
                  m.Lane(m.TYPE_AVERAGE, r[2])]

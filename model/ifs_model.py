@@ -214,7 +214,7 @@ class PassResult:
 
 
 def wedge_macros(lanes):
-    """Mask macro of each lane (None when the lane reads no mask or is a third wedge lane)."""
+    # None for a lane that reads no mask, and for a third wedge lane
     macros = []
     wedges = 0
     for lane in lanes:
@@ -231,7 +231,6 @@ def third_wedge(lanes):
 
 
 def evaluate_pass(windows, source, header, lanes, masks, lam, lane_enable):
-    """masks[macro][slot] is a 16x16 mask; only the slots that the pass reads are needed."""
     pred0 = predict(windows[0], header.filter_x, header.filter_y, header.phase_x0, header.phase_y0)
     pred1 = predict(windows[1], header.filter_x, header.filter_y, header.phase_x1, header.phase_y1)
     macros = wedge_macros(lanes)
@@ -285,7 +284,6 @@ def parse_result_beat(word):
 # STREAM PACKING
 
 def read_order():
-    """(y, x) of sample k in the lanes' read order."""
     order = []
     for k in range(BLOCK * BLOCK):
         strip = k // 64
@@ -297,7 +295,6 @@ READ_ORDER = read_order()
 
 
 def window_beats(window, ref_index, filler=None):
-    """46 beats of (tdata, tlast, tuser). filler(k) gives the unused bits of beat k."""
     beats = []
     for r in range(WINDOW):
         for half in range(2):
@@ -329,7 +326,6 @@ SOURCE_FIELDS = (0, 10, 20, 32, 42, 52)
 
 
 def source_beats(block, filler=None):
-    """43 beats of (tdata, tlast)."""
     samples = [block[y][x] for (y, x) in READ_ORDER]
     beats = []
     for b in range(SOURCE_BEATS):
@@ -363,7 +359,6 @@ MASK_BEATS = 32
 
 
 def mask_beats(mask, macro, slot):
-    """32 beats of (tdata, tlast, tdest)."""
     values = [mask[y][x] for (y, x) in READ_ORDER]
     dest = (macro << 3) | slot
     beats = []
@@ -444,8 +439,6 @@ def ring_command(write, address, node=NODE):
 
 
 class RingRegisters:
-    """Values that the node's data words carry back."""
-
     def __init__(self, lanes=LANES):
         self.lanes = lanes
         self.reset()
