@@ -138,50 +138,6 @@ module ifs_filter_pipe (
     head[3] <= sample(bank_data[1], 5);
   end
 
-  // Strip s needs window columns 4s to 4s + 10.
-  logic       row_clk;
-  logic [10:0][9:0] row_samples;
-
-  ifs_clock_gate u_row_gate (
-    .clk         (clk),
-    .enable      (!stall && capture_valid && capture_half),
-    .test_enable (scan_en),
-    .gated_clk   (row_clk)
-  );
-
-  always_ff @(posedge row_clk) begin
-    case (capture_strip)
-      2'd1: begin
-        for (int index = 0; index < 2; index++) begin
-          row_samples[index] <= head[index];
-        end
-        for (int index = 0; index < 6; index++) begin
-          row_samples[2+index] <= sample(bank_data[1], index);
-        end
-        for (int index = 0; index < 3; index++) begin
-          row_samples[8+index] <= sample(bank_data[0], index);
-        end
-      end
-      2'd2: begin
-        for (int index = 0; index < 4; index++) begin
-          row_samples[index] <= head[index];
-        end
-        for (int index = 0; index < 6; index++) begin
-          row_samples[4+index] <= sample(bank_data[0], index);
-        end
-        row_samples[10] <= sample(bank_data[1], 0);
-      end
-      default: begin
-        for (int index = 0; index < 6; index++) begin
-          row_samples[index] <= sample(bank_data[0], index);
-        end
-        for (int index = 0; index < 5; index++) begin
-          row_samples[6+index] <= sample(bank_data[1], index);
-        end
-      end
-    endcase
-  end
-
   // ALIGN
   // The half-0 slot waits here for the row that its half-1 slot assembles.
   logic       align_clk;
@@ -259,21 +215,66 @@ module ifs_filter_pipe (
     select_half <= align_half;
   end
 
-  // HORIZONTAL PRODUCTS
-  // Column c of half h uses row samples 2h + c to 2h + c + 7. Each column
-  // leaves two carry-save pairs, one for taps 0 to 3 and one for taps 4 to 7.
-  logic [8:0][9:0]       window;
-  logic [1:0][3:0][17:0] horizontal_rows;
+  // ROW
+  // Strip s needs window columns 4s to 4s + 10. The half-0 slot filters
+  // columns 0 to 8 of the row, and the row then moves down by two columns
+  // for the half-1 slot, so that the products always start at column 0.
+  logic             row_clk;
+  logic             row_load;
+  logic             row_shift;
+  logic [10:0][9:0] row_samples;
 
-  for (genvar index = 0; index < 9; index++) begin : gen_window
-    assign window[index] = select_half ? row_samples[index+2] : row_samples[index];
+  assign row_load = capture_valid && capture_half;
+  assign row_shift = select_valid && !select_half;
+
+  ifs_clock_gate u_row_gate (
+    .clk         (clk),
+    .enable      (!stall && (row_load || row_shift)),
+    .test_enable (scan_en),
+    .gated_clk   (row_clk)
+  );
+
+  always_ff @(posedge row_clk) begin
+    if (!row_load) begin
+      row_samples[8:0] <= row_samples[10:2];
+    end else if (capture_strip == 2'd1) begin
+      for (int index = 0; index < 2; index++) begin
+        row_samples[index] <= head[index];
+      end
+      for (int index = 0; index < 6; index++) begin
+        row_samples[2+index] <= sample(bank_data[1], index);
+      end
+      for (int index = 0; index < 3; index++) begin
+        row_samples[8+index] <= sample(bank_data[0], index);
+      end
+    end else if (capture_strip == 2'd2) begin
+      for (int index = 0; index < 4; index++) begin
+        row_samples[index] <= head[index];
+      end
+      for (int index = 0; index < 6; index++) begin
+        row_samples[4+index] <= sample(bank_data[0], index);
+      end
+      row_samples[10] <= sample(bank_data[1], 0);
+    end else begin
+      for (int index = 0; index < 6; index++) begin
+        row_samples[index] <= sample(bank_data[0], index);
+      end
+      for (int index = 0; index < 5; index++) begin
+        row_samples[6+index] <= sample(bank_data[1], index);
+      end
+    end
   end
+
+  // HORIZONTAL PRODUCTS
+  // Column c uses row samples c to c + 7. Each column leaves two carry-save
+  // pairs, one for taps 0 to 3 and one for taps 4 to 7.
+  logic [1:0][3:0][17:0] horizontal_rows;
 
   for (genvar column = 0; column < 2; column++) begin : gen_horizontal
     logic [7:0][9:0] taps;
 
     for (genvar tap = 0; tap < 8; tap++) begin : gen_tap
-      assign taps[tap] = window[column+tap];
+      assign taps[tap] = row_samples[column+tap];
     end
 
     ifs_filter_taps #(

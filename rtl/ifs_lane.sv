@@ -95,49 +95,10 @@ module ifs_lane (
   end
 
   // DIFFERENCE
-  // d = p0 - p1 needs 17 bits. The difference weight uses
-  // Round2(|d|, 6) / 16, which is (|d| + 32) >> 10.
   logic [1:0][16:0] difference_next;
-  logic [1:0][5:0]  step_next;
 
   for (genvar index = 0; index < 2; index++) begin : gen_difference
-    logic [2:0][16:0] up_rows;
-    logic [2:0][16:0] down_rows;
-    logic [1:0][16:0] up_carry;
-    logic [1:0][16:0] down_carry;
-    logic [16:0]      up;
-    logic [16:0]      down;
-
     assign difference_next[index] = {1'b0, input_pred0[index]} - {1'b0, input_pred1[index]};
-
-    assign up_rows[0] = {1'b0, input_pred0[index]};
-    assign up_rows[1] = ~{1'b0, input_pred1[index]};
-    assign up_rows[2] = 17'd33;
-    assign down_rows[0] = {1'b0, input_pred1[index]};
-    assign down_rows[1] = ~{1'b0, input_pred0[index]};
-    assign down_rows[2] = 17'd33;
-
-    ifs_csa_tree #(
-      .ROWS  (3),
-      .WIDTH (17)
-    ) u_up_tree (
-      .rows  (up_rows),
-      .sum   (up_carry[0]),
-      .carry (up_carry[1])
-    );
-
-    ifs_csa_tree #(
-      .ROWS  (3),
-      .WIDTH (17)
-    ) u_down_tree (
-      .rows  (down_rows),
-      .sum   (down_carry[0]),
-      .carry (down_carry[1])
-    );
-
-    assign up = up_carry[0] + up_carry[1];
-    assign down = down_carry[0] + down_carry[1];
-    assign step_next[index] = difference_next[index][16] ? down[15:10] : up[15:10];
   end
 
   logic             difference_clk;
@@ -146,7 +107,6 @@ module ifs_lane (
   logic [1:0]       difference_row;
   logic             difference_half;
   logic [1:0][16:0] difference;
-  logic [1:0][5:0]  step;
   logic [1:0][15:0] difference_pred1;
   logic [1:0][9:0]  difference_source;
   logic [1:0][6:0]  difference_mask;
@@ -168,7 +128,6 @@ module ifs_lane (
     difference_row <= input_row;
     difference_half <= input_half;
     difference <= difference_next;
-    step <= step_next;
     difference_pred1 <= input_pred1;
     difference_source <= input_source;
     difference_mask <= input_mask;
@@ -209,21 +168,32 @@ module ifs_lane (
   end
 
   for (genvar index = 0; index < 2; index++) begin : gen_weight
-    logic [6:0] difference_weight;
-    logic [6:0] weight;
+    logic [16:0] d;
+    logic [5:0]  step;
+    logic        step_carry;
+    logic [6:0]  difference_weight;
+    logic [6:0]  difference_weight_inverted;
+    logic [6:0]  chosen;
 
-    assign difference_weight = (step[index] >= 6'd26) ? 7'd64 : 7'd38 + 7'(step[index]);
+    // The difference weight takes Round2(|d|, 6) / 16 = (|d| + 32) >> 10.
+    // For negative d, |d| + 32 = ~d + 33, so both signs come down to the
+    // upper bits of d or ~d plus a carry from the lower ten bits.
+    assign d = difference[index];
+    assign step_carry = d[16] ? (d[9:0] <= 10'd32) : (d[9:5] == 5'b11111);
+    assign step = (d[16] ? ~d[15:10] : d[15:10]) + 6'(step_carry);
+    assign difference_weight = (step >= 6'd26) ? 7'd64 : 7'd38 + 7'(step);
+    assign difference_weight_inverted = (step >= 6'd26) ? 7'd0 : 7'd26 - 7'(step);
 
     always_comb begin
       case (blend_type)
-        2'd0:    weight = 7'd32;
-        2'd1:    weight = distance_weight;
-        2'd2:    weight = difference_mask[index];
-        default: weight = difference_weight;
+        2'd0:    chosen = 7'd32;
+        2'd1:    chosen = invert ? 7'd64 - distance_weight : distance_weight;
+        2'd2:    chosen = invert ? 7'd64 - difference_mask[index] : difference_mask[index];
+        default: chosen = invert ? difference_weight_inverted : difference_weight;
       endcase
     end
 
-    assign weight_next[index] = invert ? 7'd64 - weight : weight;
+    assign weight_next[index] = chosen;
   end
 
   logic             weight_clk;
@@ -426,7 +396,10 @@ module ifs_lane (
   end
 
   // ROW TRANSFORM
-  // The half-0 butterflies wait one pair for the half-1 ones of the row.
+  // The row's four coefficients leave in two parts: the butterflies of the
+  // pair sums as the half-1 pair arrives, and those of the pair differences
+  // in the next cycle. The column transform then handles two columns per
+  // cycle.
   logic        left_clk;
   logic [11:0] left_sum;
   logic [11:0] left_difference;
@@ -443,18 +416,39 @@ module ifs_lane (
     left_difference <= pair_difference;
   end
 
-  logic [3:0][12:0] row_next;
+  logic        right_clk;
+  logic [11:0] right_difference;
 
-  assign row_next[0] = {left_sum[11], left_sum} + {pair_sum[11], pair_sum};
-  assign row_next[1] = {left_difference[11], left_difference} + {pair_difference[11], pair_difference};
-  assign row_next[2] = {left_sum[11], left_sum} - {pair_sum[11], pair_sum};
-  assign row_next[3] = {left_difference[11], left_difference} - {pair_difference[11], pair_difference};
+  ifs_clock_gate u_right_gate (
+    .clk         (clk),
+    .enable      (!stall && residual_valid && residual_half),
+    .test_enable (scan_en),
+    .gated_clk   (right_clk)
+  );
+
+  always_ff @(posedge right_clk) begin
+    right_difference <= pair_difference;
+  end
+
+  logic             row_valid;
+  logic             row_part;
+  logic             row_start;
+  logic             row_finish;
+  logic [11:0]      row_low;
+  logic [11:0]      row_high;
+  logic [1:0][12:0] row_next;
+
+  assign row_start = residual_valid && residual_half;
+  assign row_finish = row_valid && !row_part;
+  assign row_low = row_start ? left_sum : left_difference;
+  assign row_high = row_start ? pair_sum : right_difference;
+  assign row_next[0] = {row_low[11], row_low} + {row_high[11], row_high};
+  assign row_next[1] = {row_low[11], row_low} - {row_high[11], row_high};
 
   logic             row_clk;
-  logic             row_valid;
   logic             row_last;
   logic [1:0]       row_index;
-  logic [3:0][12:0] row_coefficients;
+  logic [1:0][12:0] row_coefficients;
 
   ifs_clock_gate u_row_gate (
     .clk         (clk),
@@ -467,10 +461,13 @@ module ifs_lane (
     if (reset) begin
       row_valid <= 1'b0;
     end else begin
-      row_valid <= residual_valid && residual_half;
+      row_valid <= row_start || row_finish;
     end
-    row_last <= residual_last;
-    row_index <= residual_row;
+    row_part <= !row_start;
+    if (row_start) begin
+      row_last <= residual_last;
+      row_index <= residual_row;
+    end
     row_coefficients <= row_next;
   end
 
@@ -478,8 +475,8 @@ module ifs_lane (
   // Rows 0 and 2 wait for rows 1 and 3. The butterfly across the two row
   // pairs is the last one, and |a + b| + |a - b| = 2 max(|a|, |b|) stands
   // in for it.
-  logic             even_clk;
-  logic [3:0][12:0] even_row;
+  logic                  even_clk;
+  logic [1:0][1:0][12:0] even_row;
 
   ifs_clock_gate u_even_gate (
     .clk         (clk),
@@ -489,21 +486,27 @@ module ifs_lane (
   );
 
   always_ff @(posedge even_clk) begin
-    even_row <= row_coefficients;
+    even_row[row_part] <= row_coefficients;
   end
 
-  logic [7:0][13:0] column_next;
+  logic [3:0][13:0] column_next;
 
-  for (genvar index = 0; index < 4; index++) begin : gen_column
-    assign column_next[index] = {even_row[index][12], even_row[index]} + {row_coefficients[index][12], row_coefficients[index]};
-    assign column_next[index+4] = {even_row[index][12], even_row[index]} - {row_coefficients[index][12], row_coefficients[index]};
+  for (genvar index = 0; index < 2; index++) begin : gen_column
+    logic [12:0] even;
+    logic [12:0] odd;
+
+    assign even = even_row[row_part][index];
+    assign odd = row_coefficients[index];
+    assign column_next[index] = {even[12], even} + {odd[12], odd};
+    assign column_next[index+2] = {even[12], even} - {odd[12], odd};
   end
 
   logic             column_clk;
   logic             column_valid;
   logic             column_last;
   logic             column_second;
-  logic [7:0][13:0] column_coefficients;
+  logic             column_part;
+  logic [3:0][13:0] column_coefficients;
 
   ifs_clock_gate u_column_gate (
     .clk         (clk),
@@ -520,68 +523,67 @@ module ifs_lane (
     end
     column_last <= row_last;
     column_second <= row_index[1];
+    column_part <= row_part;
     column_coefficients <= column_next;
   end
 
-  // MAGNITUDE
-  logic [7:0][12:0] magnitude_next;
-
-  for (genvar index = 0; index < 8; index++) begin : gen_magnitude
-    logic [13:0] negated;
-
-    assign negated = -column_coefficients[index];
-    assign magnitude_next[index] = column_coefficients[index][13] ? negated[12:0] : column_coefficients[index][12:0];
-  end
-
-  logic             magnitude_clk;
-  logic             magnitude_valid;
-  logic             magnitude_last;
-  logic             magnitude_second;
-  logic [7:0][12:0] magnitude;
-
-  ifs_clock_gate u_magnitude_gate (
-    .clk         (clk),
-    .enable      (run),
-    .test_enable (scan_en),
-    .gated_clk   (magnitude_clk)
-  );
-
-  always_ff @(posedge magnitude_clk) begin
-    if (reset) begin
-      magnitude_valid <= 1'b0;
-    end else begin
-      magnitude_valid <= column_valid;
-    end
-    magnitude_last <= column_last;
-    magnitude_second <= column_second;
-    magnitude <= magnitude_next;
-  end
-
-  logic             first_pair_clk;
-  logic [7:0][12:0] first_pair;
+  // MAXIMUM
+  // |x| is taken as x ^ s plus the sign s, and the sign bit joins the sum
+  // as a row of its own. |a| >= |b| is the sign of (a ^ sa) - (b ^ sb) + sa - sb.
+  logic                  first_pair_clk;
+  logic [1:0][3:0][13:0] first_pair;
 
   ifs_clock_gate u_first_pair_gate (
     .clk         (clk),
-    .enable      (!stall && magnitude_valid && !magnitude_second),
+    .enable      (!stall && column_valid && !column_second),
     .test_enable (scan_en),
     .gated_clk   (first_pair_clk)
   );
 
   always_ff @(posedge first_pair_clk) begin
-    first_pair <= magnitude;
+    first_pair[column_part] <= column_coefficients;
   end
 
-  // MAXIMUM
-  logic [7:0][12:0] maximum_next;
+  logic [3:0][12:0] maximum_next;
+  logic [3:0]       maximum_sign_next;
 
-  for (genvar index = 0; index < 8; index++) begin : gen_maximum
-    assign maximum_next[index] = (first_pair[index] > magnitude[index]) ? first_pair[index] : magnitude[index];
+  for (genvar index = 0; index < 4; index++) begin : gen_maximum
+    logic [13:0]      early;
+    logic [13:0]      late;
+    logic [12:0]      early_magnitude;
+    logic [12:0]      late_magnitude;
+    logic [2:0][14:0] compare_rows;
+    logic [1:0][14:0] compare_carry;
+    logic [14:0]      compare;
+
+    assign early = first_pair[column_part][index];
+    assign late = column_coefficients[index];
+    assign early_magnitude = early[12:0] ^ {13{early[13]}};
+    assign late_magnitude = late[12:0] ^ {13{late[13]}};
+
+    assign compare_rows[0] = 15'(early_magnitude);
+    assign compare_rows[1] = ~15'(late_magnitude);
+    assign compare_rows[2] = 15'(1) + 15'(early[13]) - 15'(late[13]);
+
+    ifs_csa_tree #(
+      .ROWS  (3),
+      .WIDTH (15)
+    ) u_compare_tree (
+      .rows  (compare_rows),
+      .sum   (compare_carry[0]),
+      .carry (compare_carry[1])
+    );
+
+    assign compare = compare_carry[0] + compare_carry[1];
+    assign maximum_next[index] = compare[14] ? late_magnitude : early_magnitude;
+    assign maximum_sign_next[index] = compare[14] ? late[13] : early[13];
   end
 
   logic             maximum_clk;
   logic             maximum_valid;
   logic             maximum_last;
-  logic [7:0][12:0] maximum;
+  logic [3:0][12:0] maximum;
+  logic [3:0]       maximum_sign;
 
   ifs_clock_gate u_maximum_gate (
     .clk         (clk),
@@ -594,10 +596,11 @@ module ifs_lane (
     if (reset) begin
       maximum_valid <= 1'b0;
     end else begin
-      maximum_valid <= magnitude_valid && magnitude_second;
+      maximum_valid <= column_valid && column_second;
     end
-    maximum_last <= magnitude_last;
+    maximum_last <= column_last && column_part;
     maximum <= maximum_next;
+    maximum_sign <= maximum_sign_next;
   end
 
   // RATE PRODUCT
@@ -607,12 +610,13 @@ module ifs_lane (
   // pair, and this pass's cost has read it by then.
   logic        multiply_clk;
   logic [4:0]  multiply_count;
+  logic [15:0] multiply_lambda;
   logic [31:0] multiply_product;
   logic [16:0] multiply_sum;
   logic        multiply_start;
 
   assign multiply_start = in_valid && in_first;
-  assign multiply_sum = {1'b0, multiply_product[31:16]} + (multiply_product[0] ? {1'b0, lambda} : 17'd0);
+  assign multiply_sum = {1'b0, multiply_product[31:16]} + (multiply_product[0] ? {1'b0, multiply_lambda} : 17'd0);
 
   ifs_clock_gate u_multiply_gate (
     .clk         (clk),
@@ -630,6 +634,7 @@ module ifs_lane (
       multiply_count <= multiply_count - 5'd1;
     end
     if (multiply_start) begin
+      multiply_lambda <= lambda;
       multiply_product <= {16'd0, lane_rate};
     end else begin
       multiply_product <= {multiply_sum, multiply_product[15:1]};
@@ -666,8 +671,9 @@ module ifs_lane (
   logic [23:0]       total_sum_next;
   logic [23:0]       total_carry_next;
 
-  for (genvar index = 0; index < 8; index++) begin : gen_total_row
+  for (genvar index = 0; index < 4; index++) begin : gen_total_row
     assign total_rows[index] = 24'(maximum[index]);
+    assign total_rows[4+index] = 24'(maximum_sign[index]);
   end
   assign total_rows[8] = restart ? 24'd0 : total_sum;
   assign total_rows[9] = restart ? 24'd0 : total_carry;

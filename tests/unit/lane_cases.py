@@ -70,7 +70,16 @@ def random_pairs(rng, style):
     pairs = []
     for _ in range(128):
         pair = {}
+        if style == "steps":
+            # Differences at the edges of the difference weight's steps.
+            pair["pred1"] = [rng.randrange(-4000, 4000) + OFFSET for _ in range(2)]
+            pair["pred0"] = []
+            for k in range(2):
+                step = rng.randrange(-56, 57) * 1024 + rng.choice((-33, -32, -31, 30, 31, 32, 33))
+                pair["pred0"].append(min(max(pair["pred1"][k] + step, LOWEST + OFFSET), HIGHEST + OFFSET))
         for name in ("pred0", "pred1"):
+            if style == "steps":
+                break
             if style == "extreme":
                 values = [rng.choice((LOWEST, HIGHEST)) for _ in range(2)]
             elif style == "near":
@@ -104,7 +113,7 @@ def build(seed):
             context[5] = context[6] = 0
         if index % 11 == 3:
             context[5] = context[6] = 0xFFFF
-        style = ("random", "extreme", "near")[index % 3]
+        style = ("random", "extreme", "near", "steps")[(index // 4) % 4] if kind == 3 else ("random", "extreme", "near")[index % 3]
         contexts.append(context)
         passes.append(random_pairs(rng, style))
     return contexts, passes
