@@ -32,6 +32,8 @@ OP_FIGURE = 0x0E
 OP_LANES = 0x0F
 OP_TIMEOUT = 0x10
 OP_END = 0x11
+OP_BURSTS = 0x12
+OP_RES_MODE = 0x13
 
 FIGURE_PASS_CYCLES = 1
 FIGURE_PASS_CYCLES_SINGLE = 2
@@ -227,6 +229,13 @@ class Case:
     def gaps(self, ref=0, src=0, mask=0, cmd=0, res=0, ring=0):
         value = ref | src << 8 | mask << 16 | cmd << 24 | res << 32 | ring << 40
         self.control_op(OP_GAPS, value)
+
+    def bursts(self, ref=1, src=1, mask=1, cmd=1, res=1, ring=1):
+        value = ref | src << 10 | mask << 20 | cmd << 30 | res << 40 | ring << 50
+        self.control_op(OP_BURSTS, value)
+
+    def res_mode(self, mode):
+        self.control_op(OP_RES_MODE, mode)
 
     def timeout(self, idle_cycles, total_cycles):
         self.control_op(OP_TIMEOUT, idle_cycles | total_cycles << 32)
@@ -506,15 +515,39 @@ def case_throughput(name, seed, blocks, passes_per_block, figure_mode):
     return case
 
 
-def case_stalls(name, seed, gap_level):
+def case_stalls(name, seed, gap_level, bursts, res_mode):
     case = Case(name, seed)
     rng = case.rng
     content = Content(rng)
-    case.gaps(ref=gap_level, src=gap_level, mask=gap_level, cmd=gap_level, res=gap_level + 20,
-              ring=gap_level)
-    case.timeout(6000, 200000)
+    case.timeout(6000, 300000)
     load_codebook(case, [random_mask(rng) if k % 3 == 0 else wedge_mask(k % 8, 0.5, 5 + k)
                          for k in range(16)])
+
+    # a pass that runs out of source, then results that back up into the pipeline
+    windows, source, phases = content.random_block()
+    block = case.new_block(windows, source)
+    case.send_window(block, 1)
+    case.send_window(block, 0)
+    case.send_source(block, split=([12], [case.phase + 1]))
+    for p in range(4):
+        case.command(encoder_header(int(p == 0), p, phases), random_lanes(rng))
+    case.res_limit(case.lanes)
+    case.wait_index("src", 12)
+    case.wait_index("cmd", 1 + case.lanes)
+    case.wait_cycles(150)
+    case.next_phase()
+    case.wait_index("res", case.lanes)
+    case.wait_cycles(800)
+    case.expect_index("res", case.lanes)
+    case.res_limit(NO_LIMIT)
+    case.wait_index("res", case.index("res"))
+
+    # random gaps everywhere
+    case.next_phase()
+    case.gaps(ref=gap_level, src=gap_level, mask=gap_level, cmd=gap_level, res=gap_level + 20,
+              ring=gap_level)
+    case.bursts(**bursts)
+    case.res_mode(res_mode)
     for b in range(10):
         windows, source, _ = content.random_block()
         block = case.new_block(windows, source)
@@ -713,25 +746,31 @@ def case_masks(name, seed):
     case.next_phase()
     case.wait_index("res", case.index("res"))
 
-    # two passes on slot 4 while its reload waits, then a pass on the reload
-    windows, source, _ = content.random_block()
-    block = case.new_block(windows, source)
-    case.send_block(block, order=(1, 0))
-    header, lanes = wedge_pair(4, 4, 1)
-    case.command(header, lanes)
-    header, lanes = wedge_pair(4, 0, 0)
-    case.command(header, lanes)
-    case.wait_index("cmd", case.index("cmd"))
-    case.next_phase()
-    reload_start = case.index("mask")
-    case.send_mask(0, 4, base[9])
-    case.wait_cycles(20)
-    case.expect_index("mask", reload_start)
-    case.wait_index("mask", reload_start + 1)
-    case.next_phase()
-    header, lanes = wedge_pair(4, 4, 0)
-    case.command(header, lanes)
-    case.wait_index("res", case.index("res"))
+    # three passes on one slot of each macro while their reloads wait, then a pass on the reloads
+    for slot in range(8):
+        for macro in range(2):
+            if slot not in case.slots[macro]:
+                case.send_mask(macro, slot, base[(slot + 8 * macro + 5) % 16])
+    for slot in range(8):
+        if slot == 0:
+            windows, source, _ = content.random_block()
+            block = case.new_block(windows, source)
+            case.send_block(block, order=(1, 0))
+        for p in range(3):
+            header, lanes = wedge_pair(slot, slot, int(slot == 0 and p == 0))
+            case.command(header, lanes)
+        case.wait_index("cmd", case.index("cmd"))
+        case.next_phase()
+        reload_start = case.index("mask")
+        case.send_mask(0, slot, base[(slot + 3) % 16])
+        case.send_mask(1, slot, base[(slot + 11) % 16])
+        case.wait_cycles(20)
+        case.expect_index("mask", reload_start)
+        case.wait_index("mask", reload_start + m.MASK_BEATS + 1)
+        case.next_phase()
+        header, lanes = wedge_pair(slot, slot, 0)
+        case.command(header, lanes)
+        case.wait_index("res", case.index("res"))
 
     # the reload after use is taken at once
     case.next_phase()
@@ -1003,8 +1042,9 @@ def case_ring(name, seed):
 CASES = {
     "workload": lambda: case_throughput("workload", 101, 12, 3, FIGURE_PASS_CYCLES),
     "single": lambda: case_throughput("single", 102, 28, 1, FIGURE_PASS_CYCLES_SINGLE),
-    "stalls_1": lambda: case_stalls("stalls_1", 1, 90),
-    "stalls_2": lambda: case_stalls("stalls_2", 2, 170),
+    "stalls_1": lambda: case_stalls("stalls_1", 1, 90, dict(ref=4, src=4, mask=4, cmd=4, res=4, ring=4), 1),
+    "stalls_2": lambda: case_stalls("stalls_2", 2, 40,
+                                    dict(ref=40, src=120, mask=30, cmd=60, res=400, ring=8), 0),
     "corners": lambda: case_corners("corners", 103),
     "masks": lambda: case_masks("masks", 104),
     "core_reset": lambda: case_core_reset("core_reset", 105),

@@ -40,6 +40,8 @@ module siquijor_ifs_tb;
   localparam int OP_LANES = 'h0F;
   localparam int OP_TIMEOUT = 'h10;
   localparam int OP_END = 'h11;
+  localparam int OP_BURSTS = 'h12;
+  localparam int OP_RES_MODE = 'h13;
 
   // ENTRY FLAGS
   localparam int RES_ALT = 1;
@@ -157,6 +159,9 @@ module siquijor_ifs_tb;
   int ring_done;
   int res_limit;
   int gap [STREAMS];
+  int burst [STREAMS];        // longest gap, in cycles
+  int gap_left [STREAMS];
+  int res_mode;               // 1: res_ready only after res_valid was seen
   int unsigned random_state [STREAMS];
   int idle_limit;
   int total_limit;
@@ -214,12 +219,18 @@ module siquijor_ifs_tb;
 
   function automatic bit chance(int stream);
     int unsigned state;
+    if (gap_left[stream] > 0) begin
+      gap_left[stream]--;
+      return 1'b1;
+    end
     state = random_state[stream];
     state ^= state << 13;
     state ^= state >> 17;
     state ^= state << 5;
     random_state[stream] = state;
-    return int'(state[15:8]) < gap[stream];
+    if (int'(state[15:8]) >= gap[stream]) return 1'b0;
+    if (burst[stream] > 1) gap_left[stream] = int'(state[31:16] % 16'(burst[stream]));
+    return 1'b1;
   endfunction
 
   function automatic string result_text(logic [63:0] word);
@@ -276,6 +287,7 @@ module siquijor_ifs_tb;
     ring_sent = 0;
     ring_done = 0;
     res_limit = -1;
+    res_mode = 0;
     idle_limit = 4000;
     total_limit = 400000;
     cycle = 0;
@@ -303,6 +315,8 @@ module siquijor_ifs_tb;
     for (int s = 0; s < STREAMS; s++) begin
       index[s] = 0;
       gap[s] = 0;
+      burst[s] = 1;
+      gap_left[s] = 0;
       random_state[s] = 32'h1234_5678 + 32'(s);
       first[s] = 0;
       count[s] = 0;
@@ -496,6 +510,7 @@ module siquijor_ifs_tb;
       if (!cmd_next_valid) cmd_next_valid = offer(S_CMD, cmd_next);
     end
     res_next_ready = armed && (res_limit < 0 || index[S_RES] < res_limit) && !chance(S_RES);
+    if (res_mode == 1) res_next_ready &= res_valid && !res_ready;
 
     #(DRIVE_NS);
     ref_entry = ref_next;
@@ -805,6 +820,12 @@ module siquijor_ifs_tb;
           idle_limit = int'(argument[31:0]);
           total_limit = int'(argument[63:32]);
         end
+        OP_BURSTS: begin
+          for (int s = S_REF; s <= S_RING; s++) begin
+            burst[s] = int'(argument[10 * (s - S_REF) +: 10]);
+          end
+        end
+        OP_RES_MODE: res_mode = int'(argument);
         OP_END: finish_case();
         default: fatal_error($sformatf("step %0d: unknown control operation %0d", step, operation));
       endcase
