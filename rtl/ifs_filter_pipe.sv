@@ -40,6 +40,8 @@ module ifs_filter_pipe (
     return word[10*index +: 10];
   endfunction
 
+  // Reset is in the stage enables, so that a stall copy that is still high
+  // cannot hold off the synchronous reset.
   logic run;
 
   assign run = !stall || reset;
@@ -47,15 +49,15 @@ module ifs_filter_pipe (
   // ISSUE
   // The half-0 slot of a strip row reads two words, one per bank, and the
   // half-1 slot reads the third word for strips 1 and 2.
-  logic       issue_clk;
-  logic       issue_valid;
-  logic       issue_first;
-  logic [1:0] issue_strip;
-  logic [4:0] issue_row;
-  logic       issue_half;
-  logic [1:0] issue_read;
+  logic            issue_clk;
+  logic            issue_valid;
+  logic            issue_first;
+  logic [1:0]      issue_strip;
+  logic [4:0]      issue_row;
+  logic            issue_half;
+  logic [1:0]      issue_read;
   logic [1:0][6:0] issue_address;
-  logic [1:0] slot_read;
+  logic [1:0]      slot_read;
 
   assign slot_read[0] = !slot_half || (slot_strip == 2'd1);
   assign slot_read[1] = !slot_half || (slot_strip == 2'd2);
@@ -116,7 +118,7 @@ module ifs_filter_pipe (
     capture_half <= issue_half;
   end
 
-  logic       head_clk;
+  logic            head_clk;
   logic [3:0][9:0] head;
 
   ifs_clock_gate u_head_gate (
@@ -167,6 +169,8 @@ module ifs_filter_pipe (
   end
 
   // HORIZONTAL COEFFICIENTS
+  // Loaded as the first slot of a pass enters the select stage, while the
+  // stages after it still work on the previous pass with their own copy.
   logic        horizontal_coef_clk;
   logic [34:0] horizontal_coef;
   logic [34:0] horizontal_table;
@@ -266,12 +270,13 @@ module ifs_filter_pipe (
   end
 
   // HORIZONTAL PRODUCTS
-  // Column c uses row samples c to c + 7. Each column leaves two carry-save
-  // pairs, one for taps 0 to 3 and one for taps 4 to 7.
-  logic [1:0][3:0][17:0] horizontal_rows;
+  // Column c uses row samples c to c + 7. Taps 0 to 3 and taps 4 to 7 are
+  // reduced apart, and their sums meet in three carry-save rows.
+  logic [1:0][2:0][17:0] horizontal_rows;
 
   for (genvar column = 0; column < 2; column++) begin : gen_horizontal
-    logic [7:0][9:0] taps;
+    logic [7:0][9:0]  taps;
+    logic [3:0][17:0] halves;
 
     for (genvar tap = 0; tap < 8; tap++) begin : gen_tap
       assign taps[tap] = row_samples[column+tap];
@@ -285,8 +290,8 @@ module ifs_filter_pipe (
     ) u_low (
       .samples (taps),
       .coef    (horizontal_coef),
-      .sum     (horizontal_rows[column][0]),
-      .carry   (horizontal_rows[column][1])
+      .sum     (halves[0]),
+      .carry   (halves[1])
     );
 
     ifs_filter_taps #(
@@ -297,19 +302,30 @@ module ifs_filter_pipe (
     ) u_high (
       .samples (taps),
       .coef    (horizontal_coef),
-      .sum     (horizontal_rows[column][2]),
-      .carry   (horizontal_rows[column][3])
+      .sum     (halves[2]),
+      .carry   (halves[3])
     );
+
+    ifs_csa_tree #(
+      .ROWS  (3),
+      .WIDTH (18)
+    ) u_merge (
+      .rows  (halves[2:0]),
+      .sum   (horizontal_rows[column][0]),
+      .carry (horizontal_rows[column][1])
+    );
+
+    assign horizontal_rows[column][2] = halves[3];
   end
 
   // HORIZONTAL SUM
-  logic        horizontal_clk;
-  logic        horizontal_valid;
-  logic        horizontal_first;
-  logic [1:0]  horizontal_strip;
-  logic [4:0]  horizontal_row;
-  logic        horizontal_half;
-  logic [1:0][3:0][17:0] horizontal_partial;
+  logic                  horizontal_clk;
+  logic                  horizontal_valid;
+  logic                  horizontal_first;
+  logic [1:0]            horizontal_strip;
+  logic [4:0]            horizontal_row;
+  logic                  horizontal_half;
+  logic [1:0][2:0][17:0] horizontal_partial;
 
   ifs_clock_gate u_horizontal_gate (
     .clk         (clk),
@@ -339,7 +355,7 @@ module ifs_filter_pipe (
     logic [17:0] total;
 
     ifs_csa_tree #(
-      .ROWS  (4),
+      .ROWS  (3),
       .WIDTH (18)
     ) u_tree (
       .rows  (horizontal_partial[column]),
@@ -352,6 +368,7 @@ module ifs_filter_pipe (
   end
 
   // VERTICAL COEFFICIENTS
+  // Loaded as the first slot of a pass enters the intermediate stage.
   logic        vertical_coef_clk;
   logic [34:0] vertical_coef;
   logic [34:0] vertical_table;
@@ -374,11 +391,11 @@ module ifs_filter_pipe (
   end
 
   // INTERMEDIATE
-  logic        inter_clk;
-  logic        inter_valid;
-  logic [1:0]  inter_strip;
-  logic [4:0]  inter_row;
-  logic        inter_half;
+  logic             inter_clk;
+  logic             inter_valid;
+  logic [1:0]       inter_strip;
+  logic [4:0]       inter_row;
+  logic             inter_half;
   logic [1:0][14:0] inter;
 
   ifs_clock_gate u_inter_gate (
@@ -403,7 +420,7 @@ module ifs_filter_pipe (
   // ROW HISTORY
   // Halves alternate, so the same half of row r - k sits at history
   // position 2k - 1. A strip refills the history with its first seven rows.
-  logic        history_clk;
+  logic                   history_clk;
   logic [13:0][1:0][14:0] history;
 
   ifs_clock_gate u_history_gate (
@@ -418,10 +435,11 @@ module ifs_filter_pipe (
   end
 
   // VERTICAL PRODUCTS
-  logic [1:0][3:0][22:0] vertical_rows;
+  logic [1:0][2:0][22:0] vertical_rows;
 
   for (genvar column = 0; column < 2; column++) begin : gen_vertical
     logic [7:0][14:0] taps;
+    logic [3:0][22:0] halves;
 
     for (genvar tap = 0; tap < 7; tap++) begin : gen_tap
       assign taps[tap] = history[13-2*tap][column];
@@ -436,8 +454,8 @@ module ifs_filter_pipe (
     ) u_low (
       .samples (taps),
       .coef    (vertical_coef),
-      .sum     (vertical_rows[column][0]),
-      .carry   (vertical_rows[column][1])
+      .sum     (halves[0]),
+      .carry   (halves[1])
     );
 
     ifs_filter_taps #(
@@ -448,18 +466,29 @@ module ifs_filter_pipe (
     ) u_high (
       .samples (taps),
       .coef    (vertical_coef),
-      .sum     (vertical_rows[column][2]),
-      .carry   (vertical_rows[column][3])
+      .sum     (halves[2]),
+      .carry   (halves[3])
     );
+
+    ifs_csa_tree #(
+      .ROWS  (3),
+      .WIDTH (23)
+    ) u_merge (
+      .rows  (halves[2:0]),
+      .sum   (vertical_rows[column][0]),
+      .carry (vertical_rows[column][1])
+    );
+
+    assign vertical_rows[column][2] = halves[3];
   end
 
   // VERTICAL SUM
-  logic        vertical_clk;
-  logic        vertical_valid;
-  logic [1:0]  vertical_strip;
-  logic [4:0]  vertical_row;
-  logic        vertical_half;
-  logic [1:0][3:0][22:0] vertical_partial;
+  logic                  vertical_clk;
+  logic                  vertical_valid;
+  logic [1:0]            vertical_strip;
+  logic [4:0]            vertical_row;
+  logic                  vertical_half;
+  logic [1:0][2:0][22:0] vertical_partial;
 
   ifs_clock_gate u_vertical_gate (
     .clk         (clk),
@@ -488,7 +517,7 @@ module ifs_filter_pipe (
     logic [22:0] total;
 
     ifs_csa_tree #(
-      .ROWS  (4),
+      .ROWS  (3),
       .WIDTH (23)
     ) u_tree (
       .rows  (vertical_partial[column]),

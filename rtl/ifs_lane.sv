@@ -55,7 +55,8 @@ module ifs_lane (
   logic             mask_select_now;
 
   // The first pair of a pass already carries the pass's mask select, and
-  // the latched copy serves the rest of the pass.
+  // the latched copy serves the rest of the pass. Mask bytes are at most 64,
+  // so seven bits are kept.
   assign mask_select_now = in_first ? lane_mask_select : mask_select;
 
   ifs_clock_gate u_mask_select_gate (
@@ -486,7 +487,11 @@ module ifs_lane (
   );
 
   always_ff @(posedge even_clk) begin
-    even_row[row_part] <= row_coefficients;
+    if (row_part) begin
+      even_row[1] <= row_coefficients;
+    end else begin
+      even_row[0] <= row_coefficients;
+    end
   end
 
   logic [3:0][13:0] column_next;
@@ -495,7 +500,7 @@ module ifs_lane (
     logic [12:0] even;
     logic [12:0] odd;
 
-    assign even = even_row[row_part][index];
+    assign even = row_part ? even_row[1][index] : even_row[0][index];
     assign odd = row_coefficients[index];
     assign column_next[index] = {even[12], even} + {odd[12], odd};
     assign column_next[index+2] = {even[12], even} - {odd[12], odd};
@@ -541,7 +546,11 @@ module ifs_lane (
   );
 
   always_ff @(posedge first_pair_clk) begin
-    first_pair[column_part] <= column_coefficients;
+    if (column_part) begin
+      first_pair[1] <= column_coefficients;
+    end else begin
+      first_pair[0] <= column_coefficients;
+    end
   end
 
   logic [3:0][12:0] maximum_next;
@@ -556,7 +565,7 @@ module ifs_lane (
     logic [1:0][14:0] compare_carry;
     logic [14:0]      compare;
 
-    assign early = first_pair[column_part][index];
+    assign early = column_part ? first_pair[1][index] : first_pair[0][index];
     assign late = column_coefficients[index];
     assign early_magnitude = early[12:0] ^ {13{early[13]}};
     assign late_magnitude = late[12:0] ^ {13{late[13]}};

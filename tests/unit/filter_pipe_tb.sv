@@ -89,6 +89,14 @@ module filter_pipe_tb;
     end
   end
 
+  // PROGRESS
+  integer pass_index = 0;
+  integer slot_index = 0;
+  integer gap = 0;
+  integer checked = 0;
+  integer errors = 0;
+  integer cycles = 0;
+
   // STALL
   // A xorshift generator keeps runs the same on every simulator.
   logic [31:0] seed = 32'd1;
@@ -133,9 +141,6 @@ module filter_pipe_tb;
   // Slots of a pass follow in non-stalled cycles. Passes follow back to back
   // or after a short gap, and each pass loads its window into its buffer as
   // its first slot is offered.
-  integer pass_index = 0;
-  integer slot_index = 0;
-  integer gap = 0;
 
   task automatic offer_slot();
     integer strip;
@@ -190,9 +195,6 @@ module filter_pipe_tb;
   end
 
   // CHECK
-  integer checked = 0;
-  integer errors = 0;
-  integer cycles = 0;
   logic [40:0] observed;
 
   assign observed = {out_first, out_last, out_strip, out_row, out_half, out_pred[0], out_pred[1]};

@@ -74,6 +74,15 @@ module lane_tb;
     $readmemh({data, "/expect.hex"}, expected);
   end
 
+  // PROGRESS
+  integer pass_index = 0;
+  integer pair_index = 0;
+  integer gap = 0;
+  integer held = 0;
+  integer checked = 0;
+  integer errors = 0;
+  integer cycles = 0;
+
   // STALL
   logic [31:0] seed = 32'd1;
   integer      stall_percent = 25;
@@ -117,10 +126,6 @@ module lane_tb;
   // Strips follow each other directly or after the 14 cycles in which the
   // filter refills, and so do passes. The context inputs hold for 150
   // accepted cycles from the first pair and are scrambled after that.
-  integer pass_index = 0;
-  integer pair_index = 0;
-  integer gap = 0;
-  integer held = 0;
 
   task automatic offer_pair();
     logic [115:0] pair;
@@ -191,9 +196,6 @@ module lane_tb;
   end
 
   // CHECK
-  integer checked = 0;
-  integer errors = 0;
-  integer cycles = 0;
 
   always @(posedge clk) begin
     cycles <= cycles + 1;

@@ -71,5 +71,18 @@ else
     record fail "lane bench build (see $out)"
 fi
 
+# ICARUS
+# The four-state checks of the project run on Icarus, so both benches must
+# also elaborate there.
+for top in filter_pipe_tb lane_tb; do
+    if iverilog -g2012 -o "$out/$top.vvp" -s "$top" tests/unit/$top.sv $clock_gate \
+           rtl/ifs_filter_pipe.sv rtl/ifs_filter_taps.sv rtl/ifs_filter_coef.sv rtl/ifs_lane.sv \
+           rtl/ifs_csa_tree.sv > "$out/$top.icarus.log" 2>&1; then
+        record pass "$top on icarus"
+    else
+        record fail "$top on icarus (see $out/$top.icarus.log)"
+    fi
+done
+
 echo "$passed passed, $failed failed"
 test "$failed" -eq 0
