@@ -1,0 +1,106 @@
+FLOW_SOURCE := $(patsubst %/,%,$(dir $(lastword $(MAKEFILE_LIST))))
+
+FLOW_HOME ?= /opt/orfs/flow
+PYTHON_EXE ?= /opt/eda/bin/python3
+NUM_CORES ?= 4
+FLOW_BUILD ?= build/flow
+FLOW_VARIANT ?= base
+
+FLOW_RESULTS = $(FLOW_BUILD)/results/asap7/siquijor_ifs/$(FLOW_VARIANT)
+FLOW_REPORTS = $(FLOW_BUILD)/reports/asap7/siquijor_ifs/$(FLOW_VARIANT)
+FLOW_STAMPS = $(FLOW_BUILD)/stamps/$(FLOW_VARIANT)
+
+SYNTH_ODB = $(FLOW_RESULTS)/1_synth.odb
+FLOORPLAN_ODB = $(FLOW_RESULTS)/2_floorplan.odb
+PLACED_ODB = $(FLOW_RESULTS)/3_place.odb
+FLOORPLAN_CHECK = $(FLOW_REPORTS)/check_floorplan.txt
+
+# DONT_USE_CELLS must go on the command line, because the platform sets it.
+# DFFHQx4 has no scan twin, so flops map to DFFHQN and get swapped for SDFH.
+FLOW_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
+
+ORFS = $(MAKE) --no-print-directory --file=$(FLOW_HOME)/Makefile \
+	FLOW_HOME=$(FLOW_HOME) \
+	DESIGN_CONFIG=$(abspath $(FLOW_SOURCE)/config.mk) \
+	WORK_HOME=$(FLOW_BUILD) \
+	FLOW_VARIANT=$(FLOW_VARIANT) \
+	NUM_CORES=$(NUM_CORES) \
+	PYTHON_EXE=$(PYTHON_EXE) \
+	DONT_USE_CELLS='$(FLOW_DONT_USE)'
+
+RTL_FILES = $(shell $(PYTHON_EXE) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null)
+
+SYNTH_INPUTS = design.json $(RTL_FILES) $(FLOW_SOURCE)/synth.tcl \
+	$(FLOW_SOURCE)/siquijor_ifs.sdc $(wildcard constraints/*.sdc)
+FLOORPLAN_INPUTS = $(FLOW_SOURCE)/post_floorplan.tcl $(FLOW_SOURCE)/scan_swap.tcl \
+	$(FLOW_SOURCE)/m7_reserve.tcl $(FLOW_SOURCE)/macro_place.tcl $(FLOW_SOURCE)/pdn.tcl \
+	$(FLOW_SOURCE)/post_pdn.tcl $(FLOW_SOURCE)/flow_checks.tcl
+PLACE_INPUTS = $(FLOW_SOURCE)/scan_stitch.tcl $(FLOW_SOURCE)/pins.tcl $(FLOW_SOURCE)/density_zones.tcl \
+	$(FLOW_SOURCE)/pre_detail_place.tcl \
+	$(FLOW_SOURCE)/report_place.tcl
+CHECK_INPUTS = scripts/check_floorplan.tcl
+
+.PHONY: synth floorplan place check-floorplan check-selftest synth-hier flow-clean FORCE
+
+synth: $(SYNTH_ODB)
+floorplan: $(FLOORPLAN_ODB)
+place: $(PLACED_ODB)
+check-floorplan: $(FLOORPLAN_CHECK)
+
+# CONTENT STAMPS
+# A stamp is rewritten only when the hash of its inputs changes: the stage's
+# scripts, its sections of config.mk and the stamp of the stage before. An
+# edit that leaves every input equal rebuilds nothing.
+config_sections = awk -v wanted='^($(1))$$' '/^\# [A-Z]+$$/ {section = $$2} section ~ wanted' $(FLOW_SOURCE)/config.mk
+
+define content_stamp
+$(FLOW_STAMPS)/$(1).sha256: $(if $(3),$(FLOW_STAMPS)/$(3).sha256) FORCE
+	@mkdir -p $$(@D)
+	@test -n "$(RTL_FILES)" || { echo "design.json lists no RTL files"; exit 1; }
+	@{ sha256sum $(2) && $$(call config_sections,$(4)) && $(if $(3),cat $(FLOW_STAMPS)/$(3).sha256 &&) echo "$(FLOW_DONT_USE)"; } > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "$(1): inputs changed"; fi
+endef
+
+$(eval $(call content_stamp,synth,$(SYNTH_INPUTS),,DESIGN|CORNERS|SYNTHESIS))
+$(eval $(call content_stamp,floorplan,$(FLOORPLAN_INPUTS),synth,FLOORPLAN|ROUTING))
+$(eval $(call content_stamp,place,$(PLACE_INPUTS),floorplan,PLACEMENT))
+$(eval $(call content_stamp,check,$(CHECK_INPUTS),place,ROUTING))
+
+# STAGES
+$(SYNTH_ODB): $(FLOW_STAMPS)/synth.sha256
+	rm -f $@
+	$(ORFS) do-yosys-canonicalize do-yosys do-1_synth
+
+$(FLOORPLAN_ODB): $(FLOW_STAMPS)/floorplan.sha256 $(SYNTH_ODB)
+	rm -f $@
+	$(ORFS) do-floorplan
+
+$(PLACED_ODB): $(FLOW_STAMPS)/place.sha256 $(FLOORPLAN_ODB)
+	rm -f $@
+	$(ORFS) do-place
+
+$(FLOORPLAN_CHECK): $(FLOW_STAMPS)/check.sha256 $(PLACED_ODB)
+	rm -f $@
+	$(ORFS) run RUN_SCRIPT=$(abspath scripts/check_floorplan.tcl) RUN_LOG_NAME_STEM=check_floorplan
+	cp $(FLOW_BUILD)/logs/asap7/siquijor_ifs/$(FLOW_VARIANT)/check_floorplan.log $@
+
+# The floorplan check must fail on a copy of the placed database with one
+# fault of each kind planted, and name every one of them.
+check-selftest: $(PLACED_ODB)
+	$(ORFS) run RUN_SCRIPT=$(abspath $(FLOW_SOURCE)/check_floorplan_faults.tcl) RUN_LOG_NAME_STEM=check_faults
+	! IFS_CHECK_ODB=$(abspath $(FLOW_RESULTS))/check_faults.odb \
+		$(ORFS) run RUN_SCRIPT=$(abspath scripts/check_floorplan.tcl) RUN_LOG_NAME_STEM=check_selftest
+	for item in macro_orientation pin_sides scan_chains m7_reservation; do \
+		grep -q "^FAIL $$item" $(FLOW_BUILD)/logs/asap7/siquijor_ifs/$(FLOW_VARIANT)/check_selftest.log \
+			|| { echo "check_floorplan missed the planted $$item fault"; exit 1; }; \
+	done
+	@echo "check_floorplan fails on every planted fault"
+
+# Cells per unit come from a hierarchical synthesis in a variant of its own.
+synth-hier:
+	$(ORFS) FLOW_VARIANT=hier SYNTH_HIERARCHICAL=1 do-yosys-canonicalize do-yosys
+
+flow-clean:
+	rm -rf $(FLOW_BUILD)/results $(FLOW_BUILD)/logs $(FLOW_BUILD)/objects $(FLOW_BUILD)/reports $(FLOW_BUILD)/stamps
+
+FORCE:

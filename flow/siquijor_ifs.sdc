@@ -1,0 +1,30 @@
+# UNMATCHED OBJECTS
+# The flow fails on any query in the mode SDC that finds nothing, instead of
+# the warning that OpenSTA prints and then ignores.
+foreach command {get_ports get_pins get_cells get_nets get_clocks get_lib_cells} {
+    rename $command ifs_sdc_$command
+    proc $command {args} [format {
+        set found [ifs_sdc_%1$s -quiet {*}$args]
+        if {![llength $found]} {
+            error "SDC query '%1$s $args' matches nothing"
+        }
+        return $found
+    } $command]
+}
+
+set sdc_status [catch {source $::env(IFS_FUNC_SDC)} sdc_error]
+
+foreach command {get_ports get_pins get_cells get_nets get_clocks get_lib_cells} {
+    rename $command {}
+    rename ifs_sdc_$command $command
+}
+if {$sdc_status} {
+    error $sdc_error
+}
+
+# TEST CONTROLS
+# The flow times scan_en and scan_mode as data so that shift paths and the
+# reset bypass get repaired. Sign-off holds them by mode.
+unset_case_analysis [get_ports {scan_en scan_mode}]
+set_input_delay {*}$core_outside -max 375 [get_ports {scan_en scan_mode}]
+set_input_delay {*}$core_outside -min 0 [get_ports {scan_en scan_mode}]
