@@ -1,0 +1,40 @@
+read_db $::env(RESULTS_DIR)/3_place.odb
+set block [ord::get_db_block]
+
+# MACRO TURNED
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        $inst setPlacementStatus PLACED
+        $inst setOrient R90
+        break
+    }
+}
+
+# PIN ON THE WRONG EDGE
+set bterm [$block findBTerm clk]
+set die [$block getDieArea]
+foreach bpin [$bterm getBPins] {
+    foreach box [$bpin getBoxes] {
+        set layer [$box getTechLayer]
+        set width [expr {[$box xMax] - [$box xMin]}]
+        set height [expr {[$box yMax] - [$box yMin]}]
+        odb::dbBox_destroy $box
+        odb::dbBox_create $bpin $layer [expr {[$die xMax] - $height}] 50000 [$die xMax] [expr {50000 + $width}]
+    }
+}
+
+# BROKEN CHAIN
+set scan_in [$block findBTerm {scan_in[1]}]
+foreach iterm [[$scan_in getNet] getITerms] {
+    if {[[$iterm getMTerm] getName] eq "SI"} { $iterm disconnect }
+}
+
+# M7 TRACK OPENED
+foreach obstruction [$block getObstructions] {
+    if {[[[$obstruction getBBox] getTechLayer] getName] eq "M7"} {
+        odb::dbObstruction_destroy $obstruction
+        break
+    }
+}
+
+write_db $::env(RESULTS_DIR)/check_faults.odb
