@@ -88,7 +88,8 @@ set halo 2.0
 set front_zone 10.0
 set front_density 40
 foreach inst [list $ref0_bank0 $ref0_bank1 $ref1_bank0 $ref1_bank1 $source $mask0 $mask1] {
-    set_macro_halo -macro_name [$inst getName] -halo [list $halo $halo $halo $halo]
+    set margin [ord::microns_to_dbu $halo]
+    odb::dbBox_create $inst $margin $margin $margin $margin
     set box [$inst getBBox]
     set lx [ord::dbu_to_microns [$box xMin]]
     set ly [ord::dbu_to_microns [$box yMin]]

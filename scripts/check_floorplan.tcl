@@ -62,7 +62,7 @@ foreach inst $macros {
         set area [$blockage getBBox]
         if {[$blockage getMaxDensity] <= 0 || [$blockage getMaxDensity] >= 100} continue
         if {[$area xMin] <= $front_x && $front_x <= [$area xMax] && [$area yMin] <= [$box yMin] && [$box yMax] <= [$area yMax]
-            && [um [$area dx]] >= 7.9} {
+            && [um [$area getDX]] >= 7.9} {
             set zone_found 1
         }
     }
@@ -86,7 +86,10 @@ set sides {
     scan_* south clk south rst_n south
 }
 set wrong {}
+set signal_ports 0
 foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND}} continue
+    incr signal_ports
     set name [$bterm getName]
     set side ""
     foreach {pattern edge} $sides {
@@ -107,7 +110,7 @@ foreach bterm [$block getBTerms] {
         lappend wrong "clk is not at the middle of the south edge"
     }
 }
-verdict pin_sides [expr {![llength $wrong]}] [expr {[llength $wrong] ? [join [lrange $wrong 0 4] {; }] : "[llength [$block getBTerms]] ports on their edges"}]
+verdict pin_sides [expr {![llength $wrong]}] [expr {[llength $wrong] ? [join [lrange $wrong 0 4] {; }] : "$signal_ports ports on their edges"}]
 
 # SCAN CHAINS
 proc clock_root {inst} {
@@ -163,32 +166,35 @@ proc through_buffers {net} {
     return ""
 }
 
-# The scan element after a net: the one SI pin it reaches, through buffers,
-# or the scan_out port.
+# The scan element after a net: the one SI pin or scan_out port that it
+# reaches through buffers, which repair may have put on the chain.
 proc scan_next {net} {
-    for {set depth 0} {$depth < 8} {incr depth} {
-        if {$net eq "NULL"} { return "" }
-        foreach bterm [$net getBTerms] {
-            if {[string match scan_out* [$bterm getName]]} { return $bterm }
+    set found {}
+    set nets [list $net]
+    for {set depth 0} {$depth < 8 && [llength $nets]} {incr depth} {
+        set next_nets {}
+        foreach net $nets {
+            if {$net eq "NULL"} continue
+            foreach bterm [$net getBTerms] {
+                if {[string match scan_out* [$bterm getName]]} { lappend found [list port $bterm] }
+            }
+            foreach iterm [$net getITerms] {
+                if {![$iterm isInputSignal]} continue
+                set cell [$iterm getInst]
+                set master [[$cell getMaster] getName]
+                if {[string match SDFH* $master] && [[$iterm getMTerm] getName] eq "SI"} {
+                    lappend found [list flop $cell]
+                } elseif {[regexp {^(BUF|HB)} $master]} {
+                    foreach output [$cell getITerms] {
+                        if {[$output isOutputSignal]} { lappend next_nets [$output getNet] }
+                    }
+                }
+            }
         }
-        set next ""
-        set buffer ""
-        foreach iterm [$net getITerms] {
-            if {![$iterm isInputSignal]} continue
-            set master [[[$iterm getInst] getMaster] getName]
-            if {[string match SDFH* $master] && [[$iterm getMTerm] getName] eq "SI"} { lappend next [$iterm getInst] }
-            if {[regexp {^(BUF|HB)} $master]} { lappend buffer [$iterm getInst] }
-        }
-        if {[llength $next] == 1} { return [lindex $next 0] }
-        if {[llength $next] > 1} { return "" }
-        if {[llength $buffer] != 1} { return "" }
-        set cell [lindex $buffer 0]
-        set net ""
-        foreach iterm [$cell getITerms] {
-            if {[$iterm isOutputSignal]} { set net [$iterm getNet] }
-        }
+        set nets $next_nets
     }
-    return ""
+    if {[llength $found] != 1} { return {} }
+    return [lindex $found 0]
 }
 
 set domain {}
@@ -202,13 +208,13 @@ foreach {chain expected} {0 clk 1 clk 2 clk 3 ring_clk} {
         lappend chain_faults "no port scan_in\[$chain\]"
         continue
     }
-    set element [scan_next [$scan_in getNet]]
+    lassign [scan_next [$scan_in getNet]] kind element
     set length 0
     set last ""
-    while {$element ne "" && [string match SDFH* [[$element getMaster] getName]]} {
+    while {$kind eq "flop"} {
         if {[dict exists $seen $element]} {
             lappend chain_faults "chain $chain loops at [$element getName]"
-            set element ""
+            set kind ""
             break
         }
         dict set seen $element $chain
@@ -220,9 +226,9 @@ foreach {chain expected} {0 clk 1 clk 2 clk 3 ring_clk} {
         }
         incr length
         set last $element
-        set element [scan_next [[$element findITerm QN] getNet]]
+        lassign [scan_next [[$element findITerm QN] getNet]] kind element
     }
-    if {$element eq "" || [$element getName] ne "scan_out\[$chain\]"} {
+    if {$kind ne "port" || [$element getName] ne "scan_out\[$chain\]"} {
         lappend chain_faults "chain $chain from scan_in\[$chain\] does not reach scan_out\[$chain\] after $length flops"
     }
     if {$last ne ""} {
@@ -277,8 +283,13 @@ foreach net [$block getNets] {
         foreach box [$swire getWires] {
             if {[$box isVia]} {
                 set shapes {}
-                foreach shape [$box getViaBoxes] {
-                    if {[$shape getTechLayer] eq $m7} { lappend shapes [list [$shape xMin] [$shape xMax]] }
+                set via [$box getTechVia]
+                if {$via eq "NULL"} { set via [$box getBlockVia] }
+                lassign [$box getViaXY] via_x via_y
+                foreach shape [$via getBoxes] {
+                    if {[$shape getTechLayer] eq $m7} {
+                        lappend shapes [list [expr {$via_x + [$shape xMin]}] [expr {$via_x + [$shape xMax]}]]
+                    }
                 }
             } elseif {[$box getTechLayer] eq $m7} {
                 set shapes [list [list [$box xMin] [$box xMax]]]
