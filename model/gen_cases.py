@@ -515,7 +515,7 @@ def case_throughput(name, seed, blocks, passes_per_block, figure_mode):
     return case
 
 
-def case_stalls(name, seed, gap_level, bursts, res_mode):
+def case_stalls(name, seed, gap_level, bursts, res_mode, withheld):
     case = Case(name, seed)
     rng = case.rng
     content = Content(rng)
@@ -540,6 +540,28 @@ def case_stalls(name, seed, gap_level, bursts, res_mode):
     case.wait_cycles(800)
     case.expect_index("res", case.lanes)
     case.res_limit(NO_LIMIT)
+    case.wait_index("res", case.index("res"))
+
+    # single passes that run out of source near their end, with the next windows waiting
+    case.next_phase()
+    blocks = []
+    for beats in withheld:
+        windows, source, phases = content.random_block()
+        block = case.new_block(windows, source)
+        case.send_window(block, 1)
+        case.send_window(block, 0)
+        case.command(encoder_header(1, len(blocks), phases), random_lanes(rng))
+        blocks.append(block)
+    base = case.phase
+    for k, (block, beats) in enumerate(zip(blocks, withheld)):
+        case.phase = base + k
+        case.send_source(block, split=([beats], [base + k + 1]))
+        blocks[k] = case.index("src") - m.SOURCE_BEATS + beats
+    case.phase = base
+    for start in blocks:
+        case.wait_index("src", start)
+        case.wait_cycles(260)
+        case.next_phase()
     case.wait_index("res", case.index("res"))
 
     # random gaps everywhere
@@ -1042,9 +1064,11 @@ def case_ring(name, seed):
 CASES = {
     "workload": lambda: case_throughput("workload", 101, 12, 3, FIGURE_PASS_CYCLES),
     "single": lambda: case_throughput("single", 102, 28, 1, FIGURE_PASS_CYCLES_SINGLE),
-    "stalls_1": lambda: case_stalls("stalls_1", 1, 90, dict(ref=4, src=4, mask=4, cmd=4, res=4, ring=4), 1),
+    "stalls_1": lambda: case_stalls("stalls_1", 1, 90, dict(ref=4, src=4, mask=4, cmd=4, res=4, ring=4), 1,
+                                    (33, 35, 37, 39, 41)),
     "stalls_2": lambda: case_stalls("stalls_2", 2, 40,
-                                    dict(ref=40, src=120, mask=30, cmd=60, res=400, ring=8), 0),
+                                    dict(ref=40, src=120, mask=30, cmd=60, res=400, ring=8), 0,
+                                    (34, 36, 38, 40, 42)),
     "corners": lambda: case_corners("corners", 103),
     "masks": lambda: case_masks("masks", 104),
     "core_reset": lambda: case_core_reset("core_reset", 105),

@@ -619,7 +619,10 @@ module siquijor_ifs_tb;
           ring_done = pending_entry + 1;
         end
         else if (!ring_out_valid) begin
-          if ((pending_flags & RING_MAY_DROP) != 0) probe_verdict = 2;
+          if ((pending_flags & RING_MAY_DROP) != 0) begin
+            probe_verdict = 2;
+            $display("ring word %0d (%04h) was dropped after the ring reset and is sent again", pending_entry, pending_word);
+          end
           else report_error($sformatf("ring word %0d (%04h) did not leave one ring cycle later", pending_entry, pending_word));
         end
         else begin
