@@ -1,4 +1,3 @@
-// Behavioural model of the kit's integrated clock gate, for the unit tests.
 module ICGx1_ASAP7_75t_R (
   input  logic CLK,
   input  logic ENA,

@@ -1,6 +1,4 @@
 #!/usr/bin/env python3
-"""Stimulus and expected output of the filter pipe unit test."""
-
 import argparse
 import os
 import random

@@ -1,4 +1,3 @@
-// Unit testbench of ifs_filter_pipe against filter_pipe_cases.py.
 module filter_pipe_tb;
 
   localparam int PASSES = 52;

@@ -1,6 +1,4 @@
 #!/usr/bin/env python3
-"""Stimulus and expected costs of the lane unit test."""
-
 import argparse
 import os
 import random

@@ -1,4 +1,3 @@
-// Unit testbench of ifs_lane against lane_cases.py.
 module lane_tb;
 
   localparam int PASSES = 40;

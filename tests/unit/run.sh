@@ -1,7 +1,4 @@
 #!/usr/bin/env bash
-# Unit tests of the filter pipe and the lane, each against its own Python
-# reference. Every bench also runs once on a corrupted expectation and must
-# fail there.
 set -uo pipefail
 cd "$(dirname "$0")/../.."
 
