@@ -4,7 +4,9 @@
 foreach command {get_ports get_pins get_cells get_nets get_clocks get_lib_cells} {
     rename $command ifs_sdc_$command
     proc $command {args} [format {
-        set found [ifs_sdc_%1$s -quiet {*}$args]
+        if {[catch {ifs_sdc_%1$s -quiet {*}$args} found]} {
+            error "SDC query '%1$s $args' fails: $found"
+        }
         if {![llength $found]} {
             error "SDC query '%1$s $args' matches nothing"
         }
