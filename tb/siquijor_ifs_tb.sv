@@ -688,6 +688,7 @@ module siquijor_ifs_tb;
       count[stream]++;
     end
     if (total < 0) fatal_error($sformatf("%s: no end mark within %0d entries", path, DEPTH));
+    if (count[S_CTL] == 0 || count[S_RES] == 0) fatal_error($sformatf("%s: no control steps or no results", path));
     $display("case %s: %0d control steps, %0d ref, %0d src, %0d mask, %0d cmd beats, %0d result beats, %0d ring words",
              case_name, count[S_CTL], count[S_REF], count[S_SRC], count[S_MASK], count[S_CMD], count[S_RES],
              count[S_RING]);
