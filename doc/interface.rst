@@ -169,7 +169,8 @@ Bits not listed are ignored. The first wedge lane of a command (type 2, lowest
 lane index) reads its slot in mask macro 0 and the second reads mask macro 1.
 A third or later wedge lane in one command is not evaluated: its cost is
 reported as 0xFFFFFFFF with ``FORCED`` set, its slot is not waited for, and
-``FLAGS.WEDGE3`` is set.
+``FLAGS.WEDGE3`` is set. A wedge lane that ``LANE_ENABLE`` disables keeps its
+place in this order, and its slot is not waited for.
 
 A header beat that arrives before the lane beats of the previous header are
 complete starts a new command, and the incomplete one is dropped. A lane beat
@@ -344,13 +345,16 @@ Ring reset (``ring_rst_n`` low):
 
 - ``ring_out_valid`` is low from the second ``ring_clk`` edge after
   ``ring_rst_n`` falls until ring words flow again. Words that arrive while the
-  ring logic is in reset are dropped.
+  ring logic is in reset are dropped. The node takes words again from the
+  sixth rising edge of ``ring_clk`` after ``ring_rst_n`` rises.
 - The registers return to their reset values, and the node sends the reset
   values of ``LAMBDA`` and ``LANE_ENABLE`` to the core once. Passes that start
   100 ns or more after ``ring_rst_n`` rises use them.
 - After the reset the first word received is taken as a command word, so a
   packet cut by the reset must be sent again whole.
 - The core keeps running. Passes in flight finish with their values.
+  ``PASS_COUNT`` and ``FLAGS`` read 0 until the next status transfer brings
+  the core's values back, within 100 ns.
 
 Scan
 ----
