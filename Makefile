@@ -11,7 +11,7 @@ include flow/flow.mk
 
 # MODEL AND CASES
 model-test:
-	$(PYTHON) -m unittest discover -s tests/model -t . -v
+	$(PYTHON) -m unittest discover -s tests/model -v
 
 cases-check:
 	rm -rf build/cases_check
