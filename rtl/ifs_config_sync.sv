@@ -26,21 +26,20 @@ module ifs_config_sync #(
   logic [LANES+15:0]      ring_config_hold;
   logic                   ring_status_acknowledge;
   logic                   core_config_acknowledge;
-  logic                   core_resend;
   logic                   core_status_toggle;
   logic [16:0]            core_status_hold;
 
   // SYNCHRONIZERS
   logic ring_config_acknowledge;
-  logic ring_resend;
+  logic ring_core_received;
   logic ring_status_request;
   logic core_config_request;
   logic core_status_acknowledge;
 
   ifs_sync #(.WIDTH(3)) u_ring_sync (
     .clk      (ring_clk),
-    .data_in  ({core_config_acknowledge, core_resend, core_status_toggle}),
-    .data_out ({ring_config_acknowledge, ring_resend, ring_status_request})
+    .data_in  ({core_config_acknowledge, config_received, core_status_toggle}),
+    .data_out ({ring_config_acknowledge, ring_core_received, ring_status_request})
   );
 
   ifs_sync #(.WIDTH(2)) u_core_sync (
@@ -50,10 +49,10 @@ module ifs_config_sync #(
   );
 
   // RING: CONFIGURATION SEND
-  // A ring reset sets the dirty flag, so the reset values go out once. The
-  // hold register keeps no reset: a core that is still taking the last word
-  // when the ring resets must see it unchanged.
-  logic ring_resend_seen;
+  // A ring reset sets the dirty flag, so the reset values go out once, and
+  // a core that waits for its values keeps it set. The hold register keeps
+  // no reset: a core that is still taking the last word when the ring
+  // resets must see it unchanged.
   logic ring_config_dirty;
   logic ring_config_load;
 
@@ -63,12 +62,10 @@ module ifs_config_sync #(
     if (ring_reset) begin
       ring_config_toggle <= 1'b0;
       ring_config_dirty <= 1'b1;
-      ring_resend_seen <= 1'b0;
     end else begin
-      ring_resend_seen <= ring_resend;
       if (ring_config_load)
         ring_config_toggle <= ~ring_config_toggle;
-      ring_config_dirty <= (ring_config_dirty && !ring_config_load) || ring_config_written || ring_resend != ring_resend_seen;
+      ring_config_dirty <= (ring_config_dirty && !ring_config_load) || ring_config_written || !ring_core_received;
     end
   end
 
@@ -92,8 +89,9 @@ module ifs_config_sync #(
   // CORE: CONFIGURATION RECEIVE
   // In the first cycle after a core reset a word already waiting is
   // acknowledged and dropped, because the ring may have loaded it before a
-  // write that it could not send while the core was in reset. The resend
-  // toggle then asks for the current values.
+  // write that it could not send while the core was in reset. Until the
+  // next word arrives, config_received low asks the ring for the current
+  // values.
   logic core_flushed;
   logic core_config_new;
 
@@ -102,15 +100,12 @@ module ifs_config_sync #(
   always_ff @(posedge clk) begin
     if (reset) begin
       core_config_acknowledge <= 1'b0;
-      core_resend <= 1'b0;
       core_flushed <= 1'b0;
       config_received <= 1'b0;
     end else begin
       core_flushed <= 1'b1;
       if (core_config_new)
         core_config_acknowledge <= ~core_config_acknowledge;
-      if (!core_flushed)
-        core_resend <= 1'b1;
       if (core_flushed && core_config_new)
         config_received <= 1'b1;
     end
