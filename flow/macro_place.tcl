@@ -8,7 +8,7 @@ set core_uy [ord::dbu_to_microns [$core yMax]]
 proc find_macro {master pattern} {
     set found {}
     foreach inst [[ord::get_db_block] getInsts] {
-        if {[[$inst getMaster] getName] eq $master && [string match $pattern [$inst getName]]} {
+        if {[[$inst getMaster] getName] eq $master && [regexp $pattern [string map {\\ {}} [$inst getName]]]} {
             lappend found $inst
         }
     }
@@ -55,10 +55,10 @@ proc put_macro {inst x y orient direction} {
 # banks of a pair face each other across the channel that holds the pipe's
 # read and horizontal stages. The window loader takes the gap between pairs.
 set loader_gap 22.0
-set ref0_bank0 [find_macro fakeregfile_128x64 u_ref0_bank0*]
-set ref0_bank1 [find_macro fakeregfile_128x64 u_ref0_bank1*]
-set ref1_bank0 [find_macro fakeregfile_128x64 u_ref1_bank0*]
-set ref1_bank1 [find_macro fakeregfile_128x64 u_ref1_bank1*]
+set ref0_bank0 [find_macro fakeregfile_128x64 {^gen_bank\[0\]\.u_ref0\.}]
+set ref0_bank1 [find_macro fakeregfile_128x64 {^gen_bank\[1\]\.u_ref0\.}]
+set ref1_bank0 [find_macro fakeregfile_128x64 {^gen_bank\[0\]\.u_ref1\.}]
+set ref1_bank1 [find_macro fakeregfile_128x64 {^gen_bank\[1\]\.u_ref1\.}]
 set bank_width [macro_width $ref0_bank0]
 set bank_y [expr {$core_uy - [macro_height $ref0_bank0]}]
 set pair_width [expr {($core_ux - $core_lx - $loader_gap) / 2}]
@@ -72,9 +72,9 @@ put_macro $ref1_bank1 [expr {$core_ux - $bank_width}] $bank_y R0 down
 # Side by side in the south-west corner, pin edges east toward the lanes,
 # each with a channel in front of its pins.
 set front_channel 10.0
-set source [find_macro fakeram7_256x32 u_source_ram*]
-set mask0 [find_macro fakeram_256x64 u_mask_ram0*]
-set mask1 [find_macro fakeram_256x64 u_mask_ram1*]
+set source [find_macro fakeram7_256x32 {^u_source_ram\.}]
+set mask0 [find_macro fakeram_256x64 {^gen_mask\[0\]\.u_mask_ram\.}]
+set mask1 [find_macro fakeram_256x64 {^gen_mask\[1\]\.u_mask_ram\.}]
 set x $core_lx
 foreach inst [list $source $mask0 $mask1] {
     put_macro $inst $x $core_ly MY up

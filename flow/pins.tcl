@@ -4,7 +4,7 @@ set die_ux [ord::dbu_to_microns [$die xMax]]
 
 proc macro_box {pattern} {
     foreach inst [[ord::get_db_block] getInsts] {
-        if {[[$inst getMaster] isBlock] && [string match $pattern [$inst getName]]} {
+        if {[[$inst getMaster] isBlock] && [regexp $pattern [string map {\\ {}} [$inst getName]]]} {
             set box [$inst getBBox]
             return [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {ord::dbu_to_microns $value}]
         }
@@ -31,22 +31,22 @@ set clearance 3.0
 # NORTH
 # The reference stream enters over the window loader, between the two pairs
 # of reference banks.
-set ref0_east [lindex [macro_box u_ref0_bank1*] 2]
-set ref1_west [lindex [macro_box u_ref1_bank0*] 0]
+set ref0_east [lindex [macro_box {^gen_bank\[1\]\.u_ref0\.}] 2]
+set ref1_west [lindex [macro_box {^gen_bank\[0\]\.u_ref1\.}] 0]
 set_io_pin_constraint -pin_names [port_names ref_*] \
     -region top:[expr {$ref0_east + $clearance}]-[expr {$ref1_west - $clearance}]
 
 # WEST
 # Source, mask and command ports lie between the south-west macros and the
 # reference banks of the west pair.
-set south_top [lindex [macro_box u_mask_ram0*] 3]
-set north_bottom [lindex [macro_box u_ref0_bank0*] 1]
+set south_top [lindex [macro_box {^gen_mask\[0\]\.u_mask_ram\.}] 3]
+set north_bottom [lindex [macro_box {^gen_bank\[0\]\.u_ref0\.}] 1]
 set_io_pin_constraint -pin_names [port_names {src_* mask_* cmd_*}] \
     -region left:[expr {$south_top + $clearance}]-[expr {$north_bottom - $clearance}]
 
 # EAST
 # Results leave below the east reference bank, next to the result unit.
-set east_bottom [lindex [macro_box u_ref1_bank1*] 1]
+set east_bottom [lindex [macro_box {^gen_bank\[1\]\.u_ref1\.}] 1]
 set_io_pin_constraint -pin_names [port_names res_*] \
     -region right:[expr {$clearance + 10.0}]-[expr {$east_bottom - $clearance}]
 
@@ -55,7 +55,7 @@ set_io_pin_constraint -pin_names [port_names res_*] \
 # lie west of it, the ring and its clock and reset east of it, all clear of
 # the south-west macros.
 set middle [expr {$die_ux / 2}]
-set south_macros_east [lindex [macro_box u_mask_ram1*] 2]
+set south_macros_east [lindex [macro_box {^gen_mask\[1\]\.u_mask_ram\.}] 2]
 set_io_pin_constraint -pin_names clk -region bottom:[expr {$middle - 0.5}]-[expr {$middle + 0.5}]
 set_io_pin_constraint -pin_names [port_names {scan_* rst_n}] \
     -region bottom:[expr {$south_macros_east + 10.0 + $clearance}]-[expr {$middle - 1.0}]

@@ -26,13 +26,15 @@ report_checks -scenes WC -path_delay max -group_path_count 20 -endpoint_path_cou
 report_checks -scenes BC -path_delay min -group_path_count 5 > $reports/place_hold_paths.rpt
 
 # WORST ENDPOINT BY UNIT
-# Registers keep their unit's instance name as a prefix after flattening.
-set units {u_cmd u_window_loader u_source_loader u_mask_loader u_pipe0 u_pipe1 u_broadcast
-    u_stall u_result u_ring_node u_config_sync u_reset_sync u_ring_reset_sync}
-foreach lane [lsort -unique [lmap cell [get_cells -quiet {gen_lane[*]*}] {
-    lindex [regexp -inline {^gen_lane\[[0-9]+\]\.u_lane} [get_full_name $cell]] 0}]] {
-    lappend units $lane
+# Registers keep their unit's instance name as a prefix after flattening, one
+# level deep, or two for a generate block (gen_lane[1].u_lane).
+set units {}
+foreach cell [all_registers -cells] {
+    set name [get_full_name $cell]
+    if {![regexp {^(gen_[^.]+\.[^.]+|[^.]+)\.} $name -> unit]} { set unit "" }
+    if {$unit ne "" && $unit ni $units} { lappend units $unit }
 }
+set units [lsort $units]
 set table [open $reports/place_units.rpt w]
 puts $table [format "%-26s %9s %9s %9s" unit endpoints failing "wns (ps)"]
 foreach unit $units {
