@@ -55,21 +55,56 @@ module ifs_cmd #(
   localparam int COUNT_BITS = $clog2(LANES + 1);
   localparam logic [1:0] TYPE_WEDGE = 2'd2;
 
+  // INPUT REGISTER
+  // A beat is registered before it is looked at, and the register loads
+  // whenever cmd_ready is high, so cmd_valid and cmd_data reach only the
+  // flops and the few gates that decide cmd_ready.
+  logic        beat_valid;
+  logic [63:0] beat;
+
+  always_ff @(posedge clk) begin
+    if (reset)
+      beat_valid <= 1'b0;
+    else
+      beat_valid <= cmd_valid && cmd_ready;
+  end
+
+  always_ff @(posedge clk) begin
+    if (cmd_ready)
+      beat <= cmd_data;
+  end
+
   // COMMAND RECEIVE
-  logic                   transfer;
   logic                   take_header;
   logic                   take_lane;
   logic                   last_lane;
-  logic                   receiving;     // a header has come, lane beats follow
+  logic                   receiving;         // a header has come, lane beats follow
+  logic                   receiving_next;
   logic [COUNT_BITS-1:0]  lane_count;
-  logic                   complete;      // the last lane beat came in the previous cycle
-  logic                   waiting;       // decoded and waiting to start
+  logic [COUNT_BITS-1:0]  lane_count_next;
+  logic                   last_lane_coming;  // the beat taken now completes a command
+  logic                   complete;          // the last lane beat was taken in stage 1
+  logic                   waiting;           // decoded and waiting to start
   logic                   start;
 
-  assign transfer = cmd_valid && cmd_ready;
-  assign take_header = transfer && cmd_data[63];
-  assign take_lane = transfer && !cmd_data[63] && receiving;
+  assign take_header = beat_valid && beat[63];
+  assign take_lane = beat_valid && !beat[63] && receiving;
   assign last_lane = take_lane && lane_count == COUNT_BITS'(LANES - 1);
+
+  always_comb begin
+    receiving_next = receiving;
+    lane_count_next = lane_count;
+    if (take_header) begin
+      receiving_next = 1'b1;
+      lane_count_next = '0;
+    end else if (take_lane) begin
+      lane_count_next = lane_count + 1'b1;
+      if (last_lane)
+        receiving_next = 1'b0;
+    end
+  end
+
+  assign last_lane_coming = cmd_valid && cmd_ready && !cmd_data[63] && receiving_next && lane_count_next == COUNT_BITS'(LANES - 1);
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -78,15 +113,9 @@ module ifs_cmd #(
       complete <= 1'b0;
       waiting <= 1'b0;
     end else begin
+      receiving <= receiving_next;
+      lane_count <= lane_count_next;
       complete <= last_lane;
-      if (take_header) begin
-        receiving <= 1'b1;
-        lane_count <= '0;
-      end else if (take_lane) begin
-        lane_count <= lane_count + 1'b1;
-        if (last_lane)
-          receiving <= 1'b0;
-      end
       if (complete)
         waiting <= 1'b1;
       else if (start)
@@ -94,12 +123,12 @@ module ifs_cmd #(
     end
   end
 
-  // A completed command holds cmd_ready low until it has started.
+  // A command on its way in holds cmd_ready low until it has started.
   always_ff @(posedge clk) begin
     if (reset || reset_early)
       cmd_ready <= 1'b0;
     else
-      cmd_ready <= config_received && !(last_lane || complete || (waiting && !start));
+      cmd_ready <= config_received && !(last_lane_coming || last_lane || complete || (waiting && !start));
   end
 
   // HEADER AND LANE FIELDS
@@ -116,22 +145,22 @@ module ifs_cmd #(
 
   always_ff @(posedge clk) begin
     if (take_header) begin
-      header_new_block <= cmd_data[62];
-      header_tag <= cmd_data[55:48];
-      header_filter_y <= cmd_data[19:18];
-      header_filter_x <= cmd_data[17:16];
-      header_phases <= cmd_data[15:0];
+      header_new_block <= beat[62];
+      header_tag <= beat[55:48];
+      header_filter_y <= beat[19:18];
+      header_filter_x <= beat[17:16];
+      header_phases <= beat[15:0];
     end
   end
 
   for (genvar lane = 0; lane < LANES; lane++) begin : gen_lane_field
     always_ff @(posedge clk) begin
       if (take_lane && lane_count == COUNT_BITS'(lane)) begin
-        lane_dist_index[lane] <= cmd_data[23:22];
-        lane_invert[lane] <= cmd_data[21];
-        lane_slot[lane] <= cmd_data[20:18];
-        lane_type[lane] <= cmd_data[17:16];
-        lane_rate[lane] <= cmd_data[15:0];
+        lane_dist_index[lane] <= beat[23:22];
+        lane_invert[lane] <= beat[21];
+        lane_slot[lane] <= beat[20:18];
+        lane_type[lane] <= beat[17:16];
+        lane_rate[lane] <= beat[15:0];
       end
     end
   end
@@ -170,7 +199,7 @@ module ifs_cmd #(
 
   assign mask_claim = complete ? decode_use : 2'b00;
   assign mask_claim_slot = decode_slot;
-  assign mask_claim_pending = last_lane;
+  assign mask_claim_pending = last_lane_coming || last_lane;
 
   logic [1:0]            waiting_use;
   logic [1:0][2:0]       waiting_slot;
@@ -303,7 +332,7 @@ module ifs_cmd #(
   always_ff @(posedge clk) begin
     if (!reset) begin
       assert (!(complete && waiting));
-      assert (!(take_header && waiting));
+      assert (!(beat_valid && waiting));
     end
   end
 

@@ -37,8 +37,10 @@ module ifs_mask_loader (
   assign push = mask_tvalid && mask_tready;
   assign pop = write_now;
 
+  // The tail entry is free whenever ready is high, so it loads then and
+  // mask_tvalid stays off the enable of its flops.
   always_ff @(posedge clk) begin
-    if (push) begin
+    if (mask_tready) begin
       entry_data[tail] <= mask_tdata;
       entry_dest[tail] <= mask_tdest;
       entry_last[tail] <= mask_tlast;
@@ -84,7 +86,7 @@ module ifs_mask_loader (
   logic [15:0]      loaded_next;
   logic [15:0][1:0] users;
   logic [15:0][1:0] users_next;
-  logic [15:0]      blocked_next;
+  logic [15:0]      claim_hit;
 
   always_comb begin
     loaded_next = loaded;
@@ -93,12 +95,12 @@ module ifs_mask_loader (
     if (push && expect_first)
       loaded_next[mask_tdest] = 1'b0;
     for (int slot = 0; slot < 16; slot++) begin
+      claim_hit[slot] = claim[slot / 8] && claim_slot[slot / 8] == 3'(slot % 8);
       users_next[slot] = users[slot];
-      if (claim[slot / 8] && claim_slot[slot / 8] == 3'(slot % 8))
+      if (claim_hit[slot])
         users_next[slot] = users_next[slot] + 1'b1;
       if (release_valid[slot / 8] && release_slot[slot / 8] == 3'(slot % 8))
         users_next[slot] = users_next[slot] - 1'b1;
-      blocked_next[slot] = loaded_next[slot] && users_next[slot] != 0;
     end
   end
 
@@ -116,19 +118,31 @@ module ifs_mask_loader (
   // A beat that opens a mask may be taken only if its slot is free of users
   // in the next cycle. Its destination is seen while it waits with ready
   // low, and AXI4-Stream keeps it unchanged until it is taken. While no slot
-  // is blocked, any beat may come.
-  logic space;
-  logic all_free;
-  logic admit;
+  // is blocked, any beat may come. The blocked set is taken wide to keep the
+  // path short: a last beat at the queue head counts as written, and a
+  // release in this cycle as not yet done.
+  logic [15:0] loading_done;
+  logic [15:0] blocked;
+  logic        space;
+  logic        all_free;
+  logic        admit;
+
+  always_comb begin
+    loading_done = '0;
+    if (entries != 0 && entry_last[head])
+      loading_done[head_dest] = 1'b1;
+    for (int slot = 0; slot < 16; slot++)
+      blocked[slot] = (loaded[slot] || loading_done[slot]) && (users[slot] != 0 || claim_hit[slot]);
+  end
 
   assign space = entries - pop + mask_tready <= 1;
-  assign all_free = blocked_next == '0 && !claim_pending;
+  assign all_free = blocked == '0 && !claim_pending;
 
   always_comb begin
     if (push)
       admit = !mask_tlast || all_free;
     else if (expect_first)
-      admit = all_free || (mask_tvalid && !claim_pending && !blocked_next[mask_tdest]);
+      admit = all_free || (mask_tvalid && !claim_pending && !blocked[mask_tdest]);
     else
       admit = 1'b1;
   end
@@ -145,7 +159,7 @@ module ifs_mask_loader (
     if (!reset) begin
       assert (!(push && expect_first && loaded[mask_tdest] && users[mask_tdest] != 0));
       for (int slot = 0; slot < 16; slot++) begin
-        assert (!(claim[slot / 8] && claim_slot[slot / 8] == 3'(slot % 8) && users[slot] == 2'd3));
+        assert (!(claim_hit[slot] && users[slot] == 2'd3));
         assert (!(release_valid[slot / 8] && release_slot[slot / 8] == 3'(slot % 8) && users[slot] == 2'd0));
       end
     end

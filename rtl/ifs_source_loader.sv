@@ -36,8 +36,10 @@ module ifs_source_loader (
   assign push = src_tvalid && src_tready;
   assign pop = write && word_select;
 
+  // The tail entry is free whenever ready is high, so it loads then and
+  // src_tvalid stays off the enable of its flops.
   always_ff @(posedge clk) begin
-    if (push) begin
+    if (src_tready) begin
       entry_data[tail] <= src_tdata;
       entry_last[tail] <= src_tlast;
     end

@@ -30,8 +30,10 @@ module ifs_window_loader (
 
   assign push = ref_tvalid && ref_tready;
 
+  // The beat register loads whenever ready is high, because ready promises
+  // that it is free. This keeps ref_tvalid off the enable of 120 flops.
   always_ff @(posedge clk) begin
-    if (push) begin
+    if (ref_tready) begin
       beat_data <= ref_tdata[119:0];
       beat_last <= ref_tlast;
     end

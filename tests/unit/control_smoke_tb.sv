@@ -241,9 +241,29 @@ module control_smoke_tb;
     end
   end
 
+  // KNOWN OUTPUTS
+  // Once the resets have acted, no output may be unknown in this four-state
+  // simulation, and res_data must be known with every beat. The reduction
+  // stands in for $isunknown, which Icarus gets wrong on a concatenation.
+  logic outputs_checked = 1'b0;
+
+  always @(negedge clk) begin
+    if (outputs_checked && (^{ref_tready, src_tready, mask_tready, cmd_ready, res_valid, ring_out_valid, scan_out}) === 1'bx) begin
+      errors++;
+      $display("FAIL at %0t ps: a control output is unknown: %b %b %b %b %b %b %b", $time, ref_tready, src_tready, mask_tready, cmd_ready, res_valid, ring_out_valid, scan_out);
+    end
+    if (outputs_checked && res_valid && (^res_data) === 1'bx) begin
+      errors++;
+      $display("FAIL at %0t ps: res_data is unknown with res_valid", $time);
+    end
+  end
+
   // SEQUENCE
   initial begin
-    repeat (10)
+    repeat (4)
+      @(posedge ring_clk);
+    outputs_checked = 1'b1;
+    repeat (2)
       @(posedge clk);
     rst_n = 1'b1;
     ring_rst_n = 1'b1;
