@@ -16,17 +16,20 @@ module ifs_window_loader (
   output logic [3:0]      full             // reference r, buffer b at bit 2r + b
 );
 
+  localparam int WINDOW_BEATS = 46;
+
   // INPUT REGISTER
-  logic       write_now;
-  logic [1:0] write_buffer;          // next buffer of each reference
-  logic [5:0] beat_index;
-  logic       buffer_select;
   logic         push;
   logic         beat_valid;
   logic [119:0] beat_data;
   logic         beat_last;
   logic         expect_first;        // the next beat starts a window
+  logic [5:0]   push_index;          // beats of the window taken so far
   logic         window_reference;
+  logic         write_now;
+  logic [1:0]   write_buffer;        // next buffer of each reference
+  logic [5:0]   beat_index;
+  logic         buffer_select;
 
   assign push = ref_tvalid && ref_tready;
 
@@ -43,14 +46,17 @@ module ifs_window_loader (
     if (reset) begin
       beat_valid <= 1'b0;
       expect_first <= 1'b1;
+      push_index <= '0;
       window_reference <= 1'b0;
     end else begin
       if (push)
         beat_valid <= 1'b1;
       else if (write_now)
         beat_valid <= 1'b0;
-      if (push)
+      if (push) begin
         expect_first <= ref_tlast;
+        push_index <= ref_tlast ? 6'd0 : push_index + 1'b1;
+      end
       if (push && expect_first)
         window_reference <= ref_tuser;
     end
@@ -136,17 +142,33 @@ module ifs_window_loader (
   end
 
   // READY
-  // A beat taken now is written next cycle unless it opens a window for a
-  // reference whose next buffer is still in use. Without looking at
-  // ref_tuser, ready stays high after a possible first beat only when both
-  // references have a free buffer.
+  // ref_tready must not wait on ref_tuser, so a beat that may open a window
+  // is let in without a look only while both references have a free buffer.
+  // Otherwise ready stays low, the reference of the waiting beat is
+  // registered, and ready rises once that reference has a free buffer;
+  // AXI4-Stream keeps the beat unchanged until it is taken. The beat after
+  // beat 45 is taken to open a window.
+  logic observed_waiting;              // a beat was offered and not taken
+  logic observed_reference;
+  logic register_free_next;
+  logic first_may_come;
   logic ready_next;
+
+  always_ff @(posedge clk) begin
+    observed_waiting <= ref_tvalid && !ref_tready;
+    observed_reference <= ref_tuser;
+  end
+
+  assign register_free_next = !(beat_valid && !write_now);
+  assign first_may_come = writable_next[0] && writable_next[1];
 
   always_comb begin
     if (ref_tready)
-      ready_next = !expect_first || (writable_next[0] && writable_next[1]);
+      ready_next = expect_first || push_index == 6'(WINDOW_BEATS - 1) ? first_may_come : 1'b1;
+    else if (expect_first)
+      ready_next = register_free_next && (first_may_come || (observed_waiting && writable_next[observed_reference]));
     else
-      ready_next = !(beat_valid && !write_now);
+      ready_next = register_free_next;
   end
 
   always_ff @(posedge clk) begin
@@ -160,6 +182,7 @@ module ifs_window_loader (
   always_ff @(posedge clk) begin
     if (!reset) begin
       assert (!(push && beat_valid && !write_now));
+      assert (!(push && expect_first && full[{ref_tuser, write_buffer[ref_tuser]}]));
       assert (!(release_now && write_now && buffer_select == read_buffer_held));
     end
   end
