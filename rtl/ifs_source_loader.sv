@@ -102,12 +102,29 @@ module ifs_source_loader (
   // READY
   // Ready is never high in two cycles in a row, so at most one beat is taken
   // every second cycle, and it rises only when a queue entry is sure to be
-  // free.
+  // free. The first beat of a block also waits until its half is free.
+  logic [5:0] push_index;          // beats of the block taken so far
+  logic       push_half;           // half that the next block goes to
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      push_index <= '0;
+      push_half <= 1'b0;
+    end else if (push) begin
+      if (src_tlast) begin
+        push_index <= '0;
+        push_half <= ~push_half;
+      end else begin
+        push_index <= push_index + 1'b1;
+      end
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (reset || reset_early)
       src_tready <= 1'b0;
     else
-      src_tready <= !src_tready && entries - pop <= 1;
+      src_tready <= !src_tready && entries - pop <= 1 && (push_index != 0 || !complete[push_half]);
   end
 
   // CHECKS
