@@ -65,7 +65,6 @@ module ifs_window_loader (
   // BANK WRITES
   // Beat k of a window goes to address 64 * buffer + k in both banks of its
   // reference: six samples to bank 0 and six to bank 1.
-
   assign buffer_select = write_buffer[window_reference];
   assign write_now = beat_valid && !full[{window_reference, buffer_select}];
   assign write = write_now ? (window_reference ? 2'b10 : 2'b01) : 2'b00;
@@ -115,9 +114,9 @@ module ifs_window_loader (
   assign release_now = read_valid_last && read_seen && read_buffer_last != read_buffer_held;
 
   // BUFFER STATE
-  logic [3:0]      full_next;
-  logic [1:0]      write_buffer_next;
-  logic [1:0]      writable_next;
+  logic [3:0] full_next;
+  logic [1:0] write_buffer_next;
+  logic [1:0] writable_next;
 
   always_comb begin
     full_next = full;
