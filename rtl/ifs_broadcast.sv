@@ -162,21 +162,18 @@ module ifs_broadcast #(
 
   // SOURCE HALF RELEASE
   // The first read of a new sub-block goes to the other half, and the old
-  // half returns to the loader then.
-  logic source_seen;
+  // half returns to the loader then. The first sub-block after a reset
+  // reads half 0, which releases nothing.
   logic source_half_last;
 
   always_ff @(posedge stage_clk) begin
-    if (reset) begin
-      source_seen <= 1'b0;
+    if (reset)
       source_half_last <= 1'b0;
-    end else if (source_read) begin
-      source_seen <= 1'b1;
+    else if (source_read)
       source_half_last <= read_half;
-    end
   end
 
-  assign source_release = source_read && source_seen && read_half != source_half_last;
+  assign source_release = source_read && read_half != source_half_last;
   assign source_release_half = source_half_last;
 
   // SOURCE WAIT

@@ -88,8 +88,8 @@ module ifs_window_loader (
 
   // BUFFER RELEASE
   // The pipes read one buffer per sub-block. Their first read of the other
-  // buffer means that the last read of the old one has been issued.
-  logic read_seen;
+  // buffer means that the last read of the old one has been issued. The
+  // first sub-block after a reset reads buffer 0, which releases nothing.
   logic read_valid_last;
   logic read_buffer_last;
   logic read_buffer_held;
@@ -98,20 +98,17 @@ module ifs_window_loader (
   always_ff @(posedge clk) begin
     if (reset) begin
       read_valid_last <= 1'b0;
-      read_seen <= 1'b0;
       read_buffer_last <= 1'b0;
       read_buffer_held <= 1'b0;
     end else begin
       read_valid_last <= read_valid;
       read_buffer_last <= read_buffer;
-      if (read_valid_last) begin
-        read_seen <= 1'b1;
+      if (read_valid_last)
         read_buffer_held <= read_buffer_last;
-      end
     end
   end
 
-  assign release_now = read_valid_last && read_seen && read_buffer_last != read_buffer_held;
+  assign release_now = read_valid_last && read_buffer_last != read_buffer_held;
 
   // BUFFER STATE
   logic [3:0] full_next;
