@@ -156,10 +156,22 @@ module ifs_result #(
   end
 
   // PASS COUNTER
+  // The last beat's transfer is registered before the increment, because
+  // res_ready arrives late in the cycle and the carry chain does not fit
+  // behind it.
+  logic last_taken;
+
+  always_ff @(posedge clk) begin
+    if (reset)
+      last_taken <= 1'b0;
+    else
+      last_taken <= res_valid && res_ready && res_data[40];
+  end
+
   always_ff @(posedge clk) begin
     if (reset)
       pass_count <= '0;
-    else if (res_valid && res_ready && res_data[40])
+    else if (last_taken)
       pass_count <= pass_count + 1'b1;
   end
 
