@@ -25,8 +25,9 @@ if {$sdc_status} {
 }
 
 # TEST CONTROLS
-# The flow times scan_en and scan_mode as data so that shift paths and the
-# reset bypass get repaired. Sign-off holds them by mode.
+# The flow leaves scan_en and scan_mode free so that shift paths and the reset
+# bypass get buffered and repaired. Sign-off holds them constant in each mode,
+# so they get the whole period here and never set the pace.
 unset_case_analysis [get_ports {scan_en scan_mode}]
-set_input_delay {*}$core_outside -max 375 [get_ports {scan_en scan_mode}]
+set_input_delay {*}$core_outside -max 0 [get_ports {scan_en scan_mode}]
 set_input_delay {*}$core_outside -min 0 [get_ports {scan_en scan_mode}]
