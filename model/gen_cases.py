@@ -327,6 +327,8 @@ class Case:
         self.unbound = waiting
 
     def command(self, header, lanes, filler=False):
+        if len(lanes) != self.lanes:
+            raise ValueError(f"{self.name}: a command of {len(lanes)} lanes for a {self.lanes}-lane bench")
         self.tag = (self.tag + 1) & 0xFF
         header.tag = self.tag
         fill = self.rng.getrandbits(64) if filler else 0
@@ -453,10 +455,19 @@ def entry_line(stream, segment, phase, flags, aux, payload):
 
 # LANE CHOICES
 
+def blend_lane(rng, kind):
+    if kind == m.TYPE_AVERAGE:
+        return m.Lane(m.TYPE_AVERAGE, rng.randrange(40, 400))
+    return m.Lane(m.TYPE_DISTANCE, rng.randrange(200, 900), dist_index=rng.randrange(4),
+                  invert=rng.randrange(2))
+
+
 def encoder_lanes(rng, pass_index, codebook_slots=8):
-    lanes = [m.Lane(m.TYPE_AVERAGE, rng.randrange(40, 400)),
-             m.Lane(m.TYPE_DISTANCE, rng.randrange(200, 900), dist_index=rng.randrange(4),
-                    invert=rng.randrange(2))]
+    # The last lane is a wedge on even passes and a difference lane on odd ones. The first lane
+    # alternates so that four passes in a row pair average and distance weights with both.
+    first = int(pass_index % 4 in (1, 2))
+    kinds = (m.TYPE_AVERAGE, m.TYPE_DISTANCE)
+    lanes = [blend_lane(rng, kinds[(first + k) % 2]) for k in range(m.LANES - 1)]
     if pass_index % 2 == 0:
         lanes.append(m.Lane(m.TYPE_WEDGE, rng.randrange(600, 2000), invert=rng.randrange(2),
                             slot=rng.randrange(codebook_slots)))
@@ -609,7 +620,6 @@ def case_corners(name, seed):
     pairs += [(3, 0), (0, 3), (3, 1), (1, 3), (3, 2), (2, 3), (3, 3)]
     phase_fields = [rng.sample(range(16), 16) for _ in range(4)]
     type_cycle = [(kind, invert) for kind in range(4) for invert in range(2)]
-    lane_number = 0
     block_sizes = (3, 3, 3, 3, 2, 2)
     number = 0
     for size in block_sizes:
@@ -622,14 +632,11 @@ def case_corners(name, seed):
                               phase_y1=phase_fields[0][number], phase_x1=phase_fields[1][number],
                               phase_y0=phase_fields[2][number], phase_x0=phase_fields[3][number])
             lanes = []
-            wedges = 0
-            for _ in range(case.lanes):
-                kind, invert = type_cycle[lane_number % len(type_cycle)]
-                lane_number += 1
-                if kind == m.TYPE_WEDGE:
-                    wedges += 1
+            for lane in range(case.lanes):
+                # each lane walks the whole cycle, one step ahead of the lane before it
+                kind, invert = type_cycle[(number + lane) % len(type_cycle)]
                 slot = rng.randrange(4) if kind == m.TYPE_WEDGE else rng.randrange(4, 8)
-                lanes.append(m.Lane(kind, rng.randrange(0, 3000), dist_index=lane_number % 4,
+                lanes.append(m.Lane(kind, rng.randrange(0, 3000), dist_index=(number + 2 * lane) % 4,
                                     invert=invert, slot=slot))
             case.command(header, lanes, filler=True)
             number += 1
@@ -640,12 +647,10 @@ def case_corners(name, seed):
     extreme_source = [[rng.choice((0, 1023, rng.randrange(1024))) for _ in range(16)] for _ in range(16)]
     sharp = dict(filter_y=2, filter_x=2, phase_y1=8, phase_x1=8, phase_y0=8, phase_x0=8)
     extreme_lanes = [
-        [m.Lane(m.TYPE_AVERAGE, 10), m.Lane(m.TYPE_DISTANCE, 20, dist_index=3),
-         m.Lane(m.TYPE_DIFFERENCE, 30)],
-        [m.Lane(m.TYPE_WEDGE, 10, slot=0), m.Lane(m.TYPE_WEDGE, 20, slot=0),
-         m.Lane(m.TYPE_DISTANCE, 30, dist_index=3, invert=1)],
-        [m.Lane(m.TYPE_DIFFERENCE, 10, invert=1), m.Lane(m.TYPE_WEDGE, 20, slot=2),
-         m.Lane(m.TYPE_AVERAGE, 30)],
+        [m.Lane(m.TYPE_AVERAGE, 10), m.Lane(m.TYPE_DISTANCE, 20, dist_index=3)],
+        [m.Lane(m.TYPE_WEDGE, 10, slot=0), m.Lane(m.TYPE_WEDGE, 20, slot=0)],
+        [m.Lane(m.TYPE_DIFFERENCE, 10), m.Lane(m.TYPE_DISTANCE, 20, dist_index=3, invert=1)],
+        [m.Lane(m.TYPE_DIFFERENCE, 10, invert=1), m.Lane(m.TYPE_WEDGE, 20, slot=2)],
     ]
     for k, pair in enumerate(((high, high), (high, low), (low, high), (low, low))):
         block = case.new_block(list(pair), extreme_source)
@@ -653,26 +658,23 @@ def case_corners(name, seed):
         for p, lanes in enumerate(extreme_lanes):
             case.command(m.Header(new_block=int(p == 0), **sharp), lanes)
 
-    # ties, third wedge lane, stray and cut commands
+    # ties, a lone wedge lane in lane 1, stray and cut commands
     windows, source, phases = content.random_block()
     block = case.new_block(windows, source)
     case.send_block(block)
     header = encoder_header(1, 0, phases)
     case.stray_lane(m.Lane(m.TYPE_WEDGE, 5, slot=7))
-    case.truncated_command(encoder_header(1, 1, phases), [m.Lane(m.TYPE_AVERAGE, 1)])
+    case.truncated_command(encoder_header(1, 1, phases), [m.Lane(m.TYPE_AVERAGE, 1)] * (case.lanes - 1))
     case.command(header, [m.Lane(m.TYPE_AVERAGE, 100) for _ in range(case.lanes)])
-    case.command(encoder_header(0, 1, phases),
-                 [m.Lane(m.TYPE_AVERAGE, 900), m.Lane(m.TYPE_AVERAGE, 100), m.Lane(m.TYPE_AVERAGE, 100)])
-    case.command(encoder_header(0, 2, phases),
-                 [m.Lane(m.TYPE_WEDGE, 0, slot=1), m.Lane(m.TYPE_WEDGE, 0, slot=0),
-                  m.Lane(m.TYPE_AVERAGE, 0)])
-    case.command(encoder_header(0, 3, phases),
-                 [m.Lane(m.TYPE_WEDGE, 300, slot=2), m.Lane(m.TYPE_WEDGE, 200, slot=3),
-                  m.Lane(m.TYPE_WEDGE, 100, slot=7)])
+    case.command(encoder_header(0, 1, phases), [m.Lane(m.TYPE_AVERAGE, 900), m.Lane(m.TYPE_AVERAGE, 100)])
+    case.command(encoder_header(0, 2, phases), [m.Lane(m.TYPE_WEDGE, 0, slot=1), m.Lane(m.TYPE_WEDGE, 0, slot=0)])
+    case.command(encoder_header(0, 3, phases), [m.Lane(m.TYPE_AVERAGE, 0), m.Lane(m.TYPE_WEDGE, 0, slot=1)])
+    case.command(encoder_header(0, 4, phases),
+                 [m.Lane(m.TYPE_WEDGE, 300, slot=2), m.Lane(m.TYPE_WEDGE, 200, slot=3, invert=1)])
     case.wait_index("res", case.index("res"))
     case.wait_ns(RING_SETTLE_NS)
     case.next_phase()
-    case.ring_read(m.REG_FLAGS, expect=1)
+    case.ring_read(m.REG_FLAGS, expect=0)
     case.ring_read(m.REG_PASS_COUNT, expect=case.pass_count())
 
     # saturated costs
@@ -683,27 +685,31 @@ def case_corners(name, seed):
     case.send_block(block)
     probe = m.Header(new_block=1, filter_y=1, filter_x=0, phase_y0=phases[0][0], phase_x0=phases[0][1],
                      phase_y1=phases[1][0], phase_x1=phases[1][1])
-    probe_lanes = [m.Lane(m.TYPE_AVERAGE), m.Lane(m.TYPE_DISTANCE, dist_index=1),
-                   m.Lane(m.TYPE_DIFFERENCE)]
-    satds = m.evaluate_pass(block.windows, block.source, probe, probe_lanes, None, 0xFFFF, 7).satd
-    edge = [(m.COST_MAX - 256 * s) // 0xFFFF for s in satds]
+    probe_lanes = [m.Lane(m.TYPE_DISTANCE, dist_index=1), m.Lane(m.TYPE_DIFFERENCE)]
+    satds = m.evaluate_pass(block.windows, block.source, probe, probe_lanes, None, 0xFFFF,
+                            m.reset_lane_enable()).satd
+    edge = [min((m.COST_MAX - 256 * s) // 0xFFFF, 0xFFFF) for s in satds]
+    more = m.Header(**{**probe.__dict__, "new_block": 0})
     case.command(probe, [m.Lane(l.kind, 0xFFFF, l.dist_index) for l in probe_lanes])
-    case.command(m.Header(**{**probe.__dict__, "new_block": 0}),
-                 [m.Lane(l.kind, min(edge[k], 0xFFFF), l.dist_index) for k, l in enumerate(probe_lanes)])
-    case.command(m.Header(**{**probe.__dict__, "new_block": 0}),
+    case.command(more, [m.Lane(l.kind, edge[k], l.dist_index) for k, l in enumerate(probe_lanes)])
+    case.command(m.Header(**more.__dict__),
                  [m.Lane(l.kind, min(edge[k] + 1, 0xFFFF), l.dist_index) for k, l in enumerate(probe_lanes)])
-    case.command(m.Header(**{**probe.__dict__, "new_block": 0}),
-                 [m.Lane(probe_lanes[0].kind, 0xFFFF), m.Lane(probe_lanes[1].kind, 0xFFFF, 1),
-                  m.Lane(probe_lanes[2].kind, min(edge[2], 0xFFFF))])
-    case.command(m.Header(**{**probe.__dict__, "new_block": 0}),
-                 [m.Lane(probe_lanes[0].kind, 0), m.Lane(probe_lanes[1].kind, 0, 1),
-                  m.Lane(probe_lanes[2].kind, 0)])
+    case.command(m.Header(**more.__dict__),
+                 [m.Lane(m.TYPE_DISTANCE, 0xFFFF, 1), m.Lane(m.TYPE_DIFFERENCE, edge[1])])
+    case.command(m.Header(**more.__dict__),
+                 [m.Lane(m.TYPE_DISTANCE, edge[0], 1), m.Lane(m.TYPE_DIFFERENCE, 0xFFFF)])
+    case.command(m.Header(**more.__dict__), [m.Lane(m.TYPE_DISTANCE, 0, 1), m.Lane(m.TYPE_DIFFERENCE, 0)])
 
-    # disabled lanes
-    for enable in (0b011, 0b000, 0b110, 0b101):
+    # a disabled lane ties with a saturated one and wins
+    case.wait_index("res", case.index("res"))
+    case.change_ring([(m.REG_LANE_ENABLE, 0b10)])
+    case.command(m.Header(**more.__dict__), [m.Lane(m.TYPE_DISTANCE, 0xFFFF, 1), m.Lane(m.TYPE_DIFFERENCE, 0xFFFF)])
+
+    # disabled lanes, and a disabled wedge lane on an empty slot that keeps its place
+    for enable in (0b01, 0b00, 0b10, 0b11):
         case.wait_index("res", case.index("res"))
         writes = [(m.REG_LANE_ENABLE, enable)]
-        if enable == 0b011:
+        if enable == 0b01:
             writes.append((m.REG_LAMBDA, 0x0040))
         case.change_ring(writes)
         windows, source, phases = content.random_block()
@@ -711,8 +717,8 @@ def case_corners(name, seed):
         case.send_block(block)
         case.command(encoder_header(1, enable, phases), encoder_lanes(rng, enable, 4))
         case.command(encoder_header(0, enable + 1, phases),
-                     [m.Lane(m.TYPE_WEDGE, 50, slot=2), m.Lane(m.TYPE_WEDGE, 60, slot=3),
-                      m.Lane(m.TYPE_AVERAGE, 70)])
+                     [m.Lane(m.TYPE_WEDGE, 50, slot=2 if enable & 1 else 5),
+                      m.Lane(m.TYPE_WEDGE, 60, slot=3 if enable & 2 else 6)])
     case.wait_index("res", case.index("res"))
     case.wait_ns(RING_SETTLE_NS)
     case.next_phase()
@@ -728,10 +734,8 @@ def case_masks(name, seed):
     case.timeout(4000, 200000)
     base = wedge_codebook()
     def wedge_pair(slot0, slot1, new_block):
-        r = [rng.randrange(100, 900) for _ in range(3)]
-        lanes = [m.Lane(m.TYPE_WEDGE, r[0], slot=slot0, invert=rng.randrange(2)),
-                 m.Lane(m.TYPE_WEDGE, r[1], slot=slot1, invert=rng.randrange(2)),
-                 m.Lane(m.TYPE_AVERAGE, r[2])]
+        lanes = [m.Lane(m.TYPE_WEDGE, rng.randrange(100, 900), slot=slot0, invert=rng.randrange(2)),
+                 m.Lane(m.TYPE_WEDGE, rng.randrange(100, 900), slot=slot1, invert=rng.randrange(2))]
         return m.Header(new_block=new_block, filter_y=rng.randrange(3), filter_x=rng.randrange(3),
                         phase_y0=rng.randrange(16), phase_x0=rng.randrange(16),
                         phase_y1=rng.randrange(16), phase_x1=rng.randrange(16)), lanes
@@ -841,7 +845,7 @@ def case_core_reset(name, seed):
     case.send_window(case.new_block(c_windows, c_source), 0)
     for p in range(3):
         lanes = encoder_lanes(rng, 0)
-        lanes[2].slot = 1
+        lanes[-1].slot = 1
         case.command(encoder_header(int(p == 0), p, a_phases), lanes)
     case.send_mask(0, 1, codebook[5])
     case.command(encoder_header(1, 1, b_phases), encoder_lanes(rng, 1))
@@ -888,7 +892,7 @@ def case_core_reset(name, seed):
     case.core_reset_assert()
     case.next_phase()
     case.ring_write(m.REG_LAMBDA, 0x00AA)
-    case.ring_write(m.REG_LANE_ENABLE, 0b110)
+    case.ring_write(m.REG_LANE_ENABLE, 0b10)
     case.wait_ring()
     case.wait_ns(RING_SETTLE_NS)
     case.core_reset_release()
@@ -900,14 +904,13 @@ def case_core_reset(name, seed):
     block_f = case.new_block(f_windows, f_source)
     case.send_block(block_f, order=(1, 0))
     case.command(encoder_header(0, 0, f_phases),
-                 [m.Lane(m.TYPE_DIFFERENCE, 500), m.Lane(m.TYPE_WEDGE, 300, slot=3),
-                  m.Lane(m.TYPE_WEDGE, 400, slot=6)])
+                 [m.Lane(m.TYPE_WEDGE, 300, slot=3), m.Lane(m.TYPE_WEDGE, 400, slot=6)])
     case.command(encoder_header(0, 2, f_phases), encoder_lanes(rng, 1, 4))
     g_windows, g_source, g_phases = content.random_block()
     block_g = case.new_block(g_windows, g_source)
     case.send_block(block_g)
     lanes = encoder_lanes(rng, 2)
-    lanes[2].slot = 3
+    lanes[-1].slot = 3
     case.command(encoder_header(1, 3, g_phases), lanes)
     case.wait_index("res", case.index("res"))
     case.wait_ns(RING_SETTLE_NS)
@@ -927,7 +930,7 @@ def case_ring_reset(name, seed):
     load_codebook(case, wedge_codebook())
 
     case.ring_write(m.REG_LAMBDA, 0x0123)
-    case.ring_write(m.REG_LANE_ENABLE, 0b101)
+    case.ring_write(m.REG_LANE_ENABLE, 0b10)
     case.settle_ring_values()
     first_pass = len(case.passes)
     for b in range(3):
@@ -962,7 +965,7 @@ def case_ring_reset(name, seed):
 
     # values written after the reset
     case.wait_index("res", case.index("res"))
-    case.change_ring([(m.REG_LAMBDA, 0x0300), (m.REG_LANE_ENABLE, 0b011)])
+    case.change_ring([(m.REG_LAMBDA, 0x0300), (m.REG_LANE_ENABLE, 0b01)])
     windows, source, phases = content.random_block()
     block = case.new_block(windows, source)
     case.send_block(block)
@@ -1036,7 +1039,7 @@ def case_ring(name, seed):
         case.command(encoder_header(int(p == 0), p + 3, phases), encoder_lanes(rng, p))
     case.wait_index("res", case.passes[first_pass].res_start + 1)
     case.next_phase()
-    case.ring_write(m.REG_LANE_ENABLE, 0b101)
+    case.ring_write(m.REG_LANE_ENABLE, 0b01)
     case.ambiguous_from(first_pass + 1)
     case.settle_ring_values()
     windows, source, phases = content.random_block()
@@ -1050,7 +1053,7 @@ def case_ring(name, seed):
     case.change_ring([(m.REG_LANE_ENABLE, 0)])
     case.command(encoder_header(0, 2, phases), encoder_lanes(rng, 0))
     case.wait_index("res", case.index("res"))
-    case.change_ring([(m.REG_LANE_ENABLE, 0b111)])
+    case.change_ring([(m.REG_LANE_ENABLE, 0b11)])
     case.command(encoder_header(0, 3, phases), encoder_lanes(rng, 1))
     case.wait_index("res", case.index("res"))
     case.wait_ns(RING_SETTLE_NS)

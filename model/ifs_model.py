@@ -1,6 +1,6 @@
 from dataclasses import dataclass, field
 
-LANES = 3
+LANES = 2
 BLOCK = 16
 WINDOW = 23
 TAPS = 8

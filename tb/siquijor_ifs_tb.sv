@@ -3,7 +3,7 @@ module siquijor_ifs_tb;
   timeunit 1ns;
   timeprecision 1ps;
 
-  localparam int LANES = 3;
+  localparam int LANES = 2;
   localparam int DEPTH = 16384;
   localparam int STREAMS = 7;
   localparam int MAX_ERRORS = 20;

@@ -66,7 +66,8 @@ class CaseFiles(unittest.TestCase):
                     self.check_result([e["payload"] & ((1 << 64) - 1) for e in result])
                     if result[0]["flags"] & g.RES_ALT:
                         self.check_result([e["payload"] >> 64 for e in result])
-                    self.assertEqual([e["flags"] & g.RES_FIRST for e in result], [g.RES_FIRST, 0, 0])
+                    self.assertEqual([e["flags"] & g.RES_FIRST for e in result],
+                                     [g.RES_FIRST] + [0] * (m.LANES - 1))
 
     def check_result(self, words):
         fields = [m.parse_result_beat(word) for word in words]
@@ -80,6 +81,14 @@ class CaseFiles(unittest.TestCase):
         self.assertEqual(len({f["winner"] for f in fields}), 1)
         costs = [f["cost"] for f in fields]
         self.assertEqual(fields[0]["winner"], costs.index(min(costs)))
+
+    def test_commands_have_the_model_lanes(self):
+        case = g.Case("lanes", 1)
+        case.new_block([[[0] * 23 for _ in range(23)]] * 2, [[0] * 16 for _ in range(16)])
+        with self.assertRaises(ValueError):
+            case.command(m.Header(new_block=1), [m.Lane()] * (m.LANES + 1))
+        case.command(m.Header(new_block=1), [m.Lane()] * m.LANES)
+        self.assertEqual(case.index("res"), m.LANES)
 
     def test_streams_decode_to_the_results(self):
         # cases without resets, ring writes or mask reloads decode on their own

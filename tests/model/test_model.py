@@ -111,31 +111,59 @@ class Cost(unittest.TestCase):
 
 
 class Pass(unittest.TestCase):
-    def flat_pass(self, lanes, lane_enable=0b111):
+    def flat_pass(self, lanes, lane_enable=None):
         window = [[400] * 23 for _ in range(23)]
         source = [[410] * 16 for _ in range(16)]
         masks = [{0: [[32] * 16 for _ in range(16)]}, {0: [[0] * 16 for _ in range(16)]}]
+        if lane_enable is None:
+            lane_enable = m.reset_lane_enable(len(lanes))
         return m.evaluate_pass([window, window], source, m.Header(tag=0x5A), lanes, masks, 64, lane_enable)
 
     def test_tie_goes_to_lowest_lane(self):
-        result = self.flat_pass([m.Lane(m.TYPE_AVERAGE, 900), m.Lane(m.TYPE_AVERAGE, 100),
-                                 m.Lane(m.TYPE_DISTANCE, 100)])
         # every blend is 400, residual 10 everywhere: SATD = 16 x 16 x 10 = 2,560
-        self.assertEqual(result.costs, [655360 + 57600, 655360 + 6400, 655360 + 6400])
+        others = [m.Lane(m.TYPE_DISTANCE, 100) for _ in range(m.LANES - 1)]
+        result = self.flat_pass([m.Lane(m.TYPE_AVERAGE, 100)] + others)
+        self.assertEqual(result.costs, [655360 + 6400] * m.LANES)
+        self.assertEqual(result.winner, 0)
+        result = self.flat_pass([m.Lane(m.TYPE_AVERAGE, 900)] + others)
+        self.assertEqual(result.costs, [655360 + 57600] + [655360 + 6400] * (m.LANES - 1))
         self.assertEqual(result.winner, 1)
 
     def test_forced_lanes(self):
-        result = self.flat_pass([m.Lane(m.TYPE_WEDGE, 0), m.Lane(m.TYPE_WEDGE, 0),
-                                 m.Lane(m.TYPE_WEDGE, 0)], lane_enable=0b110)
+        lanes = [m.Lane(m.TYPE_WEDGE, 0) for _ in range(2)] + [m.Lane(m.TYPE_AVERAGE, 0)] * (m.LANES - 2)
+        enable = m.reset_lane_enable() & ~1
+        result = self.flat_pass(lanes, lane_enable=enable)
+        self.assertEqual(result.forced, [1] + [0] * (m.LANES - 1))
+        # the disabled lane keeps its place, so lane 1 reads macro 1 (mask 0, all from p1)
+        self.assertEqual(result.costs[:2], [0xFFFFFFFF, 655360])
+        self.assertEqual(result.winner, 1)
+        self.assertEqual(m.wedge_macros(lanes)[:2], [0, 1])
+        result = self.flat_pass(lanes, lane_enable=0)
+        self.assertEqual(result.costs, [0xFFFFFFFF] * m.LANES)
+        self.assertEqual(result.winner, 0)
+
+    def test_third_wedge_lane(self):
+        # needs three lanes, which the bench at two lanes cannot build
+        lanes = [m.Lane(m.TYPE_WEDGE, 0), m.Lane(m.TYPE_WEDGE, 0), m.Lane(m.TYPE_WEDGE, 0)]
+        self.assertTrue(m.third_wedge(lanes))
+        self.assertFalse(m.third_wedge(lanes[:2]))
+        self.assertEqual(m.wedge_macros(lanes), [0, 1, None])
+        result = self.flat_pass(lanes, lane_enable=0b110)
         self.assertEqual(result.forced, [1, 0, 1])
         self.assertEqual(result.costs, [0xFFFFFFFF, 655360, 0xFFFFFFFF])
         self.assertEqual(result.winner, 1)
-        self.assertEqual(m.wedge_macros([m.Lane(m.TYPE_WEDGE)] * 3), [0, 1, None])
 
     def test_result_words(self):
-        result = m.PassResult(0x5A, [0x100, 0x200, 0xFFFFFFFF], [0, 0, 1], 1)
-        self.assertEqual(m.result_beats(result),
-                         [0x005A_0004_0000_0100, 0x005A_0005_0000_0200, 0x005A_0306_FFFF_FFFF])
+        result = m.PassResult(0x5A, [0x200, 0xFFFFFFFF], [0, 1], 0)
+        self.assertEqual(m.result_beats(result), [0x005A_0000_0000_0200, 0x005A_0301_FFFF_FFFF])
+        result = m.PassResult(0x5A, [0x300, 0x200, 0xFFFFFFFF, 0x200], [0, 0, 1, 0], 1)
+        self.assertEqual(m.result_beats(result)[3], 0x005A_0107_0000_0200)
+
+    def test_lane_enable_register(self):
+        ring = m.RingRegisters()
+        self.assertEqual(ring.lane_enable, (1 << m.LANES) - 1)
+        self.assertEqual(ring.access(True, m.REG_LANE_ENABLE, 0xFFFF), (1 << m.LANES) - 1)
+        self.assertEqual(m.RingRegisters(4).access(True, m.REG_LANE_ENABLE, 0xFFFF), 0b1111)
 
 
 class Packing(unittest.TestCase):
