@@ -8,7 +8,7 @@ winning lane. This note gives what is seen at the ports and in the ring
 registers. It is written so that a testbench can be built from it alone, and
 the reference model in ``model/`` follows it.
 
-``LANES`` is a parameter of ``siquijor_ifs`` (2 to 4, built at 3). Bit
+``LANES`` is a parameter of ``siquijor_ifs`` (2 to 4, built at 2). Bit
 positions are given for ``LANES`` up to 4.
 
 Ports
