@@ -1,6 +1,6 @@
 // Siquijor-IFS compound-prediction interpolation filter search block.
 module siquijor_ifs #(
-  parameter int LANES = 3
+  parameter int LANES = 2
 ) (
   input  logic         clk,
   input  logic         rst_n,
