@@ -24,9 +24,11 @@ foreach bpin [$bterm getBPins] {
 }
 
 # BROKEN CHAIN
-set scan_in [$block findBTerm {scan_in[1]}]
-foreach iterm [[$scan_in getNet] getITerms] {
-    if {[[$iterm getMTerm] getName] eq "SI"} { $iterm disconnect }
+foreach inst [$block getInsts] {
+    if {[string match SDFH* [[$inst getMaster] getName]]} {
+        [$inst findITerm SI] disconnect
+        break
+    }
 }
 
 # M7 TRACK OPENED

@@ -35,6 +35,7 @@ foreach cell [all_registers -cells] {
     if {$unit ne "" && $unit ni $units} { lappend units $unit }
 }
 set units [lsort $units]
+file delete $reports/place_unit_paths.rpt
 set table [open $reports/place_units.rpt w]
 puts $table [format "%-26s %9s %9s %9s" unit endpoints failing "wns (ps)"]
 foreach unit $units {
@@ -55,7 +56,10 @@ foreach unit $units {
     if {!$endpoints} continue
     puts $table [format "%-26s %9d %9d %9.1f" $unit $endpoints $failing $worst]
     if {$worst < 0} {
-        report_checks -scenes WC -path_delay max -to $worst_pin -format full >> $reports/place_unit_paths.rpt
+        set path_ends [find_timing_paths -to $worst_pin -path_delay max -sort_by_slack -group_path_count 1]
+        sta::redirect_file_append_begin $reports/place_unit_paths.rpt
+        sta::report_path_ends [lrange $path_ends 0 0]
+        sta::redirect_file_end
     }
 }
 close $table

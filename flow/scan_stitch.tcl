@@ -131,6 +131,9 @@ if {$stitched != [dict size $domain]} {
 }
 
 # STITCH
+# SDFH has QN only, so every link of a chain inverts. A bit shifted into the
+# k-th flop arrives inverted k - 1 times, and a chain of N flops hands scan_in
+# to scan_out inverted N times. Scan patterns must allow for it.
 proc port_net {name} {
     set block [ord::get_db_block]
     set bterm [$block findBTerm $name]

@@ -258,16 +258,17 @@ foreach obstruction [$block getObstructions] {
     if {[$box yMin] > [$die yMin] || [$box yMax] < [$die yMax]} continue
     dict set reserved [expr {([$box xMin] + [$box xMax]) / 2}] 1
 }
+set residues {0 0 1 0 2 0}
+set index 0
+foreach x $tracks {
+    if {[dict exists $reserved $x]} { dict incr residues [expr {$index % 3}] }
+    incr index
+}
+set phase [lindex [lsort -stride 2 -index 1 -integer -decreasing $residues] 0]
 set pattern_ok 1
 set index 0
-set phase ""
 foreach x $tracks {
-    if {[dict exists $reserved $x]} {
-        if {$phase eq ""} { set phase [expr {$index % 3}] }
-        if {$index % 3 != $phase} { set pattern_ok 0 }
-    } elseif {$phase ne "" && $index % 3 == $phase} {
-        set pattern_ok 0
-    }
+    if {[dict exists $reserved $x] != ($index % 3 == $phase)} { set pattern_ok 0 }
     incr index
 }
 set share [expr {[dict size $reserved] / double([llength $tracks])}]
