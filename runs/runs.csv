@@ -1,1 +1,4 @@
 Run,Commit,Stage reached,WNS (ps),TNS (ps),Hold WNS (ps),GR overflow,DRC,Cell area (um2),Utilization,Record
+1,ce1c37f,placement,-102.6,-723.7,not taken,not routed,not routed,not taken,not taken,placement_first.rst
+2,ce1c37f,placement,-101.5,-579.8,-13.9,not routed,not routed,7692,47.3%,placement_first.rst
+3,5b381d7,placement,-4.4,-7.8,-14.8,not routed,not routed,7653,51.8%,placement_first.rst
