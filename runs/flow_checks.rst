@@ -68,18 +68,31 @@ Floorplan check
 ---------------
 
 ``make check-selftest`` copies the placed database, turns one macro by 90
-degrees, moves ``clk`` to the east edge, cuts ``scan_in[1]`` off its chain
-and opens one reserved M7 track, and then expects ``check_floorplan.tcl`` to
-fail and to name each of the four faults. On the clean database of the real
-design (run 1) it printed::
+degrees, moves ``clk`` to the east edge, disconnects the SI pin of one scan
+flop and opens one reserved M7 track. It then expects
+``check_floorplan.tcl`` to fail and to name each of the four faults. On the
+database of run 3 the clean check printed::
 
-    PASS  utilization            47.3% of the core (target 52% +- 5)
-    PASS  aspect                 core 183.006 x 122.040 um, 1.500 (target 1.5)
+    PASS  utilization            51.8% of the core (target 52% +- 5)
+    PASS  aspect                 core 174.582 x 116.370 um, 1.500 (target 1.5)
     PASS  keep_outs              halos, empty halos and front zones at all 7 macros
     PASS  pin_sides              450 ports on their edges
-    PASS  scan_chains            4 chains of 2370 2370 2369 94 flops, each on one clock, scan_in to scan_out
-    PASS  m7_reservation         964 of 2893 M7 tracks blocked over the full height (0.333, one in three expected)
+    PASS  scan_chains            4 chains of 2370 2370 2368 94 flops, each on one clock, scan_in to scan_out
+    PASS  m7_reservation         920 of 2762 M7 tracks blocked over the full height (0.333, one in three expected)
     PASS  m7_tracks_free         0 supply shapes on M7 come within spacing of a reserved track
 
-On the throw-away design, whose cells fill only 28.6% of the core, it failed
-as it should: ``FAIL utilization 28.6% of the core (target 52% +- 5)``.
+and the copy with the faults::
+
+    FAIL  macro_orientation      gen_bank\[0\].u_ref0.u_macro R90
+    FAIL  keep_outs              gen_bank\[0\].u_ref0.u_macro has no density-limited zone in front of its pins
+    FAIL  pin_sides              clk on east, not south; clk is not at the middle of the south edge
+    FAIL  scan_chains            chain 1 from scan_in[1] does not reach scan_out[1] after 1946 flops; 424 of 7202 scan flops are in no chain
+    FAIL  m7_reservation         919 of 2762 M7 tracks blocked over the full height (0.333, one in three expected)
+    [ERROR FLW-0981] 5 floorplan checks fail on .../check_faults.odb
+
+The first version missed two of the faults. It cut the chain at the
+``scan_in`` net, where the port buffer already stood between port and flop,
+and it took the M7 phase from the first blocked track it met, so the opened
+track went unseen. Both are fixed. On the throw-away design, whose cells
+fill only 28.6% of the core, the check failed as it should with
+``FAIL utilization 28.6% of the core (target 52% +- 5)``.
