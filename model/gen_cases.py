@@ -144,6 +144,30 @@ def extreme_window(high):
     return window
 
 
+# DIFFERENCE WEIGHT EDGES
+
+# low ten bits of p0 - p1 around the carry of Round2(|d|, 6) / 16, for each sign
+EDGE_NEGATIVE = range(24, 48)
+EDGE_POSITIVE = range(976, 1008)
+
+
+def difference_edge_windows(rng, header):
+    # Reference 0 is read at phase 0, so pred_0 is 16 x its window sample, which is then
+    # picked so that p0 - p1 lands next to the carry in every sample.
+    window1 = [[rng.randrange(200, 824) for _ in range(23)] for _ in range(23)]
+    pred1 = m.predict(window1, header.filter_x, header.filter_y, header.phase_x1, header.phase_y1)
+    window0 = [[rng.randrange(1024) for _ in range(23)] for _ in range(23)]
+    for y in range(16):
+        for x in range(16):
+            choices = []
+            for turns in range(4):
+                choices += [low - 1024 * (turns + 1) for low in EDGE_NEGATIVE]
+                choices += [low + 1024 * turns for low in EDGE_POSITIVE]
+            choices = [(pred1[y][x] + d) // 16 for d in choices if (pred1[y][x] + d) % 16 == 0]
+            window0[y + 3][x + 3] = rng.choice([value for value in choices if 0 <= value <= 1023])
+    return [window0, window1]
+
+
 # CASE BUILDER
 
 class Block:
@@ -657,6 +681,14 @@ def case_corners(name, seed):
         case.send_block(block, order=(0, 1) if k % 2 else (1, 0))
         for p, lanes in enumerate(extreme_lanes):
             case.command(m.Header(new_block=int(p == 0), **sharp), lanes)
+
+    # difference weights next to their rounding carry
+    edge = m.Header(new_block=1, filter_y=0, filter_x=2, phase_y1=7, phase_x1=3, phase_y0=0, phase_x0=0)
+    block = case.new_block(difference_edge_windows(rng, edge), content.random_block()[1])
+    case.send_block(block)
+    case.command(edge, [m.Lane(m.TYPE_DIFFERENCE, 100), m.Lane(m.TYPE_DIFFERENCE, 200, invert=1)])
+    case.command(m.Header(**{**edge.__dict__, "new_block": 0}),
+                 [m.Lane(m.TYPE_DIFFERENCE, 300, invert=1), m.Lane(m.TYPE_DIFFERENCE, 400)])
 
     # ties, a lone wedge lane in lane 1, stray and cut commands
     windows, source, phases = content.random_block()
