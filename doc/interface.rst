@@ -58,8 +58,9 @@ Port               Dir  Width    Use
 
 A transfer on a valid/ready port happens at a rising edge of ``clk`` where
 valid and ready are both high. The block never lowers ``res_valid`` or changes
-``res_data`` while ``res_ready`` is low. The streams may lower valid at any
-time between beats.
+``res_data`` while ``res_ready`` is low. The streams follow the AXI4-Stream
+rule that a beat, once offered with valid high, stays on the port until it is
+taken. Valid may stay low for any number of cycles between beats.
 
 Operation
 ---------
