@@ -34,10 +34,10 @@ export SYNTH_HIERARCHICAL ?= 0
 export ADDER_MAP_FILE =
 
 # FLOORPLAN
-# Core of 3233 sites by 431 rows (174.582 x 116.370 um), sized in
-# runs/floorplan_outline.rst, inside a 1.08 um margin for the pins.
-export DIE_AREA = 0 0 176.742 118.530
-export CORE_AREA = 1.080 1.080 175.662 117.450
+# Core of 3073 sites by 410 rows (165.942 x 110.700 um), sized in
+# runs/placement_first.rst, inside a 1.08 um margin for the pins.
+export DIE_AREA = 0 0 168.102 112.860
+export CORE_AREA = 1.080 1.080 167.022 111.780
 export POST_FLOORPLAN_TCL = $(FLOW_DIR)/post_floorplan.tcl
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macro_place.tcl
 export MACRO_ROWS_HALO_X = 2
