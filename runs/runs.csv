@@ -2,3 +2,5 @@ Run,Commit,Stage reached,WNS (ps),TNS (ps),Hold WNS (ps),GR overflow,DRC,Cell ar
 1,ce1c37f,placement,-102.6,-723.7,not taken,not routed,not routed,not taken,not taken,placement_first.rst
 2,ce1c37f,placement,-101.5,-579.8,-13.9,not routed,not routed,7692,47.3%,placement_first.rst
 3,5b381d7,placement,-4.4,-7.8,-14.8,not routed,not routed,7653,51.8%,placement_first.rst
+4,2b2f851,placement,0.2,0.0,-13.3,not routed,not routed,6665,47.0%,placement_first.rst
+5,c2c3cdf,placement,-9.6,-54.3,-14.8,not routed,not routed,6649,51.9%,placement_first.rst
