@@ -129,4 +129,5 @@ Not checked
   constrained and exceptions, and failed sdc only because the sign-off
   configuration gave no port budget for the scan ports in func, nor for the
   functional ports in shift, while the SDCs time them. The configuration
-  now has those budgets (380249e).
+  now has those budgets (380249e), and on run 5 the early run passed all
+  five of its checks (``SIGNOFF PARTIAL``, 5 passed).
