@@ -3,7 +3,7 @@ NUM_CORES ?= 4
 SIGNOFF_CONFIG := signoff/siquijor_ifs.toml
 PYTHON ?= python3
 
-.PHONY: all ci model-test cases-check function early signoff clean-signoff
+.PHONY: all ci model-test cases-check function early signoff clean-signoff picture
 
 all: place
 
@@ -33,3 +33,13 @@ signoff:
 # CI
 ci:
 	bash scripts/ci_steps.sh
+
+# LAYOUT PICTURE
+PICTURE_ODB ?= $(PLACED_ODB)
+PICTURE ?= build/pictures/layout.png
+
+picture:
+	mkdir -p build/pictures
+	echo "read_db $(PICTURE_ODB); write_def build/pictures/layout.def" > build/pictures/write_def.tcl
+	openroad -exit -no_splash build/pictures/write_def.tcl
+	DEF=build/pictures/layout.def OUT=$(PICTURE) klayout -zz -r scripts/layout_picture.py

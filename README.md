@@ -1,0 +1,90 @@
+# Siquijor-IFS
+
+Siquijor-IFS is the compound-prediction interpolation filter search block of
+an AV1 encoder core. For each 16x16 sub-block it filters two 23x23 reference
+windows with separable 8-tap filters, blends the two predictions in two ways
+per pass (average, distance weights, a stored wedge mask or difference
+weighting), and returns one SATD-based rate-distortion cost per lane and the
+winning lane, bit-exact to the reference model in `model/`. It is
+implemented flat in ASAP7 at 833 ps (1.2 GHz) with seven SRAM macros and
+about 47,000 placed cells (46,663 in run 5).
+
+![Placed layout, run 5](runs/images/placed_run5.png)
+
+## Targets and results
+
+The run named in each row made the figure. Bench, coverage and mutant
+figures come from commit d562fa8, and the placement figures from run 5 at
+commit c2c3cdf (`runs/README.rst` lists the runs).
+
+| Target | Specification | Measured | Run | State |
+|---|---|---|---|---|
+| Bit-exact results under random stalls | every beat equals the model | 9 of 9 bench runs pass | bench, `signoff --only design,bench` | met |
+| Throughput, three passes per sub-block | `pass_cycles` at most 184 | 178.45 (184 cycles between passes) | bench `test=workload` | met |
+| Throughput, one pass per sub-block | `pass_cycles_single` at most 184 | 177.22 (184 cycles between passes) | bench `test=single` | met |
+| Coverage | 90% lines and branches | 99.6% lines, 99.2% branches | `signoff --only coverage` | met |
+| Mutants | 85% of 30, 70% of 20 in control | 93.3%, 100% | `signoff --only mutants` | met |
+| Core clock at SS | 833 ps, setup slack not negative | -9.6 ps at placement, ideal clocks | run 5 | open |
+| Hold at SS and FF | not negative | not yet built | | open |
+| Clock skew | within 80 ps | not yet built | | open |
+| Utilization | 52% | 51.9% | run 5 | met |
+| Outline | 3:2 rectangle | 165.9 x 110.7 um core | run 5 | met |
+| Cells | about 50,000 placed | 46,663 with two lanes | run 5 | see below |
+| SLVT share | at most 28% of cells | 8.0% of cells | run 5 | met |
+| M7 reservation | one track in three free | 1 in 3 blocked over the block | run 5 | met |
+| Static IR drop | at most 3% per rail | not yet run | | open |
+| Sign-off | SIGNOFF PASS | not yet run on a routed layout | | open |
+
+The design is not signed off. The open items, each with its figure, are in
+`signoff/pending`.
+
+## Closed and open
+
+Closed:
+
+- Specification (`doc/interface.rst`), plan (`doc/plan.rst`) and review
+  table (`doc/design_review.rst`).
+- Reference model, full RTL at two lanes, self-checking testbench with nine
+  runs, coverage and mutants.
+- Constraints by mode (`constraints/`), synthesis, floorplan, power grid,
+  scan insertion and placement (`flow/`), and the own floorplan and scan
+  check.
+
+Open:
+
+- Clock tree, routing, GDS and the full sign-off run.
+- The locked limits plan 100,000 cells, while the specification estimates
+  about 50,000 (listed in `signoff/pending`).
+
+## Using it
+
+The project needs these tools, as installed on the build machine: the
+`signoff` command (the project's sign-off), OpenROAD-flow-scripts with the
+ASAP7 platform, Yosys with read_slang, OpenROAD, Verilator, Icarus Verilog,
+KLayout and Python 3.
+
+| Command | What it does |
+|---|---|
+| `make ci` | The landing checks: model tests, generated cases, `signoff run --only lock,design,bench,mutants`, the flow through global placement, `signoff run --early` on the placed database, and the floorplan and scan check with its self-test |
+| `make place` | Synthesis, floorplan and placement into `build/flow` |
+| `make function` | `signoff run --only lock,design,bench,mutants` |
+| `bash tests/run_bench.sh` | The bench on its own, under Verilator |
+
+The test command is `make ci`. `.ci/run` installs what it needs and calls it.
+`build/` may be a link to a cache folder. Every result in it is rebuilt from
+the committed files.
+
+## Layout of the repository
+
+| Folder | Contents |
+|---|---|
+| `rtl/` | SystemVerilog RTL, one module per file, top `siquijor_ifs` |
+| `tb/` | Top-level testbench and behavioural models of the SRAM macros |
+| `model/` | Reference model and the generator of `tests/cases/` |
+| `tests/` | Generated cases, model tests and unit tests |
+| `constraints/` | SDC for the `func` and `shift` modes |
+| `flow/` | Flow settings and hooks |
+| `scripts/` | The project's own checks |
+| `signoff/` | Sign-off configuration, locked limits and open items |
+| `doc/` | Specification, plan and review |
+| `runs/` | Run table and run records |
