@@ -11,6 +11,10 @@ flat in ASAP7 at 833 ps (1.2 GHz) with seven SRAM macros and about 50,000
 placed cells. The ports, beat formats and ring registers are specified in
 ``doc/interface.rst``.
 
+``LANES`` may be 2 to 4. We build two lanes, because two come nearest the
+estimate of about 50,000 placed cells (46,663 placed in run 5, where three
+lanes placed at 53,666). The choice is recorded in ``runs/lanes.rst``.
+
 Throughput
 ----------
 
@@ -229,8 +233,14 @@ The outline is a 3:2 rectangle sized so that standard cells, taps and macros
 fill 52% of the core at placement with scan inserted. With C um2 of cells and
 2,879 um2 of macros the core area is (C + 2,879) / 0.52, its width is the
 square root of 1.5 times that area and its height two thirds of the width.
-The first estimate of 5,500 um2 of cells gives a core of about 156 x 104 um.
-The outline is set again from the first synthesis and fixed at RTL freeze.
+The first estimate of 5,500 um2 of cells gave a core of about 156 x 104 um.
+Synthesis gave more. At two lanes the first placement with scan flops, taps
+and repair buffers held 6,665 um2 of cells, so the core is
+
+    (6,665 + 2,879) / 0.52 = 18,354 um2, or 165.9 x 110.7 um at 3:2
+
+(3,073 sites by 410 rows), which placed at 51.9% (run 5 in ``runs/``). The
+outline is fixed at RTL freeze.
 
 Every macro has its signal pins on M4 along one long edge. M4 runs
 horizontally, so macros are only mirrored (R0, MY, MX, R180), never turned by
@@ -238,14 +248,19 @@ horizontally, so macros are only mirrored (R0, MY, MX, R180), never turned by
 
 - The four reference banks stand along the north edge in two pairs, one per
   reference, flush with the west and east edges. The banks of a pair face
-  each other across a channel of about 50 um that holds that pipe's read,
-  sample selection and horizontal stages (about 590 um2 of cells).
+  each other across a channel that holds that pipe's read, sample selection
+  and horizontal stages. The plan asked for about 50 um. With the outline
+  above each pair is (165.9 - 22) / 2 = 72 um wide, and the channel takes
+  the rest, 55 um, because a pipe is about 2,100 um2 of cells, more than the
+  590 um2 first estimated for its upper half.
 - The window loader sits in the gap of about 22 um between the two pairs,
   under the ``ref_`` pins.
 - The source macro and the two mask macros stand side by side in the
   south-west, below the ``src_``, ``mask_`` and ``cmd_`` pins, with their pin
   edges facing east toward the lanes. The source and mask read logic sits in
-  front of them.
+  front of them. With 10 um channels they take 71.8 um of the south edge
+  (about 66 um in the first estimate), because narrower channels left rows
+  that no M5 strap crossed.
 - Each pipe's vertical stage lies below its pair. The lanes fill the middle
   band below the pipes, west to east, so that the broadcast runs north to
   south and the costs run east to the result unit at the east edge.
