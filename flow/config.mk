@@ -57,3 +57,20 @@ export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/report_place.tcl
 # ROUTING
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
+# CLOCK TREE
+export IFS_FLOW_SDC = $(FLOW_DIR)/siquijor_ifs.sdc
+export PRE_CTS_TCL = $(FLOW_DIR)/cts.tcl
+export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl
+export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
+export SKIP_CTS_REPAIR_TIMING = 1
+export HOLD_SLACK_MARGIN = 15
+export TNS_END_PERCENT = 100
+export SKIP_REPORT_METRICS = 1
+
+# SIGNAL ROUTING
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/global_route.tcl
+export POST_DETAIL_ROUTE_TCL = $(FLOW_DIR)/detail_route.tcl
+
+# FINISHING
+export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/final.tcl
+export GDS_ALLOW_EMPTY = fake.*

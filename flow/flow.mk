@@ -51,7 +51,7 @@ check-floorplan: $(FLOORPLAN_CHECK)
 # A stamp is rewritten only when the hash of its inputs changes: the stage's
 # scripts, its sections of config.mk and the stamp of the stage before. An
 # edit that leaves every input equal rebuilds nothing.
-config_sections = awk -v wanted='^($(1))$$' '/^\# [A-Z]+$$/ {section = $$2} section ~ wanted' $(FLOW_SOURCE)/config.mk
+config_sections = awk -v wanted='^($(1))$$' '/^\# [A-Z][A-Z ]*$$/ {section = substr($$0, 3)} section ~ wanted' $(FLOW_SOURCE)/config.mk
 
 define content_stamp
 $(FLOW_STAMPS)/$(1).sha256: $(if $(3),$(FLOW_STAMPS)/$(3).sha256) FORCE
@@ -104,3 +104,63 @@ flow-clean:
 	rm -rf $(FLOW_BUILD)/results $(FLOW_BUILD)/logs $(FLOW_BUILD)/objects $(FLOW_BUILD)/reports $(FLOW_BUILD)/stamps
 
 FORCE:
+
+# BACK END
+# Global routing has a target of its own, so that an idea can be judged there
+# before detailed routing is started.
+CTS_ODB = $(FLOW_RESULTS)/4_cts.odb
+GLOBAL_ROUTE_ODB = $(FLOW_RESULTS)/5_1_grt.odb
+ROUTED_ODB = $(FLOW_RESULTS)/5_route.odb
+FINAL_GDS = $(FLOW_RESULTS)/6_final.gds
+VIEWS = build/views
+VIEW_STAMP = $(VIEWS)/views.sha256
+
+CTS_INPUTS = $(FLOW_SOURCE)/cts.tcl $(FLOW_SOURCE)/post_cts.tcl $(FLOW_SOURCE)/report_stage.tcl \
+	$(FLOW_SOURCE)/density_zones.tcl
+ROUTE_INPUTS = $(FLOW_SOURCE)/global_route.tcl $(FLOW_SOURCE)/detail_route.tcl
+FINAL_INPUTS = $(FLOW_SOURCE)/final.tcl
+VIEW_INPUTS = scripts/write_views.tcl
+
+.PHONY: cts global-route route final views
+
+cts: $(CTS_ODB)
+global-route: $(GLOBAL_ROUTE_ODB)
+route: $(ROUTED_ODB)
+final: $(FINAL_GDS)
+views: $(VIEW_STAMP)
+
+$(eval $(call content_stamp,cts,$(CTS_INPUTS),place,CLOCK TREE))
+$(eval $(call content_stamp,route,$(ROUTE_INPUTS),cts,SIGNAL ROUTING))
+$(eval $(call content_stamp,final,$(FINAL_INPUTS),route,FINISHING))
+$(eval $(call content_stamp,views,$(VIEW_INPUTS),final,FINISHING))
+
+$(CTS_ODB): $(FLOW_STAMPS)/cts.sha256 $(PLACED_ODB)
+	rm -f $@
+	$(ORFS) do-cts
+
+$(GLOBAL_ROUTE_ODB): $(FLOW_STAMPS)/route.sha256 $(CTS_ODB)
+	rm -f $@
+	$(ORFS) do-5_1_grt
+
+$(ROUTED_ODB): $(GLOBAL_ROUTE_ODB)
+	rm -f $@
+	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+$(FINAL_GDS): $(FLOW_STAMPS)/final.sha256 $(ROUTED_ODB)
+	rm -f $@ $(FLOW_RESULTS)/6_final.odb
+	$(ORFS) do-final do-gds
+
+# HAND-OFF VIEWS
+# One corner a session, because with both loaded the fast view would get the
+# slow clock-to-output. The shift session writes its SDC only.
+$(VIEW_STAMP): $(FLOW_STAMPS)/views.sha256 $(FINAL_GDS)
+	rm -rf $(VIEWS)
+	mkdir -p $(VIEWS)
+	cp $(FINAL_GDS) $(VIEWS)/siquijor_ifs.gds
+	$(ORFS) run RUN_SCRIPT=$(abspath scripts/write_views.tcl) RUN_LOG_NAME_STEM=views_WC \
+		CORNERS=WC IFS_VIEW_MODE=func IFS_VIEWS=$(abspath $(VIEWS))
+	$(ORFS) run RUN_SCRIPT=$(abspath scripts/write_views.tcl) RUN_LOG_NAME_STEM=views_BC \
+		CORNERS=BC IFS_VIEW_MODE=func IFS_VIEWS=$(abspath $(VIEWS))
+	$(ORFS) run RUN_SCRIPT=$(abspath scripts/write_views.tcl) RUN_LOG_NAME_STEM=views_shift \
+		CORNERS=WC IFS_VIEW_MODE=shift IFS_VIEWS=$(abspath $(VIEWS))
+	cd $(VIEWS) && sha256sum siquijor_ifs* > $(notdir $@)
