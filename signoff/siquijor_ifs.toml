@@ -85,3 +85,35 @@ input_ns = [0.0, 2.0]
 name = "ring_out_*"
 modes = ["shift"]
 output_ns = [0.0, 2.0]
+
+# CROSSINGS
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_config_sync.config_received", "u_config_sync.core_config_acknowledge", "u_config_sync.core_status_toggle", "u_config_sync.ring_config_toggle", "u_config_sync.ring_status_acknowledge"]
+reason = "request and acknowledge toggles of the configuration and status handshakes, and the core's request for a resend, each through a two-flop ifs_sync"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_reset_sync.release_n"]
+modes = ["func"]
+reason = "the core reset is asserted asynchronously and released through the two-flop ifs_reset_sync on clk"
+
+[[crossing]]
+scheme = "reset"
+from = ["ring_rst_n"]
+to = ["u_ring_reset_sync.release_n"]
+modes = ["func"]
+reason = "the ring reset is asserted asynchronously and released through the two-flop ifs_reset_sync on ring_clk"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_config_sync.ring_config_hold"]
+to = ["u_config_sync.lambda", "u_config_sync.lane_enable"]
+reason = "lambda and the lane enables are held on ring_clk until the core acknowledges them, and the core loads them only on a new request out of u_core_sync"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_config_sync.core_status_hold"]
+to = ["u_ring_node.pass_count"]
+reason = "the status word is held on clk until the ring acknowledges it, and the ring loads it only on a new request out of u_ring_sync"
