@@ -1,11 +1,11 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 
-set corner $::env(CORNERS)
-set mode $::env(IFS_VIEW_MODE)
-set views $::env(IFS_VIEWS)
+set view_corner $::env(CORNERS)
+set view_mode $::env(IFS_VIEW_MODE)
+set view_dir $::env(IFS_VIEWS)
 set design $::env(DESIGN_NAME)
-if {[llength $corner] != 1} {
-    utl::error FLW 1101 "views are written one corner a session, got '$corner'"
+if {[llength $view_corner] != 1} {
+    utl::error FLW 1101 "views are written one corner a session, got '$view_corner'"
 }
 
 # DATABASE
@@ -19,11 +19,11 @@ read_db $::env(RESULTS_DIR)/6_final.odb
 rename set_driving_cell ifs_set_driving_cell
 proc set_driving_cell {args} {}
 set ::clock_tree_built 1
-source $::env(PROJECT_ROOT)/constraints/siquijor_ifs_${mode}.sdc
+source [file join [file dirname $::env(IFS_FUNC_SDC)] siquijor_ifs_${view_mode}.sdc]
 rename set_driving_cell {}
 rename ifs_set_driving_cell set_driving_cell
-write_sdc -no_timestamp $views/${design}_${mode}.sdc
-if {$mode ne "func"} {
+write_sdc -no_timestamp $view_dir/${design}_${view_mode}.sdc
+if {$view_mode ne "func"} {
     exit
 }
 
@@ -31,18 +31,18 @@ if {$mode ne "func"} {
 # ASAP7 has one set of extraction rules, so both corners get the same RC.
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $views/${design}_${corner}.spef
-read_spef $views/${design}_${corner}.spef
+write_spef $view_dir/${design}_${view_corner}.spef
+read_spef $view_dir/${design}_${view_corner}.spef
 
 # TIMING MODEL
 set_clock_latency -source 0 [all_clocks]
-write_timing_model -library_name ${design}_${corner} -cell_name $design $views/${design}_${corner}.lib
-if {$corner ne "WC"} {
+write_timing_model -library_name ${design}_${view_corner} -cell_name $design $view_dir/${design}_${view_corner}.lib
+if {$view_corner ne "WC"} {
     exit
 }
 
 # NETLIST
-write_verilog -remove_cells [find_physical_only_masters] $views/${design}.v
+write_verilog -remove_cells [find_physical_only_masters] $view_dir/${design}.v
 
 # ABSTRACT
 # Every layer that the block uses is blocked whole, except the reserved M7
@@ -61,7 +61,7 @@ foreach obstruction [$block getObstructions] {
 if {![llength $channels]} {
     utl::error FLW 1102 "no reserved M7 track found for the abstract"
 }
-write_abstract_lef -bloat_occupied_layers $views/${design}_bloated.lef
+write_abstract_lef -bloat_occupied_layers $view_dir/${design}_bloated.lef
 
 set die [$block getDieArea]
 set dbu [$block getDbUnitsPerMicron]
@@ -80,10 +80,10 @@ if {$left < [$die xMax]} {
         [expr {double([$die xMax]) / $dbu}] [expr {double([$die yMax]) / $dbu}]]
 }
 
-set input [open $views/${design}_bloated.lef r]
+set input [open $view_dir/${design}_bloated.lef r]
 set lines [split [read $input] "\n"]
 close $input
-set output [open $views/${design}.lef w]
+set output [open $view_dir/${design}.lef w]
 set in_obs 0
 set in_m7 0
 set replaced 0
@@ -107,7 +107,7 @@ foreach line $lines {
     puts $output $line
 }
 close $output
-file delete $views/${design}_bloated.lef
+file delete $view_dir/${design}_bloated.lef
 if {$replaced != 1} {
     utl::error FLW 1103 "the abstract has $replaced M7 obstruction sections, expected one"
 }
