@@ -1,5 +1,4 @@
 #!/usr/bin/env bash
-# Usage: sim_four_state.sh OUT_DIR [RTL_FILE=REPLACEMENT ...]
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
@@ -14,8 +13,7 @@ fail() {
 }
 
 # SOURCES
-mapfile -t files < <(python3 -c 'import json; print("\n".join(json.load(open("design.json"))["files"]))') \
-    || fail "design.json unreadable"
+mapfile -t files < <(python3 -c 'import json; print("\n".join(json.load(open("design.json"))["files"]))')
 [ ${#files[@]} -gt 0 ] || fail "design.json lists no RTL files"
 for swap in "$@"; do
     original=${swap%%=*}

@@ -1,5 +1,4 @@
 #!/usr/bin/env bash
-# Usage: sim_scan_shift.sh FOLDER, which holds netlist.v and chains.args from sim_scan_shift.tcl
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
