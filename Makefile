@@ -8,6 +8,7 @@ PYTHON ?= python3
 all: place
 
 include flow/flow.mk
+include scripts/checks.mk
 
 # MODEL AND CASES
 model-test:

@@ -32,6 +32,7 @@ step place make place
 step early make early
 step floorplan make check-floorplan
 step check-selftest make check-selftest
+step own-checks make own-checks
 
 echo "$passed passed, $failed failed"
 test "$failed" -eq 0
