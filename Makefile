@@ -28,8 +28,18 @@ function:
 early: place
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_ODB) -j $(NUM_CORES)
 
-signoff:
-	signoff run $(SIGNOFF_CONFIG) -j $(NUM_CORES)
+# The full sign-off: every check of the command on the final layout, then
+# the project's own checks on the same databases. A failing step does not stop
+# the later ones, and the target fails if any step failed.
+FINAL_ODB = $(FLOW_RESULTS)/6_final.odb
+
+signoff: final views
+	status=0; \
+	signoff run $(SIGNOFF_CONFIG) -j $(NUM_CORES) --out build/signoff/full || status=1; \
+	$(MAKE) --no-print-directory check-floorplan || status=1; \
+	$(MAKE) --no-print-directory own-checks SCAN_ODB=$(FINAL_ODB) SLVT_ODB=$(FINAL_ODB) || status=1; \
+	$(MAKE) --no-print-directory check-skew SKEW_ODB=$(FINAL_ODB) || status=1; \
+	exit $$status
 
 # CI
 ci:
