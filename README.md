@@ -26,11 +26,13 @@ commit c2c3cdf (`runs/README.rst` lists the runs).
 | Mutants | 85% of 30, 70% of 20 in control | 93.3%, 100% | `signoff --only mutants` | met |
 | Core clock at SS | 833 ps, setup slack not negative | -9.6 ps at placement, ideal clocks | run 5 | open |
 | Hold at SS and FF | not negative | not yet built | | open |
-| Clock skew | within 80 ps | not yet built | | open |
+| Clock skew | within 80 ps | clk 123.5 ps (macro clock pins late), ring_clk 1.3 ps, after the clock tree | `make check-skew` on 4_cts | open |
+| Scan chains | every chain shifts | 4 chains (1990, 1990, 1989 and 91 flops), no mismatch | `make scan-shift` on 3_place and 4_cts | met |
+| No unknown control output after reset | four-state simulation | none in 1,200 cycles | `make four-state` | met |
 | Utilization | 52% | 51.9% | run 5 | met |
 | Outline | 3:2 rectangle | 165.9 x 110.7 um core | run 5 | met |
 | Cells | about 50,000 placed | 46,663 with two lanes | run 5 | see below |
-| SLVT share | at most 28% of cells | 8.0% of cells | run 5 | met |
+| SLVT share | at most 28% of cells | 8.5% of cells | `make check-slvt` on run 5 | met |
 | M7 reservation | one track in three free | 1 in 3 blocked over the block | run 5 | met |
 | Static IR drop | at most 3% per rail | not yet run | | open |
 | Sign-off | SIGNOFF PASS | not yet run on a routed layout | | open |
@@ -56,6 +58,13 @@ Open:
 - The locked limits plan 100,000 cells, while the specification estimates
   about 50,000 (listed in `signoff/pending`).
 
+The block is flat, so no timing across levels of hierarchy applies. The
+checks that `signoff` does not make are the project's own scripts: the
+floorplan and scan check (`scripts/check_floorplan.tcl`), the scan shift
+simulation, the four-state simulation, the SLVT share and the clock skew
+(`scripts/checks.mk`). Each is seen to fail on a planted fault by its
+self-test (`runs/own_checks.rst`, `runs/flow_checks.rst`).
+
 ## Using it
 
 The project needs these tools, as installed on the build machine: the
@@ -65,7 +74,8 @@ KLayout and Python 3.
 
 | Command | What it does |
 |---|---|
-| `make ci` | The landing checks: model tests, generated cases, `signoff run --only lock,design,bench,mutants`, the flow through global placement, `signoff run --early` on the placed database, and the floorplan and scan check with its self-test |
+| `make ci` | The landing checks: model tests, generated cases, `signoff run --only lock,design,bench,mutants`, the flow through placement, `signoff run --early` on the placed database, the floorplan and scan check, the scan shift, four-state and SLVT checks, and a self-test of each own check |
+| `make signoff` | The flow to GDS and the hand-off views, `signoff run` on the final layout, and every own check on the same databases |
 | `make place` | Synthesis, floorplan and placement into `build/flow` |
 | `make function` | `signoff run --only lock,design,bench,mutants` |
 | `bash tests/run_bench.sh` | The bench on its own, under Verilator |
