@@ -1,5 +1,91 @@
 source $::env(IFS_FLOW_DIR)/report_stage.tcl
 
+# GATED BRANCHES
+# The tree builder balances the branches behind the clock gates coarsely,
+# against each other and against the register tree. Each gate whose
+# registers are clocked more than 12 ps ahead of the register tree gets a
+# buffer in front of its clock pin, one round at a time, until they are level.
+proc ifs_clock_arrival {pin} {
+    set path [sta::vertex_worst_arrival_path_rf [lindex [$pin vertices] 0] rise max]
+    if {$path eq "NULL"} { return "" }
+    return [sta::time_sta_ui [$path arrival]]
+}
+
+proc ifs_mean_arrival {pins} {
+    sta::worst_slack_cmd max
+    set total 0.0
+    set count 0
+    foreach pin $pins {
+        set arrival [ifs_clock_arrival $pin]
+        if {$arrival eq ""} continue
+        set total [expr {$total + $arrival}]
+        incr count
+    }
+    return [expr {$count ? $total / $count : ""}]
+}
+
+# Register clock pins below a net, through tree buffers, down to the next
+# gate.
+proc ifs_clock_sinks {net} {
+    set sinks {}
+    set pending [list $net]
+    while {[llength $pending]} {
+        set net [lindex $pending 0]
+        set pending [lrange $pending 1 end]
+        foreach iterm [$net getITerms] {
+            if {[$iterm getIoType] ne "INPUT"} continue
+            set inst [$iterm getInst]
+            set master [[$inst getMaster] getName]
+            if {[regexp {^(BUF|INV)} $master]} {
+                foreach output [$inst getITerms] {
+                    if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { lappend pending [$output getNet] }
+                }
+            } elseif {![string match ICG* $master] && ![[$inst getMaster] isBlock]} {
+                lappend sinks [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+            }
+        }
+    }
+    return $sinks
+}
+
+proc ifs_balance_gates {root_net delay_cell rounds} {
+    set block [ord::get_db_block]
+    set gates {}
+    foreach inst [$block getInsts] {
+        if {![string match ICG* [[$inst getMaster] getName]]} continue
+        set output [$inst findITerm GCLK]
+        if {[$output getNet] eq "NULL"} continue
+        dict set gates [$inst getName] [ifs_clock_sinks [$output getNet]]
+    }
+    set register_tree [ifs_mean_arrival [ifs_clock_sinks $root_net]]
+    utl::info FLW 1051 "register tree at [format %.1f $register_tree] ps, [dict size $gates] gates"
+
+    set added 0
+    for {set round 1} {$round <= $rounds} {incr round} {
+        set behind {}
+        dict for {gate sinks} $gates {
+            set mean [ifs_mean_arrival $sinks]
+            if {$mean ne "" && $mean < $register_tree - 12.0} { lappend behind $gate }
+        }
+        if {![llength $behind]} break
+        foreach gate $behind {
+            set inst [$block findInst $gate]
+            lassign [$inst getLocation] x y
+            insert_buffer -buffer_cell $delay_cell -load_pins [get_pins $gate/CLK] \
+                -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+                -buffer_name gate_delay_${added} -net_name gate_delay_net_${added}
+            incr added
+        }
+        estimate_parasitics -placement
+        utl::info FLW 1052 "round $round: [llength $behind] gates ahead of the register tree"
+    }
+    return $added
+}
+
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+ifs_balance_gates [[[ord::get_db_block] findBTerm clk] getNet] BUFx2_ASAP7_75t_L 8
+
 # REGISTER TREE
 # Walk the tree of clk from its port through buffers and inverters. Clock
 # gates end the walk, so every net found lies ahead of any gate. A leaf net
@@ -32,10 +118,11 @@ if {![llength $leaf_nets]} {
 }
 
 # MACRO CLOCK PINS
-# Each macro clock pin joins the leaf net whose driver is nearest to it. The
-# macros are then clocked with the registers and clock gates around them, and
-# never behind a gate, because a stalled write clock would stop the write that
-# ends the stall.
+# Each macro gets a clock buffer of its own at its clock pin, driven from the
+# net one level above the leaf net whose driver is nearest. Its two 25 fF pins
+# then load neither a leaf net nor a long wire, and the macro is clocked with
+# the registers around it. None of these nets lies behind a gate, because a
+# stalled write clock would stop the write that ends the stall.
 proc ifs_pin_centre {iterm} {
     set box [$iterm getBBox]
     return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
@@ -44,13 +131,22 @@ set drivers {}
 foreach net $leaf_nets {
     set driver [$net getFirstOutput]
     if {$driver eq "NULL"} continue
-    lappend drivers [list $net {*}[ifs_pin_centre $driver]]
+    set input [[$driver getInst] findITerm A]
+    if {$input eq "NULL" || [$input getNet] eq "NULL"} continue
+    lappend drivers [list [$input getNet] {*}[ifs_pin_centre $driver]]
 }
-set hung 0
+set macro_pins {}
 foreach entry $::ifs_macro_clock_pins {
     lassign $entry inst_name pin_name old_net
-    set iterm [[$block findInst $inst_name] findITerm $pin_name]
-    lassign [ifs_pin_centre $iterm] pin_x pin_y
+    dict lappend macro_pins $inst_name $pin_name
+}
+set buffer_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
+set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set hung 0
+dict for {inst_name pin_names} $macro_pins {
+    set inst [$block findInst $inst_name]
+    lassign [ifs_pin_centre [$inst findITerm [lindex $pin_names 0]]] pin_x pin_y
     set best ""
     set best_distance 0
     foreach candidate $drivers {
@@ -61,13 +157,25 @@ foreach entry $::ifs_macro_clock_pins {
             set best_distance $distance
         }
     }
-    $iterm connect $best
-    utl::info FLW 1022 "$inst_name/$pin_name on [$best getName], [format %.1f [ord::dbu_to_microns $best_distance]] um from its driver"
-    incr hung
+    set buffer [odb::dbInst_create $block $buffer_master macro_clock_$hung]
+    $buffer setLocation [expr {$pin_x - $pin_x % $site_width}] [expr {$pin_y - $pin_y % $row_height}]
+    $buffer setPlacementStatus PLACED
+    set clock_net [odb::dbNet_create $block macro_clock_net_$hung]
+    $clock_net setSigType CLOCK
+    [$buffer findITerm A] connect $best
+    [$buffer findITerm Y] connect $clock_net
+    foreach pin_name $pin_names {
+        [$inst findITerm $pin_name] connect $clock_net
+        incr hung
+    }
+    utl::info FLW 1022 "$inst_name clocked from [$best getName] through its own buffer"
 }
 if {$hung != [llength $::ifs_macro_clock_pins]} {
     utl::error FLW 1023 "hung $hung of [llength $::ifs_macro_clock_pins] macro clock pins"
 }
+
+global_connect
+estimate_parasitics -placement
 
 # CONSTRAINTS WITH THE TREE
 # The port budgets count from the registers' mean clock arrival, which exists
