@@ -117,3 +117,33 @@ scheme = "qualified"
 from = ["u_config_sync.core_status_hold"]
 to = ["u_ring_node.pass_count"]
 reason = "the status word is held on clk until the ring acknowledges it, and the ring loads it only on a new request out of u_ring_sync"
+
+# POWER
+# The chip's bumps are taken to land on the block's M9 straps every 50 um
+# along each strap, at 6.43, 56.43 and 106.43 um from the bottom of the die.
+# The straps lie at a pitch of 21.504 um, VSS 3.2 um west of VDD.
+[power]
+mode = "func"
+workload = "test=workload"
+from_ns = "measure_start_ns"
+to_ns = "measure_end_ns"
+sources.VDD = [
+    ["M9", 9.280, 6.43], ["M9", 9.280, 56.43], ["M9", 9.280, 106.43],
+    ["M9", 30.784, 6.43], ["M9", 30.784, 56.43], ["M9", 30.784, 106.43],
+    ["M9", 52.288, 6.43], ["M9", 52.288, 56.43], ["M9", 52.288, 106.43],
+    ["M9", 73.792, 6.43], ["M9", 73.792, 56.43], ["M9", 73.792, 106.43],
+    ["M9", 95.296, 6.43], ["M9", 95.296, 56.43], ["M9", 95.296, 106.43],
+    ["M9", 116.800, 6.43], ["M9", 116.800, 56.43], ["M9", 116.800, 106.43],
+    ["M9", 138.304, 6.43], ["M9", 138.304, 56.43], ["M9", 138.304, 106.43],
+    ["M9", 159.808, 6.43], ["M9", 159.808, 56.43], ["M9", 159.808, 106.43],
+]
+sources.VSS = [
+    ["M9", 6.080, 6.43], ["M9", 6.080, 56.43], ["M9", 6.080, 106.43],
+    ["M9", 27.584, 6.43], ["M9", 27.584, 56.43], ["M9", 27.584, 106.43],
+    ["M9", 49.088, 6.43], ["M9", 49.088, 56.43], ["M9", 49.088, 106.43],
+    ["M9", 70.592, 6.43], ["M9", 70.592, 56.43], ["M9", 70.592, 106.43],
+    ["M9", 92.096, 6.43], ["M9", 92.096, 56.43], ["M9", 92.096, 106.43],
+    ["M9", 113.600, 6.43], ["M9", 113.600, 56.43], ["M9", 113.600, 106.43],
+    ["M9", 135.104, 6.43], ["M9", 135.104, 56.43], ["M9", 135.104, 106.43],
+    ["M9", 156.608, 6.43], ["M9", 156.608, 56.43], ["M9", 156.608, 106.43],
+]
