@@ -278,6 +278,16 @@ of M7. The power grid has M1 and M2 rails, M5 and M6 straps, and M8 and M9
 straps joined by stacked vias through M7. M5 straps cross each macro's M4
 supply pins.
 
+The chip's grid feeds the block only where it lands on the block's M9
+straps. We take its bumps to land every 50 um along each strap, so the static
+IR analysis feeds each rail at 24 points: the eight M9 straps of the rail, at
+21.5 um pitch, each at y = 6.4, 56.4 and 106.4 um. Feeding the straps over
+their whole length would hide most of the drop in M9, which is thin in
+ASAP7. The analysis takes the power of the bench's workload run over its
+measured window, with 1.5 mW added for each macro, and the limit is 3% per
+rail. That 3% is the block's share. The drop in the chip's own grid comes on
+top of it and is budgeted at the chip level.
+
 Risks
 -----
 
