@@ -153,6 +153,23 @@ each net is fed at 24 points. The points are the ``[power]`` sources in
 ``signoff/siquijor_ifs.toml``. The drop at the chip's bumps and on the chip's
 own grid comes on top of the block's figure.
 
+The flow's own analysis in the final report, with the tool's default
+activity at WC and every M9 strap fed over its whole length, already reads
+twice the specification's 3%::
+
+    Net              : VDD
+    Total power      : 1.59e-01 W
+    Worstcase IR drop: 4.01e-02 V
+    Percentage drop  : 6.37 %
+    Net              : VSS
+    Worstcase IR drop: 4.22e-02 V
+    Percentage drop  : 6.70 %
+
+The sign-off takes the workload's activity at the typical corner and the 24
+points above, so its figure will differ, but the grid needs a look before
+the next routed run. The M6 to M8 via stacks, one every 15 M7 tracks, are
+the first suspect.
+
 Own checks seen to fail
 -----------------------
 
