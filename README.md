@@ -9,13 +9,15 @@ winning lane, bit-exact to the reference model in `model/`. It is
 implemented flat in ASAP7 at 833 ps (1.2 GHz) with seven SRAM macros and
 about 47,000 placed cells (46,663 in run 5).
 
-![Placed layout, run 5](runs/images/placed_run5.png)
+![Run 6 after detailed routing](runs/images/route_first.png)
 
 ## Targets and results
 
 The run named in each row made the figure. Bench, coverage and mutant
-figures come from commit d562fa8, and the placement figures from run 5 at
-commit c2c3cdf (`runs/README.rst` lists the runs).
+figures come from commit d562fa8, the placement figures from run 5 (commit
+c2c3cdf), and the clock tree and routing figures from runs 6 to 8 (commits
+0f64723 and 578dd29). `runs/README.rst` lists the runs. No figure here comes
+from the sign-off command on a routed layout yet.
 
 | Target | Specification | Measured | Run | State |
 |---|---|---|---|---|
@@ -24,18 +26,19 @@ commit c2c3cdf (`runs/README.rst` lists the runs).
 | Throughput, one pass per sub-block | `pass_cycles_single` at most 184 | 177.22 (184 cycles between passes) | bench `test=single` | met |
 | Coverage | 90% lines and branches | 99.6% lines, 99.2% branches | `signoff --only coverage` | met |
 | Mutants | 85% of 30, 70% of 20 in control | 93.3%, 100% | `signoff --only mutants` | met |
-| Core clock at SS | 833 ps, setup slack not negative | -9.6 ps at placement, ideal clocks | run 5 | open |
-| Hold at SS and FF | not negative | not yet built | | open |
-| Clock skew | within 80 ps | clk 123.5 ps (macro clock pins late), ring_clk 1.3 ps, after the clock tree | `make check-skew` on 4_cts | open |
+| Core clock at SS | 833 ps, setup slack not negative | -9.6 ps at placement (ideal clocks), -66.9 ps at global route (run 6), -47.9 ps at global route (run 8) | runs 5, 6, 8 | open |
+| Hold at SS and FF | not negative | 15.0 ps after repair at global route | run 6 | flow figure only |
+| Clock skew | within 80 ps | clk 123.5 ps (run 6), 55.5 ps (run 8); ring_clk 1.3 ps | `make check-skew` on each 4_cts | run 8 meets, not yet routed |
+| Routing | no overflow, no marker | 0 overflow, 0 router markers, M7 carries 237 um | run 6 | met in the flow |
 | Scan chains | every chain shifts | 4 chains (1990, 1990, 1989 and 91 flops), no mismatch | `make scan-shift` on 3_place and 4_cts | met |
 | No unknown control output after reset | four-state simulation | none in 1,200 cycles | `make four-state` | met |
 | Utilization | 52% | 51.9% | run 5 | met |
 | Outline | 3:2 rectangle | 165.9 x 110.7 um core | run 5 | met |
-| Cells | about 50,000 placed | 46,663 with two lanes | run 5 | see below |
+| Cells | about 50,000 placed | 46,663 with two lanes at placement, 56,048 after the clock tree and repair | runs 5, 6 | near |
 | SLVT share | at most 28% of cells | 8.5% of cells | `make check-slvt` on run 5 | met |
 | M7 reservation | one track in three free | 1 in 3 blocked over the block | run 5 | met |
-| Static IR drop | at most 3% per rail | not yet run | | open |
-| Sign-off | SIGNOFF PASS | not yet run on a routed layout | | open |
+| Static IR drop | at most 3% per rail | 6.4% VDD, 6.7% VSS in the flow's own analysis (default activity) | run 6 | open |
+| Sign-off | SIGNOFF PASS | first full run started on run 6, no verdict yet | | open |
 
 The design is not signed off. The open items, each with its figure, are in
 `signoff/pending`.
@@ -51,10 +54,19 @@ Closed:
 - Constraints by mode (`constraints/`), synthesis, floorplan, power grid,
   scan insertion and placement (`flow/`), and the own floorplan and scan
   check.
+- Clock tree, global and detailed routing, fill and GDS of a first
+  back-end run (run 6, `runs/route_first.rst`), with own skew, scan shift,
+  four-state and SLVT checks.
 
 Open:
 
-- Clock tree, routing, GDS and the full sign-off run.
+- Setup at SS after the clock tree (-47.9 ps at global route in run 8). The
+  worst path, `u_pipe0.out_pred`, has 732 ps of data path and must get
+  shorter in the RTL.
+- Static IR drop, which reads about twice the 3% limit in the flow's own
+  analysis.
+- The full sign-off verdict, the hand-off views from `make signoff`, and
+  RTL freeze.
 - The locked limits plan 100,000 cells, while the specification estimates
   about 50,000 (listed in `signoff/pending`).
 
