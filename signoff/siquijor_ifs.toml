@@ -147,3 +147,37 @@ sources.VSS = [
     ["M9", 135.104, 6.43], ["M9", 135.104, 56.43], ["M9", 135.104, 106.43],
     ["M9", 156.608, 6.43], ["M9", 156.608, 56.43], ["M9", 156.608, 106.43],
 ]
+
+# STRUCTURE
+[[allow]]
+what = "constant_output"
+names = [
+    "res_data[35]", "res_data[36]", "res_data[37]", "res_data[38]",
+    "res_data[39]", "res_data[42]", "res_data[43]", "res_data[44]",
+    "res_data[45]", "res_data[46]", "res_data[47]", "res_data[56]",
+    "res_data[57]", "res_data[58]", "res_data[59]", "res_data[60]",
+    "res_data[61]", "res_data[62]", "res_data[63]",
+]
+reason = "bits of a result beat that the interface leaves 0: bit 35 of WINNER at two lanes, and bits 39:36, 47:42 and 63:56"
+
+[[allow]]
+what = "unread_input"
+names = [
+    "cmd_data[24]", "cmd_data[25]", "cmd_data[26]", "cmd_data[27]",
+    "cmd_data[28]", "cmd_data[29]", "cmd_data[30]", "cmd_data[31]",
+    "cmd_data[32]", "cmd_data[33]", "cmd_data[34]", "cmd_data[35]",
+    "cmd_data[36]", "cmd_data[37]", "cmd_data[38]", "cmd_data[39]",
+    "cmd_data[40]", "cmd_data[41]", "cmd_data[42]", "cmd_data[43]",
+    "cmd_data[44]", "cmd_data[45]", "cmd_data[46]", "cmd_data[47]",
+    "cmd_data[56]", "cmd_data[57]", "cmd_data[58]", "cmd_data[59]",
+    "cmd_data[60]", "cmd_data[61]",
+]
+reason = "command bits 47:24 and 61:56, which no field of a header or lane beat uses"
+
+[[allow]]
+what = "unread_input"
+names = [
+    "ref_tdata[120]", "ref_tdata[121]", "ref_tdata[122]", "ref_tdata[123]",
+    "ref_tdata[124]", "ref_tdata[125]", "ref_tdata[126]", "ref_tdata[127]",
+]
+reason = "bits 127:120 of a reference beat, which carry no sample"
