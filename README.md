@@ -26,7 +26,7 @@ from the sign-off command on a routed layout yet.
 | Throughput, one pass per sub-block | `pass_cycles_single` at most 184 | 177.22 (184 cycles between passes) | bench `test=single` | met |
 | Coverage | 90% lines and branches | 99.6% lines, 99.2% branches | `signoff --only coverage` | met |
 | Mutants | 85% of 30, 70% of 20 in control | 93.3%, 100% | `signoff --only mutants` | met |
-| Core clock at SS | 833 ps, setup slack not negative | -9.6 ps at placement (ideal clocks), -66.9 ps at global route (run 6), -47.9 ps at global route (run 8) | runs 5, 6, 8 | open |
+| Core clock at SS | 833 ps, setup slack not negative | -9.6 ps at placement (ideal clocks), -66.9 ps at global route (run 6), -28.5 ps after routing by the sign-off's timing check (run 6, 4 of 12,687 endpoints) | runs 5, 6 | open |
 | Hold at SS and FF | not negative | 15.0 ps after repair at global route | run 6 | flow figure only |
 | Clock skew | within 80 ps | clk 123.5 ps (run 6), 55.5 ps (run 8); ring_clk 1.3 ps | `make check-skew` on each 4_cts | run 8 meets, not yet routed |
 | Routing | no overflow, no marker | 0 overflow, 0 router markers, M7 carries 237 um | run 6 | met in the flow |
@@ -38,7 +38,7 @@ from the sign-off command on a routed layout yet.
 | SLVT share | at most 28% of cells | 8.5% of cells | `make check-slvt` on run 5 | met |
 | M7 reservation | one track in three free | 1 in 3 blocked over the block | run 5 | met |
 | Static IR drop | at most 3% per rail | 6.4% VDD, 6.7% VSS in the flow's own analysis (default activity) | run 6 | open |
-| Sign-off | SIGNOFF PASS | first full run started on run 6, no verdict yet | | open |
+| Sign-off | SIGNOFF PASS | first full run on run 6 still running at the end of the session, no verdict | | open |
 
 The design is not signed off. The open items, each with its figure, are in
 `signoff/pending`.
@@ -60,8 +60,8 @@ Closed:
 
 Open:
 
-- Setup at SS after the clock tree (-47.9 ps at global route in run 8). The
-  worst path, `u_pipe0.out_pred`, has 732 ps of data path and must get
+- Setup at SS after routing (-28.5 ps on 4 endpoints in run 6). The worst
+  path, into `u_pipe0.out_pred`, has about 730 ps of data path and must get
   shorter in the RTL.
 - Static IR drop, which reads about twice the 3% limit in the flow's own
   analysis.
