@@ -139,7 +139,37 @@ Global route       56,048       7,399 um2     56.4%
 Cell counts leave out taps, fill and the macros, and utilization counts
 cells, taps and macros over the core. Hold buffers make up most of the
 9,385 cells added after placement. The slack of run 6 in ``runs.csv`` is
-that at global route, with the router's marker count after detailed routing.
+the sign-off's after routing (setup at SS, hold at FF), and those of runs 7
+and 8 are at global route. Cell area and utilization are at global route.
+
+Sign-off
+--------
+
+The full sign-off (``signoff run signoff/siquijor_ifs.toml -j 8 --out
+build/signoff/full``) read the final database and GDS of run 6. These checks
+failed:
+
+===========  ==================================  ===========================
+Check        Item                                Figure
+===========  ==================================  ===========================
+slack        setup/func/SS                       -28.5 ps, 4 of 12,687 endpoints, -36.4 ps in all
+clocks       port_skew/func/SS/clk               49.2 ps (limit 41.65), 12 of 526 port registers
+clocks       slew/func/TT and slew/shift/TT      72.1 ps (limit 60), 9 of 6,064 clock pins
+ir           drop/VDD                            5.15%, 36.1 mV (limit 3%)
+ir           drop/VSS                            7.16%, 50.1 mV (limit 3%)
+structure    constant_output, unread_input       19 outputs and 38 inputs not listed
+===========  ==================================  ===========================
+
+The worst setup path is the one above, now at -28.5 ps with extracted
+parasitics against -66.9 ps at global route. Hold passed at every corner,
+with 7.3 ps left at FF against the flow's margin of 15 ps. The slow clock
+pins sit on the leaf nets that carry a reference bank's clock pins, and the
+worst IR drop lies at the east reference bank, whose supply pins the grid
+reaches on M5 only. The structure items are result bits that the interface
+leaves 0 and command and reference bits that carry nothing. They are now
+listed under ``[[allow]]`` with their reasons, after this run. DRC, LVS,
+routing, placement, grid, timing constraints, crossings, power, equivalence
+and the gate-level runs passed.
 
 Power sources
 -------------
@@ -200,13 +230,11 @@ Not checked
   ``scan_en`` reaches the clock gates ahead of the reference pins, where the
   report's search from the inputs is known not to end. The sign-off's timing
   check gives the routed figures.
-- The full sign-off (``signoff run signoff/siquijor_ifs.toml -j 8 --out
-  build/signoff/full``) was started on the final database of run 6 once fill
-  and GDS were written. Its verdict was not read for this record.
 - The hand-off views of run 6 are written after the final stage by the
   commands of ``make views``. The abstract was tried on the global route
   database, where it kept 875 reserved M7 tracks open between 876 blocked
   strips (``FLW-1104``).
 - Runs 7 and 8 stop at global route. The flow now builds the tree of run 8,
   which has not been routed.
-- The hold margin of 15 ps was not compared with the sign-off's hold figures.
+- The mutants, goals and record checks of the sign-off had not finished
+  when this record was written.

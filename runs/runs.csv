@@ -4,6 +4,6 @@ Run,Commit,Stage reached,WNS (ps),TNS (ps),Hold WNS (ps),GR overflow,DRC,Cell ar
 3,5b381d7,placement,-4.4,-7.8,-14.8,not routed,not routed,7653,51.8%,placement_first.rst
 4,2b2f851,placement,0.2,0.0,-13.3,not routed,not routed,6665,47.0%,placement_first.rst
 5,c2c3cdf,placement,-9.6,-54.3,-14.8,not routed,not routed,6649,51.9%,placement_first.rst
-6,0f64723,detailed route,-66.9,-143.0,15.0,0,0,7399,56.4%,route_first.rst
+6,0f64723,GDS,-28.5,-36.4,7.3,0,0,7399,56.4%,route_first.rst
 7,578dd29 (gates only),global route,-47.4,-71.3,15.0,0,not routed,7377,56.3%,route_first.rst
 8,578dd29,global route,-47.9,-72.4,15.0,0,not routed,7350,56.2%,route_first.rst
