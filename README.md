@@ -37,8 +37,8 @@ from the sign-off command on a routed layout yet.
 | Cells | about 50,000 placed | 46,663 with two lanes at placement, 56,048 after the clock tree and repair | runs 5, 6 | near |
 | SLVT share | at most 28% of cells | 8.5% of cells | `make check-slvt` on run 5 | met |
 | M7 reservation | one track in three free | 1 in 3 blocked over the block | run 5 | met |
-| Static IR drop | at most 3% per rail | 6.4% VDD, 6.7% VSS in the flow's own analysis (default activity) | run 6 | open |
-| Sign-off | SIGNOFF PASS | first full run on run 6 still running at the end of the session, no verdict | | open |
+| Static IR drop | at most 3% per rail | 5.15% VDD, 7.16% VSS by the sign-off's ir check (workload activity, 24 feed points a net) | run 6 | open |
+| Sign-off | SIGNOFF PASS | first full run on run 6: DRC, LVS, routing, equivalence, gate simulation, power and 16 more checks pass; slack, clocks (port skew 49.2 ps, clock slew 72.1 ps at TT) and ir fail; the last checks had not ended, so no verdict | run 6 | open |
 
 The design is not signed off. The open items, each with its figure, are in
 `signoff/pending`.
@@ -63,8 +63,10 @@ Open:
 - Setup at SS after routing (-28.5 ps on 4 endpoints in run 6). The worst
   path, into `u_pipe0.out_pred`, has about 730 ps of data path and must get
   shorter in the RTL.
-- Static IR drop, which reads about twice the 3% limit in the flow's own
-  analysis.
+- Static IR drop (5.15% VDD, 7.16% VSS against 3%), clock port skew and
+  clock slew at the reference bank read registers.
+- The committed clock tree script is run 8's, so `make` no longer rebuilds
+  run 6's signed database exactly.
 - The full sign-off verdict, the hand-off views from `make signoff`, and
   RTL freeze.
 - The locked limits plan 100,000 cells, while the specification estimates
