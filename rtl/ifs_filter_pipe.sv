@@ -435,11 +435,10 @@ module ifs_filter_pipe (
   end
 
   // VERTICAL PRODUCTS
-  logic [1:0][2:0][22:0] vertical_rows;
+  logic [1:0][3:0][22:0] vertical_rows;
 
   for (genvar column = 0; column < 2; column++) begin : gen_vertical
     logic [7:0][14:0] taps;
-    logic [3:0][22:0] halves;
 
     for (genvar tap = 0; tap < 7; tap++) begin : gen_tap
       assign taps[tap] = history[13-2*tap][column];
@@ -454,8 +453,8 @@ module ifs_filter_pipe (
     ) u_low (
       .samples (taps),
       .coef    (vertical_coef),
-      .sum     (halves[0]),
-      .carry   (halves[1])
+      .sum     (vertical_rows[column][0]),
+      .carry   (vertical_rows[column][1])
     );
 
     ifs_filter_taps #(
@@ -466,29 +465,18 @@ module ifs_filter_pipe (
     ) u_high (
       .samples (taps),
       .coef    (vertical_coef),
-      .sum     (halves[2]),
-      .carry   (halves[3])
+      .sum     (vertical_rows[column][2]),
+      .carry   (vertical_rows[column][3])
     );
-
-    ifs_csa_tree #(
-      .ROWS  (3),
-      .WIDTH (23)
-    ) u_merge (
-      .rows  (halves[2:0]),
-      .sum   (vertical_rows[column][0]),
-      .carry (vertical_rows[column][1])
-    );
-
-    assign vertical_rows[column][2] = halves[3];
   end
 
-  // VERTICAL SUM
+  // VERTICAL PARTIAL
   logic                  vertical_clk;
   logic                  vertical_valid;
   logic [1:0]            vertical_strip;
   logic [4:0]            vertical_row;
   logic                  vertical_half;
-  logic [1:0][2:0][22:0] vertical_partial;
+  logic [1:0][3:0][22:0] vertical_partial;
 
   ifs_clock_gate u_vertical_gate (
     .clk         (clk),
@@ -509,15 +497,21 @@ module ifs_filter_pipe (
     vertical_partial <= vertical_rows;
   end
 
-  logic [1:0][15:0] vertical_result;
+  // VERTICAL LOW SUM
+  // The final addition is split over two stages at bit 12. This stage adds
+  // the low bits and keeps their carry, the next one adds the high bits.
+  logic [1:0][11:6] low_sum;
+  logic [1:0]       low_carry;
+  logic [1:0][9:0]  high_sum;
+  logic [1:0][9:0]  high_carry;
 
-  for (genvar column = 0; column < 2; column++) begin : gen_vertical_sum
+  for (genvar column = 0; column < 2; column++) begin : gen_vertical_low
     logic [22:0] sum;
     logic [22:0] carry;
-    logic [22:0] total;
+    logic [12:0] low;
 
     ifs_csa_tree #(
-      .ROWS  (3),
+      .ROWS  (4),
       .WIDTH (23)
     ) u_tree (
       .rows  (vertical_partial[column]),
@@ -525,8 +519,52 @@ module ifs_filter_pipe (
       .carry (carry)
     );
 
-    assign total = sum + carry;
-    assign vertical_result[column] = total[21:6];
+    assign low = sum[11:0] + carry[11:0];
+    assign low_sum[column] = low[11:6];
+    assign low_carry[column] = low[12];
+    assign high_sum[column] = sum[21:12];
+    assign high_carry[column] = carry[21:12];
+  end
+
+  logic                 split_clk;
+  logic                 split_valid;
+  logic [1:0]           split_strip;
+  logic [4:0]           split_row;
+  logic                 split_half;
+  logic [1:0][11:6]     split_low;
+  logic [1:0]           split_carry;
+  logic [1:0][1:0][9:0] split_high;
+
+  ifs_clock_gate u_split_gate (
+    .clk         (clk),
+    .enable      (run),
+    .test_enable (scan_en),
+    .gated_clk   (split_clk)
+  );
+
+  always_ff @(posedge split_clk) begin
+    if (reset) begin
+      split_valid <= 1'b0;
+    end else begin
+      split_valid <= vertical_valid;
+    end
+    split_strip <= vertical_strip;
+    split_row <= vertical_row;
+    split_half <= vertical_half;
+    split_low <= low_sum;
+    split_carry <= low_carry;
+    split_high[0] <= {high_carry[0], high_sum[0]};
+    split_high[1] <= {high_carry[1], high_sum[1]};
+  end
+
+  // VERTICAL HIGH SUM
+  logic [1:0][15:0] vertical_result;
+
+  for (genvar column = 0; column < 2; column++) begin : gen_vertical_high
+    logic [9:0] high;
+
+    assign high = split_high[column][0] + split_high[column][1] + 10'(split_carry[column]);
+    assign vertical_result[column] = {high, split_low[column]};
   end
 
   // OUTPUT
@@ -543,13 +581,13 @@ module ifs_filter_pipe (
     if (reset) begin
       out_valid <= 1'b0;
     end else begin
-      out_valid <= vertical_valid;
+      out_valid <= split_valid;
     end
-    out_first <= (vertical_strip == 2'd0) && (vertical_row == 5'd7) && !vertical_half;
-    out_last <= (vertical_strip == 2'd3) && (vertical_row == 5'd22) && vertical_half;
-    out_strip <= vertical_strip;
-    out_row <= 4'(vertical_row - 5'd7);
-    out_half <= vertical_half;
+    out_first <= (split_strip == 2'd0) && (split_row == 5'd7) && !split_half;
+    out_last <= (split_strip == 2'd3) && (split_row == 5'd22) && split_half;
+    out_strip <= split_strip;
+    out_row <= 4'(split_row - 5'd7);
+    out_half <= split_half;
     out_pred[0] <= vertical_result[0];
     out_pred[1] <= vertical_result[1];
   end
