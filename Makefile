@@ -20,7 +20,7 @@ cases-check:
 	diff -r -x README.rst tests/cases build/cases_check
 
 # SIGNOFF
-FUNCTION_CHECKS ?= lock,design,bench,mutants
+FUNCTION_CHECKS ?= lock,design,bench,mutants,coverage
 
 function:
 	signoff run $(SIGNOFF_CONFIG) --only $(FUNCTION_CHECKS) -j $(NUM_CORES) --out build/signoff/function

@@ -297,7 +297,11 @@ Risks
   input register.
 - Coefficients reach all 32 taps of each pipe. Each pipe keeps its own
   coefficient registers next to its multipliers.
-- The vertical filter stage is the longest path. Its pipeline depth is set
-  from the first placed timing.
+- The vertical filter stage is the longest path. After the first routed
+  run (run 6) it missed setup at SS by 28.5 ps in the final 22-bit addition,
+  with the product stage before it 2.9 ps from failing. It now keeps the four
+  carry-save rows of the products in registers and splits the final addition
+  at bit 12 over two stages, which adds one cycle of pipe latency and leaves
+  the throughput unchanged.
 - Placement density and the SLVT share (at most 28% of cells) are judged at
   global route, before detailed routing is started.

@@ -88,10 +88,10 @@ KLayout and Python 3.
 
 | Command | What it does |
 |---|---|
-| `make ci` | The landing checks: model tests, generated cases, `signoff run --only lock,design,bench,mutants`, the flow through placement, `signoff run --early` on the placed database, the floorplan and scan check, the scan shift, four-state and SLVT checks, and a self-test of each own check |
+| `make ci` | The landing checks: model tests, generated cases, `signoff run --only lock,design,bench,mutants,coverage`, the flow through placement, `signoff run --early` on the placed database, the floorplan and scan check, the scan shift, four-state and SLVT checks, and a self-test of each own check |
 | `make signoff` | The flow to GDS and the hand-off views, `signoff run` on the final layout, and every own check on the same databases |
 | `make place` | Synthesis, floorplan and placement into `build/flow` |
-| `make function` | `signoff run --only lock,design,bench,mutants` |
+| `make function` | `signoff run --only lock,design,bench,mutants,coverage` |
 | `bash tests/run_bench.sh` | The bench on its own, under Verilator |
 
 The test command is `make ci`. `.ci/run` installs what it needs and calls it.
