@@ -77,3 +77,53 @@ check-skew-selftest:
 		IFS_SKEW_ODB=$(abspath $(SKEW_ODB)) IFS_SKEW_LIMIT=1
 	grep -q '^FAIL clock_skew clk: ' $(CHECKS_LOGS)/check_skew_selftest.log
 	@echo "skew check fails at a limit of 1 ps"
+
+# IR DROP
+# The macros count at the specification's 1.5 mW each, in place of the power
+# that their Liberty views give.
+IR_ODB ?= $(FLOW_RESULTS)/6_final.odb
+IR_POWER ?= build/signoff/full/power/instances.tsv
+IR_MACRO_MW ?= 1.5
+IR_LIMIT ?= 3
+IR_BUILD = $(CHECKS_BUILD)/ir/run
+IR_SELFTEST_BUILD = $(CHECKS_BUILD)/ir/selftest
+IR_CHECK = $(CHECKS_ORFS) RUN_SCRIPT=$(abspath scripts/check_ir.tcl) \
+	IFS_IR_ODB=$(abspath $(IR_ODB)) IFS_IR_LIMIT=$(IR_LIMIT)
+
+.PHONY: check-ir check-ir-selftest
+
+check-ir:
+	rm -rf $(IR_BUILD)
+	mkdir -p $(IR_BUILD)
+	$(PYTHON_EXE) scripts/check_ir.py $(SIGNOFF_CONFIG) > $(IR_BUILD)/sources.txt
+	$(IR_CHECK) RUN_LOG_NAME_STEM=check_ir IFS_IR_OUT=$(abspath $(IR_BUILD)) \
+		IFS_IR_SOURCES=$(abspath $(IR_BUILD))/sources.txt \
+		IFS_IR_POWER=$(abspath $(IR_POWER)) IFS_IR_MACRO_MW=$(IR_MACRO_MW)
+
+# At 8.1 mW a macro, which the Liberty views give a reference bank, both nets
+# must fail. A power report with one row dropped and one row garbled, and no
+# power report at all, must each stop the check before the solver runs.
+check-ir-selftest:
+	rm -rf $(IR_SELFTEST_BUILD) $(CHECKS_LOGS)/check_ir_selftest*.log
+	mkdir -p $(IR_SELFTEST_BUILD)
+	$(PYTHON_EXE) scripts/check_ir.py $(SIGNOFF_CONFIG) > $(IR_SELFTEST_BUILD)/sources.txt
+	! $(IR_CHECK) RUN_LOG_NAME_STEM=check_ir_selftest IFS_IR_OUT=$(abspath $(IR_SELFTEST_BUILD)) \
+		IFS_IR_SOURCES=$(abspath $(IR_SELFTEST_BUILD))/sources.txt \
+		IFS_IR_POWER=$(abspath $(IR_POWER)) IFS_IR_MACRO_MW=8.1
+	grep -q '^FAIL ir_drop VDD: [0-9.]*% ' $(CHECKS_LOGS)/check_ir_selftest.log
+	grep -q '^FAIL ir_drop VSS: [0-9.]*% ' $(CHECKS_LOGS)/check_ir_selftest.log
+
+	awk -F '\t' 'NR > 1 && $$2 !~ /^(FILLER|TAPCELL|DECAP)/ && ++seen <= 2 { if (seen == 1) next; gsub(/\t/, " ") } { print }' \
+		$(IR_POWER) > $(IR_SELFTEST_BUILD)/instances.tsv
+	! $(IR_CHECK) RUN_LOG_NAME_STEM=check_ir_selftest_rows IFS_IR_OUT=$(abspath $(IR_SELFTEST_BUILD)) \
+		IFS_IR_SOURCES=$(abspath $(IR_SELFTEST_BUILD))/sources.txt \
+		IFS_IR_POWER=$(abspath $(IR_SELFTEST_BUILD))/instances.tsv IFS_IR_MACRO_MW=$(IR_MACRO_MW)
+	grep -q '^FAIL ir_drop: unparsed lines in .*: 1, ' $(CHECKS_LOGS)/check_ir_selftest_rows.log
+	grep -q '^FAIL ir_drop: instances without a row in .*: 2, ' $(CHECKS_LOGS)/check_ir_selftest_rows.log
+	! grep -q 'IR report' $(CHECKS_LOGS)/check_ir_selftest_rows.log
+
+	! $(IR_CHECK) RUN_LOG_NAME_STEM=check_ir_selftest_nopower IFS_IR_OUT=$(abspath $(IR_SELFTEST_BUILD)) \
+		IFS_IR_SOURCES=$(abspath $(IR_SELFTEST_BUILD))/sources.txt \
+		IFS_IR_POWER=$(abspath $(IR_SELFTEST_BUILD))/missing.tsv IFS_IR_MACRO_MW=$(IR_MACRO_MW)
+	grep -q '^FAIL ir_drop: no power report ' $(CHECKS_LOGS)/check_ir_selftest_nopower.log
+	@echo "IR check fails at 8.1 mW a macro, on a damaged power report and without one"

@@ -1,0 +1,27 @@
+#!/usr/bin/env python3
+import sys
+import tomllib
+
+NETS = ("VDD", "VSS")
+
+
+def main():
+    if len(sys.argv) != 2:
+        sys.exit("usage: check_ir.py CONFIG.toml")
+    with open(sys.argv[1], "rb") as config_file:
+        config = tomllib.load(config_file)
+
+    sources = config.get("power", {}).get("sources", {})
+    for net in NETS:
+        points = sources.get(net)
+        if not points:
+            sys.exit(f"FAIL ir_drop: {sys.argv[1]} gives no power.sources.{net}")
+        for point in points:
+            if len(point) != 3 or not isinstance(point[0], str):
+                sys.exit(f"FAIL ir_drop: power.sources.{net} entry {point} is not [layer, x, y]")
+            layer, x, y = point
+            print(f"{net} {layer} {float(x):.3f} {float(y):.3f}")
+
+
+if __name__ == "__main__":
+    main()
