@@ -137,6 +137,81 @@ On the placed database the check stops before any timing with
 3_place.odb has no clock tree``, and without a database it says so. The
 self-test at a limit of 1 ps failed on both clocks.
 
+Static IR drop
+--------------
+
+The specification counts 1.5 mW for each SRAM macro. The ``signoff``
+command's IR item takes each macro's power from its Liberty view and adds
+1.5 mW to it, so it counts 8.1 mW for a reference bank and 4.9 mW for each
+other macro, and its item stays pending for that reason.
+``scripts/check_ir.tcl`` solves the same grids with the specification's
+counting. ``make check-ir`` reads:
+
+- the routed database (``IR_ODB``, by default the flow's ``6_final.odb``)
+- the power of every instance from the sign-off's power report
+  (``build/signoff/full/power/instances.tsv``), which covers the workload's
+  measured window at the typical corner
+- the ``[power]`` feed points of ``signoff/siquijor_ifs.toml``, through
+  ``scripts/check_ir.py``
+
+Every macro then gets exactly ``IR_MACRO_MW`` (1.5 mW) in place of its row.
+An instance without a row, a row that names no instance, a line that does
+not parse or a missing file stops the check before the solver runs. Fill and
+tap cells without a row would get 0 W and are counted in the log. The
+solver feeds a net over all of its block pins, so the check turns the
+existing pins into wires (on run 6 the M9 straps already lie under them) and
+places a 1.6 um square pin on M9 at each of the 24 points of each net. Wire
+and via resistances are the database's, with M8 and M9 at the values of
+``flow/final.tcl`` (0.336 and 0.356 ohm per square). The drop is taken
+against 0.7 V, the nominal voltage of the kit's typical Liberty, at which the
+power report was made.
+
+On run 6 with the power report of its full sign-off::
+
+      126169 cells at 30.74 mW from the power report
+      7 macros at 1.5 mW each, where the report gives 36.60 mW for all
+      every physical-only cell has a row
+    PASS ir_drop VDD: 1.58% (11.1 mV), worst at place7929 (106.06, 79.11 um), over 126176 pins (limit 3%)
+    PASS ir_drop VSS: 2.20% (15.4 mV), worst at clkbuf_0_u_pipe1.align_clk (100.44, 76.14 um), over 126176 pins (limit 3%)
+
+======================  ===============  ===============  =====================================
+Macro power             VDD              VSS              Worst point
+======================  ===============  ===============  =====================================
+1.5 mW (specification)  1.58% (11.1 mV)  2.20% (15.4 mV)  beside ``gen_bank[0].u_ref1``
+8.1 mW (self-test)      4.98% (34.9 mV)  6.89% (48.2 mV)  ``gen_bank[1].u_ref1`` (162.8, 95.1 um)
+======================  ===============  ===============  =====================================
+
+At 1.5 mW both worst points lie at the
+south-east corner of ``gen_bank[0].u_ref1``, the west bank of the east pair,
+which spans 95.1 to 103.4 um in x from y = 78.1 um. At 8.1 mW the worst point
+moves to the supply pins of the east bank.
+``make check-ir`` takes about 1 min 45 s on 4 threads, of which the solver takes
+about 45 s per net, and the self-test about 2 min.
+
+The self-test runs the check three times, and each run failed as expected:
+
+- Every macro at 8.1 mW fails both nets with the figures above. The
+  command, which counts 8.1 mW for the banks and 4.9 mW for the other
+  macros, read 5.15% and 7.16% on the same database, so our set-up reads
+  somewhat lower. We have not traced the difference. Our feed pin covers
+  1.6 um of strap, which may be part of it.
+- A copy of the power report with one cell's row removed and the next row's
+  tabs replaced by spaces gave
+  ``FAIL ir_drop: unparsed lines in .../instances.tsv: 1, the first is line 2`` and
+  ``FAIL ir_drop: instances without a row in .../instances.tsv: 2, the first is _41997_``,
+  and the solver did not run.
+- Without a power report it printed
+  ``FAIL ir_drop: no power report .../missing.tsv``.
+
+By hand we also moved one VDD feed point 3 um off its strap, which gave
+``FAIL ir_drop VDD: feed point M9 12.280 6.430 is not on any M9 wire of the
+net``. A copy of the database without its M9 strap wires made the check turn
+the 16 pin shapes into wires, and it read the same 1.58% and 2.20%.
+
+The macro rows rest on the fake SRAM views, and the 1.5 mW per macro is the
+specification's figure, so both drops are estimates. Current density is not
+checked.
+
 Unchecked
 ---------
 
