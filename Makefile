@@ -29,8 +29,9 @@ early: place
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_ODB) -j $(NUM_CORES)
 
 # The full sign-off: every check of the command on the final layout, then
-# the project's own checks on the same databases. A failing step does not stop
-# the later ones, and the target fails if any step failed.
+# the project's own checks on the same databases. The IR check reads the power
+# report of that sign-off run. A failing step does not stop the later ones,
+# and the target fails if any step failed.
 FINAL_ODB = $(FLOW_RESULTS)/6_final.odb
 
 signoff: final views
@@ -39,6 +40,7 @@ signoff: final views
 	$(MAKE) --no-print-directory check-floorplan || status=1; \
 	$(MAKE) --no-print-directory own-checks SCAN_ODB=$(FINAL_ODB) SLVT_ODB=$(FINAL_ODB) || status=1; \
 	$(MAKE) --no-print-directory check-skew SKEW_ODB=$(FINAL_ODB) || status=1; \
+	$(MAKE) --no-print-directory check-ir check-ir-selftest IR_ODB=$(FINAL_ODB) || status=1; \
 	exit $$status
 
 # CI
