@@ -61,14 +61,17 @@ proc ifs_balance_gates {root_net delay_cell rounds} {
     utl::info FLW 1051 "register tree at [format %.1f $register_tree] ps, [dict size $gates] gates"
 
     set added 0
+    set raised 0
     for {set round 1} {$round <= $rounds} {incr round} {
+        set ahead {}
         set behind {}
         dict for {gate sinks} $gates {
             set mean [ifs_mean_arrival $sinks]
-            if {$mean ne "" && $mean < $register_tree - 12.0} { lappend behind $gate }
+            if {$mean eq ""} continue
+            if {$mean < $register_tree - 12.0} { lappend ahead $gate }
+            if {$mean > $register_tree + 12.0} { lappend behind $gate }
         }
-        if {![llength $behind]} break
-        foreach gate $behind {
+        foreach gate $ahead {
             set inst [$block findInst $gate]
             lassign [$inst getLocation] x y
             insert_buffer -buffer_cell $delay_cell -load_pins [get_pins $gate/CLK] \
@@ -76,9 +79,37 @@ proc ifs_balance_gates {root_net delay_cell rounds} {
                 -buffer_name gate_delay_${added} -net_name gate_delay_net_${added}
             incr added
         }
+
+        # A gate clocked late moves one level up the tree, onto the input net
+        # of the buffer that drives it. A buffer left without loads goes.
+        set moved 0
+        foreach gate $behind {
+            set clock_pin [[$block findInst $gate] findITerm CLK]
+            set net [$clock_pin getNet]
+            set driver [$net getFirstOutput]
+            if {$driver eq "NULL"} continue
+            set buffer [$driver getInst]
+            if {![regexp {^BUF} [[$buffer getMaster] getName]] || [string match gate_delay_* [$buffer getName]]} continue
+            set parent [[$buffer findITerm A] getNet]
+            if {$parent eq "NULL" || [$parent getFirstOutput] eq "NULL"} continue
+            $clock_pin disconnect
+            $clock_pin connect $parent
+            incr moved
+            incr raised
+            set loads 0
+            foreach iterm [$net getITerms] {
+                if {[$iterm getIoType] eq "INPUT"} { incr loads }
+            }
+            if {!$loads} {
+                odb::dbInst_destroy $buffer
+                odb::dbNet_destroy $net
+            }
+        }
+        if {![llength $ahead] && !$moved} break
         estimate_parasitics -placement
-        utl::info FLW 1052 "round $round: [llength $behind] gates ahead of the register tree"
+        utl::info FLW 1052 "round $round: [llength $ahead] gates ahead of the register tree, $moved moved up"
     }
+    utl::info FLW 1053 "gate balancing added $added delay buffers and moved $raised gates up"
     return $added
 }
 
