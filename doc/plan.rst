@@ -239,8 +239,14 @@ and repair buffers held 6,665 um2 of cells, so the core is
 
     (6,665 + 2,879) / 0.52 = 18,354 um2, or 165.9 x 110.7 um at 3:2
 
-(3,073 sites by 410 rows), which placed at 51.9% (run 5 in ``runs/``). The
-outline is fixed at RTL freeze.
+(3,073 sites by 410 rows), which placed at 51.9% (run 5 in ``runs/``).
+
+The RTL is frozen at commit 4027944, and the outline with it. The die is
+168.102 x 112.860 um (18,972 um2), and the core lies inside it with a margin
+of 1.08 um for the pins. Run 9, the first on the frozen RTL, placed at 51.9%.
+The sign-off configuration holds the die to these figures. A later RTL change
+needs a reason from a report, a review or a failing test, and is recorded
+with it in ``runs/``.
 
 Every macro has its signal pins on M4 along one long edge. M4 runs
 horizontally, so macros are only mirrored (R0, MY, MX, R180), never turned by

@@ -118,6 +118,24 @@ from = ["u_config_sync.core_status_hold"]
 to = ["u_ring_node.pass_count"]
 reason = "the status word is held on clk until the ring acknowledges it, and the ring loads it only on a new request out of u_ring_sync"
 
+# OUTLINE
+# Fixed at RTL freeze: the die of 168.102 x 112.860 um that placed the
+# two-lane design at 52% utilization.
+[[goal]]
+figure = "die_width_um"
+min = 168.101
+max = 168.103
+
+[[goal]]
+figure = "die_height_um"
+min = 112.859
+max = 112.861
+
+[[goal]]
+figure = "die_area_um2"
+min = 18971
+max = 18973
+
 # POWER
 # The chip's bumps are taken to land on the block's M9 straps every 50 um
 # along each strap, at 6.43, 56.43 and 106.43 um from the bottom of the die.
