@@ -32,11 +32,13 @@ early: place
 # the project's own checks on the same databases. The IR check reads the power
 # report of that sign-off run. A failing step does not stop the later ones,
 # and the target fails if any step failed.
+# SIGNOFF_FLAGS=--record renews runs/signoff.csv from the run.
 FINAL_ODB = $(FLOW_RESULTS)/6_final.odb
+SIGNOFF_FLAGS ?=
 
 signoff: final views
 	status=0; \
-	signoff run $(SIGNOFF_CONFIG) -j $(NUM_CORES) --out build/signoff/full || status=1; \
+	signoff run $(SIGNOFF_CONFIG) -j $(NUM_CORES) $(SIGNOFF_FLAGS) --out build/signoff/full || status=1; \
 	$(MAKE) --no-print-directory check-floorplan || status=1; \
 	$(MAKE) --no-print-directory own-checks SCAN_ODB=$(FINAL_ODB) SLVT_ODB=$(FINAL_ODB) || status=1; \
 	$(MAKE) --no-print-directory check-skew SKEW_ODB=$(FINAL_ODB) || status=1; \
