@@ -155,3 +155,29 @@ The last row is the check's self-test. The worst drop under the sign-off's
 counting lies at the east reference bank, whose 11.6 mA reach the grid
 through a single M5 strap of each net. The item stays pending with a reason
 that starts with 'tool:'.
+
+ECO attempt on the scan enable
+------------------------------
+
+An ECO script on the routed database of run 9 extracted the parasitics at
+SS, sized up the driver of every SE pin above 300 ps by one step in its own
+Vt flavour, removed the fill, legalized and took the wires off the nets of
+every cell that had moved or changed::
+
+    [INFO FLW-1204] sized up 177 scan enable buffers
+    [INFO FLW-1205] 407 nets lose their wires
+
+Incremental global routing on the database as read from disk gave every net
+a guide again (432,922 guides), and the detailed router then routed every
+net against the wires that were already there::
+
+        Completing 50% with 431495 violations.
+
+A second try kept guides only on the 407 nets without wires (23,363 guides).
+The router then worked on those alone for its first 20%, but from 30% on it
+again reported 431,555 markers, now on the wires of nets that it had not
+touched (``_06398_`` on M2, ``net10055`` on M3). We stopped it there as
+well. The ECO is not in the flow, and the slew item stands in
+``signoff/pending`` with its figure. The fix that needs no ECO is a slew
+margin for the repair at placement (``SLEW_MARGIN``), which changes the
+placement and so waits for the next full run.
