@@ -181,3 +181,37 @@ well. The ECO is not in the flow, and the slew item stands in
 ``signoff/pending`` with its figure. The fix that needs no ECO is a slew
 margin for the repair at placement (``SLEW_MARGIN``), which changes the
 placement and so waits for the next full run.
+
+Sign-off from a clean clone
+---------------------------
+
+A clean clone of be577a9 ran ``make signoff NUM_CORES=8
+SIGNOFF_FLAGS=--record`` with an empty home folder. Synthesis, placement, the
+tree, global and detailed routing gave the same databases as run 9 (the
+checksums above, and 0 markers after routing). We stopped it when the final
+stage began, moved the clone to 5fa9ff7, which changes only the pending list
+and the run records, and ran the same command again. Make rebuilt the final
+stage and the views and ran the command and the own checks. It took 35 min
+from there and ended with exit code 0::
+
+    PASS  slack        42 of 42 items passed, 194 s
+    PASS  clocks       16 of 16 items passed, 608 s
+    OPEN  electrical   11 of 13 items passed, 184 s
+    OPEN  ir           0 of 2 items passed, 720 s
+    PASS  drc          3 of 3 items passed, 966 s
+    PASS  lvs          7 of 7 items passed, 296 s
+    N/A   record       17 figures were written to runs/signoff.csv, not compared
+    SIGNOFF OPEN siquijor_ifs (not signed off): 25 passed; open: ir, electrical;
+        not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+    PASS scan_shift: 4 chains of 2058 2058 2058 91 flops, 8488 bits compared, 0 mismatches
+    PASS four_state: 1200 clk and 200 ring_clk edges after reset, no unknown control output, 2 result beats
+    PASS slvt_share: 8.3% of 54704 cells are SLVT (limit 28%)
+    PASS clock_skew clk: 49.3 ps over 6187 clock pins (231.9 to 281.3 ps, limit 80 ps)
+    PASS ir_drop VDD: 1.82% (12.7 mV), worst at clkbuf_4_13__f_clk_regs (91.31, 81.81 um), over 124925 pins (limit 3%)
+    PASS ir_drop VSS: 2.19% (15.3 mV), worst at FILLER_301_1688 (92.50, 82.62 um), over 124925 pins (limit 3%)
+
+The lock check is not applicable in the clone because it compares the
+project with the locked folder beside the working tree, which the clone does
+not have. In the working tree it passed on the same database. The figures
+equal those of run 9 in the working tree, and ``runs/signoff.csv`` is the
+clone's record.
