@@ -290,9 +290,14 @@ IR analysis feeds each rail at 24 points: the eight M9 straps of the rail, at
 21.5 um pitch, each at y = 6.4, 56.4 and 106.4 um. Feeding the straps over
 their whole length would hide most of the drop in M9, which is thin in
 ASAP7. The analysis takes the power of the bench's workload run over its
-measured window, with 1.5 mW added for each macro, and the limit is 3% per
-rail. That 3% is the block's share. The drop in the chip's own grid comes on
-top of it and is budgeted at the chip level.
+measured window, and the limit is 3% per rail. The specification counts
+1.5 mW per macro. The sign-off's ir check adds that figure to the power of
+the macro's Liberty view, which for the kit's fake SRAM views is 6.6 mW of
+clock-pin power per reference bank, because the macro clocks are never
+gated. Our own check (``make check-ir``) counts each macro at exactly 1.5 mW
+and is the figure that we hold to the limit. That 3% is the block's share.
+The drop in the chip's own grid comes on top of it and is budgeted at the
+chip level.
 
 Risks
 -----
