@@ -178,9 +178,24 @@ The router then worked on those alone for its first 20%, but from 30% on it
 again reported 431,555 markers, now on the wires of nets that it had not
 touched (``_06398_`` on M2, ``net10055`` on M3). We stopped it there as
 well. The ECO is not in the flow, and the slew item stands in
-``signoff/pending`` with its figure. The fix that needs no ECO is a slew
-margin for the repair at placement (``SLEW_MARGIN``), which changes the
-placement and so waits for the next full run.
+``signoff/pending`` with its figure.
+
+Run 11 then repeated run 9 to global route with a slew margin of 20% for the
+flow's repair (``SLEW_MARGIN=20`` on the command line, not committed). The
+repair at placement found nothing to do, because the ``scan_en`` buffers are
+placed during global placement, and the repair at global route found only
+three nets over the lowered limit::
+
+    [INFO RSZ-0034] Found 3 slew violations.
+    [INFO RSZ-0038] Inserted 6 buffers in 3 nets.
+
+Setup, hold and congestion at global route were those of run 9. The wire
+estimates of global routing put the SE pins far below the 300 to 329 ps that
+extraction gives after routing, and the placement estimate put the worst at
+286 ps, so a margin alone does not reach them. The next run must bound the
+leaf nets of the ``scan_en`` tree themselves, by fanout or by a tighter
+transition limit on those nets in the flow's SDC, and be judged after
+routing.
 
 Sign-off from a clean clone
 ---------------------------

@@ -9,3 +9,4 @@ Run,Commit,Stage reached,WNS (ps),TNS (ps),Hold WNS (ps),GR overflow,DRC,Cell ar
 8,578dd29,global route,-47.9,-72.4,15.0,0,not routed,7350,56.2%,route_first.rst
 9,9b2b8ec,GDS,5.3,0.0,8.0,0,0,7340,56.1%,route_second.rst
 10,not committed (ECO script on run 9),ECO detailed route (stopped),not taken,not taken,not taken,not routed,431555 markers at 30% (stopped),not taken,not taken,route_second.rst
+11,99f3bfc with SLEW_MARGIN=20 on the command line,global route,0.2,0.0,15.0,0,not routed,not taken,not taken,route_second.rst
