@@ -70,8 +70,9 @@ Open:
 
 - The design is not signed off.
 - Slew on the `scan_en` tree at SS: 30 SE pins at up to 328.8 ps against
-  320 ps. An ECO on the routed database failed in detailed routing, so the
-  next run gives the placement repair a slew margin instead.
+  320 ps. An ECO on the routed database failed in detailed routing, and a
+  slew margin for the flow's repair reached only 3 nets (run 11), so the
+  next run bounds the leaf nets of the `scan_en` tree themselves.
 - Static IR drop by the sign-off: 5.18% VDD and 7.22% VSS. The command adds
   the specification's 1.5 mW per macro to the 6.6 mW of clock-pin power that
   the kit's fake bank views give, so it counts 8.1 mW per bank. The own
