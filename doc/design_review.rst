@@ -6,6 +6,9 @@ through it. Each row below gives the failing case, how serious it is, what we
 changed, and the bench run or layout run that covers it. Bench runs are named
 by their plusargs (``+test=NAME``) in ``design.json``. A second review of the
 plan added rows 12 to 16, and the change in row 17 was reviewed the same way.
+Row 18 records a change of pipeline depth that the plan leaves to the first
+routed timing. It was checked by the bench and the sign-off, not by a
+separate review.
 
 .. list-table::
    :header-rows: 1
@@ -152,3 +155,12 @@ plan added rows 12 to 16, and the change in row 17 was reviewed the same way.
      - The start condition covers every read of the pass, because passes of
        one sub-block read only its windows, which are complete.
      - ``stalls`` (windows sent late and in random order)
+   * - 18
+     - Vertical filter stage at SS after routing (run 6). The final 22-bit
+       addition misses setup by 28.5 ps, and the product stage before it
+       has 2.9 ps left, so neither can take logic from the other.
+     - serious
+     - The four carry-save rows of the products are registered, and the
+       final addition is split at bit 12 over two stages. The pipe gains one
+       cycle of latency, which every flag that travels with the data follows.
+     - every bench run, the unit filter bench, run 9 (setup +5.3 ps at SS)
