@@ -9,6 +9,7 @@ all: place
 
 include flow/flow.mk
 include scripts/checks.mk
+include scripts/handoff.mk
 
 # MODEL AND CASES
 model-test:

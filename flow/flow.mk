@@ -112,27 +112,22 @@ CTS_ODB = $(FLOW_RESULTS)/4_cts.odb
 GLOBAL_ROUTE_ODB = $(FLOW_RESULTS)/5_1_grt.odb
 ROUTED_ODB = $(FLOW_RESULTS)/5_route.odb
 FINAL_GDS = $(FLOW_RESULTS)/6_final.gds
-VIEWS = build/views
-VIEW_STAMP = $(VIEWS)/views.sha256
 
 CTS_INPUTS = $(FLOW_SOURCE)/cts.tcl $(FLOW_SOURCE)/post_cts.tcl $(FLOW_SOURCE)/report_stage.tcl \
 	$(FLOW_SOURCE)/density_zones.tcl
 ROUTE_INPUTS = $(FLOW_SOURCE)/global_route.tcl $(FLOW_SOURCE)/detail_route.tcl
 FINAL_INPUTS = $(FLOW_SOURCE)/final.tcl
-VIEW_INPUTS = scripts/write_views.tcl
 
-.PHONY: cts global-route route final views
+.PHONY: cts global-route route final
 
 cts: $(CTS_ODB)
 global-route: $(GLOBAL_ROUTE_ODB)
 route: $(ROUTED_ODB)
 final: $(FINAL_GDS)
-views: $(VIEW_STAMP)
 
 $(eval $(call content_stamp,cts,$(CTS_INPUTS),place,CLOCK TREE))
 $(eval $(call content_stamp,route,$(ROUTE_INPUTS),cts,SIGNAL ROUTING))
 $(eval $(call content_stamp,final,$(FINAL_INPUTS),route,FINISHING))
-$(eval $(call content_stamp,views,$(VIEW_INPUTS),final,FINISHING))
 
 $(CTS_ODB): $(FLOW_STAMPS)/cts.sha256 $(PLACED_ODB)
 	rm -f $@
@@ -149,18 +144,3 @@ $(ROUTED_ODB): $(GLOBAL_ROUTE_ODB)
 $(FINAL_GDS): $(FLOW_STAMPS)/final.sha256 $(ROUTED_ODB)
 	rm -f $@ $(FLOW_RESULTS)/6_final.odb
 	$(ORFS) do-final do-gds
-
-# HAND-OFF VIEWS
-# One corner a session, because with both loaded the fast view would get the
-# slow clock-to-output. The shift session writes its SDC only.
-$(VIEW_STAMP): $(FLOW_STAMPS)/views.sha256 $(FINAL_GDS)
-	rm -rf $(VIEWS)
-	mkdir -p $(VIEWS)
-	cp $(FINAL_GDS) $(VIEWS)/siquijor_ifs.gds
-	$(ORFS) run RUN_SCRIPT=$(abspath scripts/write_views.tcl) RUN_LOG_NAME_STEM=views_WC \
-		CORNERS=WC IFS_VIEW_MODE=func IFS_VIEWS=$(abspath $(VIEWS))
-	$(ORFS) run RUN_SCRIPT=$(abspath scripts/write_views.tcl) RUN_LOG_NAME_STEM=views_BC \
-		CORNERS=BC IFS_VIEW_MODE=func IFS_VIEWS=$(abspath $(VIEWS))
-	$(ORFS) run RUN_SCRIPT=$(abspath scripts/write_views.tcl) RUN_LOG_NAME_STEM=views_shift \
-		CORNERS=WC IFS_VIEW_MODE=shift IFS_VIEWS=$(abspath $(VIEWS))
-	cd $(VIEWS) && sha256sum siquijor_ifs* > $(notdir $@)

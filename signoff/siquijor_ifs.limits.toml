@@ -103,3 +103,11 @@ min = 2879
 [[goal]]
 figure = "bench_pass_cycles_single"
 max = 184
+
+# OUTLINE
+# Fixed at RTL freeze: a 3:2 die of 168.48 x 112.32 um, which holds the
+# two-lane design at 52% utilization.
+[[goal]]
+figure = "die_area_um2"
+min = 18923
+max = 18925
