@@ -52,10 +52,21 @@ ci:
 
 # LAYOUT PICTURE
 PICTURE_ODB ?= $(PLACED_ODB)
-PICTURE ?= build/pictures/layout.png
+PICTURE_DIR ?= build/pictures
+PICTURE ?= $(PICTURE_DIR)/layout.png
+FLOORPLAN_PICTURE ?= $(PICTURE_DIR)/floorplan.png
+
+.PHONY: floorplan-picture
 
 picture:
-	mkdir -p build/pictures
-	echo "read_db $(PICTURE_ODB); write_def build/pictures/layout.def" > build/pictures/write_def.tcl
-	openroad -exit -no_splash build/pictures/write_def.tcl
-	DEF=build/pictures/layout.def OUT=$(PICTURE) klayout -zz -r scripts/layout_picture.py
+	mkdir -p $(PICTURE_DIR)
+	echo "read_db $(PICTURE_ODB); write_def $(PICTURE_DIR)/layout.def" > $(PICTURE_DIR)/write_def.tcl
+	openroad -exit -no_splash $(PICTURE_DIR)/write_def.tcl
+	DEF=$(PICTURE_DIR)/layout.def OUT=$(PICTURE) klayout -zz -r scripts/layout_picture.py
+
+# The unit colours follow the nets from the named registers, so the cells are
+# read from the database itself rather than from a DEF.
+floorplan-picture:
+	mkdir -p $(PICTURE_DIR)
+	openroad -python -exit -no_splash scripts/floorplan_picture.py dump $(PICTURE_ODB) $(PICTURE_DIR)/floorplan.txt
+	$(PYTHON_EXE) scripts/floorplan_picture.py draw $(PICTURE_DIR)/floorplan.txt $(FLOORPLAN_PICTURE)
