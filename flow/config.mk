@@ -34,10 +34,10 @@ export SYNTH_HIERARCHICAL ?= 0
 export ADDER_MAP_FILE =
 
 # FLOORPLAN
-# Core of 3073 sites by 410 rows (165.942 x 110.700 um), sized in
-# runs/placement_first.rst, inside a 1.08 um margin for the pins.
-export DIE_AREA = 0 0 168.102 112.860
-export CORE_AREA = 1.080 1.080 167.022 111.780
+# A 3:2 die of 168.48 x 112.32 um, fixed at RTL freeze. The core of 3080
+# sites by 408 rows (166.32 x 110.16 um) lies 1.08 um inside it for the pins.
+export DIE_AREA = 0 0 168.480 112.320
+export CORE_AREA = 1.080 1.080 167.400 111.240
 export POST_FLOORPLAN_TCL = $(FLOW_DIR)/post_floorplan.tcl
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macro_place.tcl
 export MACRO_ROWS_HALO_X = 2

@@ -35,7 +35,7 @@ SYNTH_INPUTS = design.json $(RTL_FILES) $(FLOW_SOURCE)/synth.tcl \
 FLOORPLAN_INPUTS = $(FLOW_SOURCE)/post_floorplan.tcl $(FLOW_SOURCE)/scan_swap.tcl \
 	$(FLOW_SOURCE)/m7_reserve.tcl $(FLOW_SOURCE)/macro_place.tcl $(FLOW_SOURCE)/pdn.tcl \
 	$(FLOW_SOURCE)/post_pdn.tcl $(FLOW_SOURCE)/flow_checks.tcl
-PLACE_INPUTS = $(FLOW_SOURCE)/scan_stitch.tcl $(FLOW_SOURCE)/pins.tcl $(FLOW_SOURCE)/density_zones.tcl \
+PLACE_INPUTS = $(FLOW_SOURCE)/scan_stitch.tcl $(FLOW_SOURCE)/scan_enable_tree.tcl $(FLOW_SOURCE)/pins.tcl $(FLOW_SOURCE)/density_zones.tcl \
 	$(FLOW_SOURCE)/pre_detail_place.tcl \
 	$(FLOW_SOURCE)/report_place.tcl
 CHECK_INPUTS = scripts/check_floorplan.tcl
@@ -90,7 +90,7 @@ check-selftest: $(PLACED_ODB)
 	$(ORFS) run RUN_SCRIPT=$(abspath $(FLOW_SOURCE)/check_floorplan_faults.tcl) RUN_LOG_NAME_STEM=check_faults
 	! IFS_CHECK_ODB=$(abspath $(FLOW_RESULTS))/check_faults.odb \
 		$(ORFS) run RUN_SCRIPT=$(abspath scripts/check_floorplan.tcl) RUN_LOG_NAME_STEM=check_selftest
-	for item in macro_orientation pin_sides scan_chains m7_reservation; do \
+	for item in outline macro_orientation pin_sides scan_chains m7_reservation; do \
 		grep -Eq "^FAIL +$$item " $(FLOW_BUILD)/logs/asap7/siquijor_ifs/$(FLOW_VARIANT)/check_selftest.log \
 			|| { echo "check_floorplan missed the planted $$item fault"; exit 1; }; \
 	done
@@ -110,24 +110,28 @@ FORCE:
 # before detailed routing is started.
 CTS_ODB = $(FLOW_RESULTS)/4_cts.odb
 GLOBAL_ROUTE_ODB = $(FLOW_RESULTS)/5_1_grt.odb
+DETAILED_ROUTE_ODB = $(FLOW_RESULTS)/5_3_fillcell.odb
 ROUTED_ODB = $(FLOW_RESULTS)/5_route.odb
 FINAL_GDS = $(FLOW_RESULTS)/6_final.gds
 
 CTS_INPUTS = $(FLOW_SOURCE)/cts.tcl $(FLOW_SOURCE)/post_cts.tcl $(FLOW_SOURCE)/report_stage.tcl \
 	$(FLOW_SOURCE)/density_zones.tcl
 ROUTE_INPUTS = $(FLOW_SOURCE)/global_route.tcl $(FLOW_SOURCE)/detail_route.tcl
+ECO_INPUTS = $(FLOW_SOURCE)/eco.tcl $(FLOW_SOURCE)/eco_changes.tcl $(FLOW_SOURCE)/global_route.tcl
 FINAL_INPUTS = $(FLOW_SOURCE)/final.tcl
 
-.PHONY: cts global-route route final
+.PHONY: cts global-route route eco final
 
 cts: $(CTS_ODB)
 global-route: $(GLOBAL_ROUTE_ODB)
-route: $(ROUTED_ODB)
+route: $(DETAILED_ROUTE_ODB)
+eco: $(ROUTED_ODB)
 final: $(FINAL_GDS)
 
 $(eval $(call content_stamp,cts,$(CTS_INPUTS),place,CLOCK TREE))
 $(eval $(call content_stamp,route,$(ROUTE_INPUTS),cts,SIGNAL ROUTING))
-$(eval $(call content_stamp,final,$(FINAL_INPUTS),route,FINISHING))
+$(eval $(call content_stamp,eco,$(ECO_INPUTS),route,SIGNAL ROUTING))
+$(eval $(call content_stamp,final,$(FINAL_INPUTS),eco,FINISHING))
 
 $(CTS_ODB): $(FLOW_STAMPS)/cts.sha256 $(PLACED_ODB)
 	rm -f $@
@@ -137,9 +141,18 @@ $(GLOBAL_ROUTE_ODB): $(FLOW_STAMPS)/route.sha256 $(CTS_ODB)
 	rm -f $@
 	$(ORFS) do-5_1_grt
 
-$(ROUTED_ODB): $(GLOBAL_ROUTE_ODB)
+$(DETAILED_ROUTE_ODB): $(GLOBAL_ROUTE_ODB)
 	rm -f $@
-	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$(ORFS) do-5_2_route do-5_3_fillcell
+
+# ECO
+# The scripted changes of flow/eco_changes.tcl on the routed database. With
+# no change listed the database passes through, so the stage always stands
+# between routing and the final stage.
+$(ROUTED_ODB): $(FLOW_STAMPS)/eco.sha256 $(DETAILED_ROUTE_ODB)
+	rm -f $@
+	$(ORFS) run RUN_SCRIPT=$(abspath $(FLOW_SOURCE)/eco.tcl) RUN_LOG_NAME_STEM=5_4_eco
+	$(ORFS) do-5_route.sdc
 
 $(FINAL_GDS): $(FLOW_STAMPS)/final.sha256 $(ROUTED_ODB)
 	rm -f $@ $(FLOW_RESULTS)/6_final.odb

@@ -32,9 +32,17 @@ foreach inst [$block getInsts] {
     if {[string match SDFH* [$master getName]]} { lappend scan_flops $inst }
 }
 set utilization [expr {100.0 * $used / ($core_width * $core_height)}]
-verdict utilization [expr {abs($utilization - 52.0) <= 5.0}] [format "%.1f%% of the core (target 52%% +- 5)" $utilization]
-set aspect [expr {$core_width / $core_height}]
-verdict aspect [expr {abs($aspect - 1.5) <= 0.02}] [format "core %.3f x %.3f um, %.3f (target 1.5)" $core_width $core_height $aspect]
+verdict utilization [expr {abs($utilization - 52.0) <= 1.0}] [format "%.1f%% of the core (target 52%% +- 1)" $utilization]
+
+# The 3:2 applies to the die, which is the outline that the LEF abstract
+# hands to chip integration. Its width may differ from 1.5 times its height
+# by one placement site.
+set die_width [um [$die dx]]
+set die_height [um [$die dy]]
+set site_width 0.054
+set outline_error [expr {$die_width - 1.5 * $die_height}]
+verdict outline [expr {abs($outline_error) <= $site_width + 1e-6}] \
+    [format "die %.3f x %.3f um, width - 1.5 x height = %.3f um (one site %.3f)" $die_width $die_height $outline_error $site_width]
 
 # MACROS
 verdict macro_count [expr {[llength $macros] == 7}] "[llength $macros] macros (7 expected)"

@@ -119,26 +119,22 @@ to = ["u_ring_node.pass_count"]
 reason = "the status word is held on clk until the ring acknowledges it, and the ring loads it only on a new request out of u_ring_sync"
 
 # OUTLINE
-# Fixed at RTL freeze: the die of 168.102 x 112.860 um that placed the
-# two-lane design at 52% utilization.
+# The 3:2 die of 168.48 x 112.32 um fixed at RTL freeze. The specification's
+# limits hold its area; these hold each side.
 [[goal]]
 figure = "die_width_um"
-min = 168.101
-max = 168.103
+min = 168.479
+max = 168.481
 
 [[goal]]
 figure = "die_height_um"
-min = 112.859
-max = 112.861
-
-[[goal]]
-figure = "die_area_um2"
-min = 18971
-max = 18973
+min = 112.319
+max = 112.321
 
 # POWER
 # The chip's bumps are taken to land on the block's M9 straps every 50 um
-# along each strap, at 6.43, 56.43 and 106.43 um from the bottom of the die.
+# along each strap, at 6.16, 56.16 and 106.16 um from the bottom of the die,
+# the middle row on the die's centre line.
 # The straps lie at a pitch of 21.504 um, VSS 3.2 um west of VDD.
 [power]
 mode = "func"
@@ -146,24 +142,24 @@ workload = "test=workload"
 from_ns = "measure_start_ns"
 to_ns = "measure_end_ns"
 sources.VDD = [
-    ["M9", 9.280, 6.43], ["M9", 9.280, 56.43], ["M9", 9.280, 106.43],
-    ["M9", 30.784, 6.43], ["M9", 30.784, 56.43], ["M9", 30.784, 106.43],
-    ["M9", 52.288, 6.43], ["M9", 52.288, 56.43], ["M9", 52.288, 106.43],
-    ["M9", 73.792, 6.43], ["M9", 73.792, 56.43], ["M9", 73.792, 106.43],
-    ["M9", 95.296, 6.43], ["M9", 95.296, 56.43], ["M9", 95.296, 106.43],
-    ["M9", 116.800, 6.43], ["M9", 116.800, 56.43], ["M9", 116.800, 106.43],
-    ["M9", 138.304, 6.43], ["M9", 138.304, 56.43], ["M9", 138.304, 106.43],
-    ["M9", 159.808, 6.43], ["M9", 159.808, 56.43], ["M9", 159.808, 106.43],
+    ["M9", 9.280, 6.16], ["M9", 9.280, 56.16], ["M9", 9.280, 106.16],
+    ["M9", 30.784, 6.16], ["M9", 30.784, 56.16], ["M9", 30.784, 106.16],
+    ["M9", 52.288, 6.16], ["M9", 52.288, 56.16], ["M9", 52.288, 106.16],
+    ["M9", 73.792, 6.16], ["M9", 73.792, 56.16], ["M9", 73.792, 106.16],
+    ["M9", 95.296, 6.16], ["M9", 95.296, 56.16], ["M9", 95.296, 106.16],
+    ["M9", 116.800, 6.16], ["M9", 116.800, 56.16], ["M9", 116.800, 106.16],
+    ["M9", 138.304, 6.16], ["M9", 138.304, 56.16], ["M9", 138.304, 106.16],
+    ["M9", 159.808, 6.16], ["M9", 159.808, 56.16], ["M9", 159.808, 106.16],
 ]
 sources.VSS = [
-    ["M9", 6.080, 6.43], ["M9", 6.080, 56.43], ["M9", 6.080, 106.43],
-    ["M9", 27.584, 6.43], ["M9", 27.584, 56.43], ["M9", 27.584, 106.43],
-    ["M9", 49.088, 6.43], ["M9", 49.088, 56.43], ["M9", 49.088, 106.43],
-    ["M9", 70.592, 6.43], ["M9", 70.592, 56.43], ["M9", 70.592, 106.43],
-    ["M9", 92.096, 6.43], ["M9", 92.096, 56.43], ["M9", 92.096, 106.43],
-    ["M9", 113.600, 6.43], ["M9", 113.600, 56.43], ["M9", 113.600, 106.43],
-    ["M9", 135.104, 6.43], ["M9", 135.104, 56.43], ["M9", 135.104, 106.43],
-    ["M9", 156.608, 6.43], ["M9", 156.608, 56.43], ["M9", 156.608, 106.43],
+    ["M9", 6.080, 6.16], ["M9", 6.080, 56.16], ["M9", 6.080, 106.16],
+    ["M9", 27.584, 6.16], ["M9", 27.584, 56.16], ["M9", 27.584, 106.16],
+    ["M9", 49.088, 6.16], ["M9", 49.088, 56.16], ["M9", 49.088, 106.16],
+    ["M9", 70.592, 6.16], ["M9", 70.592, 56.16], ["M9", 70.592, 106.16],
+    ["M9", 92.096, 6.16], ["M9", 92.096, 56.16], ["M9", 92.096, 106.16],
+    ["M9", 113.600, 6.16], ["M9", 113.600, 56.16], ["M9", 113.600, 106.16],
+    ["M9", 135.104, 6.16], ["M9", 135.104, 56.16], ["M9", 135.104, 106.16],
+    ["M9", 156.608, 6.16], ["M9", 156.608, 56.16], ["M9", 156.608, 106.16],
 ]
 
 # STRUCTURE

@@ -1,0 +1,169 @@
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 5_3_fillcell.odb 5_1_grt.sdc
+set block [ord::get_db_block]
+set db [ord::get_db]
+set reports $::env(REPORTS_DIR)
+
+# CHANGE LIST
+# flow/eco_changes.tcl lists the changes, one command a line:
+#   eco_size INSTANCE MASTER            another drive or Vt of the same function
+#   eco_buffer NET MASTER {LOAD_PINS}   a buffer in front of some loads of a net
+#   eco_hold LOAD_PIN MASTER            a delay cell in front of one load pin
+# The list is read first and applied once the incremental routing round is
+# open.
+set eco_list {}
+proc eco_size {name master} { lappend ::eco_list [list size $name $master] }
+proc eco_buffer {net master loads} { lappend ::eco_list [list buffer $net $master $loads] }
+proc eco_hold {pin master} { lappend ::eco_list [list hold $pin $master] }
+source $::env(IFS_FLOW_DIR)/eco_changes.tcl
+
+# An empty list passes the routed database on unchanged.
+if {![llength $eco_list]} {
+    utl::info FLW 1104 "ECO: no change listed, the routed database goes on as it is"
+    orfs_write_db $::env(RESULTS_DIR)/5_route.odb
+    exit
+}
+
+proc eco_master {name} {
+    set master [[ord::get_db] findMaster $name]
+    if {$master eq "NULL"} {
+        utl::error FLW 1101 "ECO: no master $name"
+    }
+    return $master
+}
+
+proc eco_inst {name} {
+    set inst [[ord::get_db_block] findInst $name]
+    if {$inst eq "NULL"} {
+        utl::error FLW 1102 "ECO: no instance $name"
+    }
+    return $inst
+}
+
+# Records the nets on every pin of a changed or new instance.
+set eco_nets {}
+set eco_insts {}
+proc eco_mark_inst {inst} {
+    dict set ::eco_insts [$inst getName] 1
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+            dict set ::eco_nets [$net getName] 1
+        }
+    }
+}
+
+# WIRES BEFORE
+# Length and shape count of every routed net, to count afterwards how many
+# nets the router changed besides those of the list.
+proc wire_signature {net} {
+    set wire [$net getWire]
+    if {$wire eq "NULL"} { return "" }
+    return "[$wire getLength] [$wire length]"
+}
+set signatures {}
+foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} continue
+    dict set signatures [$net getName] [wire_signature $net]
+}
+
+# EDIT
+# Parasitics are never extracted here before the database is written,
+# because extract_parasitics drops the router's patches, and the router then
+# finds markers on every net that had one. The incremental routing round is
+# opened before the edits, so that it reroutes only the nets whose pins
+# change.
+source $::env(IFS_FLOW_DIR)/global_route.tcl
+remove_fillers
+global_route -start_incremental
+
+set index 0
+foreach change $eco_list {
+    switch [lindex $change 0] {
+        size {
+            lassign $change kind name master_name
+            set inst [eco_inst $name]
+            if {![$inst swapMaster [eco_master $master_name]]} {
+                utl::error FLW 1103 "ECO: $name cannot take $master_name"
+            }
+            eco_mark_inst $inst
+        }
+        buffer {
+            lassign $change kind net_name master_name load_names
+            eco_master $master_name
+            set pins [lmap name $load_names {get_pins $name}]
+            insert_buffer -buffer_cell $master_name -net [get_nets $net_name] -load_pins $pins \
+                -buffer_name eco_buffer_$index -net_name eco_net_$index
+            eco_mark_inst [eco_inst eco_buffer_$index]
+        }
+        hold {
+            lassign $change kind pin_name master_name
+            eco_master $master_name
+            insert_buffer -buffer_cell $master_name -load_pins [list [get_pins $pin_name]] \
+                -buffer_name eco_hold_$index -net_name eco_hold_net_$index
+            eco_mark_inst [eco_inst eco_hold_$index]
+        }
+    }
+    incr index
+}
+utl::info FLW 1105 "ECO: applied $index changes on [dict size $eco_nets] nets"
+
+# LEGALIZE
+# Only new and resized cells may move. Every other cell is locked around the
+# detailed placement and set back to PLACED after it.
+set locked {}
+foreach inst [$block getInsts] {
+    if {[dict exists $eco_insts [$inst getName]]} continue
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+}
+detailed_placement
+foreach inst $locked { $inst setPlacementStatus PLACED }
+foreach name [dict keys $eco_insts] {
+    eco_mark_inst [eco_inst $name]
+}
+
+# REROUTE
+foreach name [dict keys $eco_nets] {
+    set net [$block findNet $name]
+    if {$net ne "NULL" && [$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+}
+global_route -end_incremental
+detailed_route -output_drc $reports/5_eco_drc.rpt -output_maze $::env(RESULTS_DIR)/eco_maze.log -verbose 1
+
+set markers 0
+if {[file exists $reports/5_eco_drc.rpt]} {
+    set stream [open $reports/5_eco_drc.rpt r]
+    foreach line [split [read $stream] "\n"] {
+        if {[string match "violation type:*" $line]} { incr markers }
+    }
+    close $stream
+}
+
+# NETS REROUTED
+set rerouted 0
+set listed 0
+foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} continue
+    set name [$net getName]
+    if {[dict exists $eco_nets $name]} {
+        incr listed
+        continue
+    }
+    if {![dict exists $signatures $name] || [dict get $signatures $name] ne [wire_signature $net]} { incr rerouted }
+}
+set summary [open $reports/eco.rpt w]
+puts $summary "changes $index"
+puts $summary "nets changed $listed"
+puts $summary "other nets rerouted $rerouted"
+puts $summary "router markers $markers"
+close $summary
+utl::info FLW 1106 "ECO: $listed nets changed, $rerouted other nets rerouted, $markers router markers"
+
+# FILL
+filler_placement $::env(FILL_CELLS)
+check_placement
+global_connect
+orfs_write_db $::env(RESULTS_DIR)/5_route.odb
