@@ -30,7 +30,9 @@ ORFS = $(MAKE) --no-print-directory --file=$(FLOW_HOME)/Makefile \
 
 RTL_FILES = $(shell $(PYTHON_EXE) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null)
 
-SYNTH_INPUTS = design.json $(RTL_FILES) $(FLOW_SOURCE)/synth.tcl \
+# design.json counts through its list of RTL files only, since its bench
+# settings change nothing that synthesis reads.
+SYNTH_INPUTS = $(RTL_FILES) $(FLOW_SOURCE)/synth.tcl \
 	$(FLOW_SOURCE)/siquijor_ifs.sdc $(wildcard constraints/*.sdc)
 FLOORPLAN_INPUTS = $(FLOW_SOURCE)/post_floorplan.tcl $(FLOW_SOURCE)/scan_swap.tcl \
 	$(FLOW_SOURCE)/m7_reserve.tcl $(FLOW_SOURCE)/macro_place.tcl $(FLOW_SOURCE)/pdn.tcl \
