@@ -36,11 +36,18 @@ per second. At three passes per sub-block that is 5,832,000 passes or
 covers the gap between sub-blocks at a window or source hand-over and the
 odd stall.
 
-We measure throughput as the number of cycles per pass from the first result
-of the second sub-block to the last result, over at least 24 passes. The bench
-prints it as ``FIGURE pass_cycles`` at three passes per sub-block and
-``FIGURE pass_cycles_single`` at one pass per sub-block. Both must be 184 or
-less.
+We measure throughput with every stream ready and ``res_ready`` high, and
+count intervals between pass ends. The count starts at the last result beat of
+the first pass of the second sub-block, which leaves out the first fill and
+the pipeline latency, and stops at the last result beat of the run. N is the
+number of cycles in between divided by the number of passes that ended in
+that time, which must be at least 24. Passes that follow each other every 184
+cycles read exactly 184.00. The bench prints N as ``FIGURE pass_cycles`` at
+three passes per sub-block (32 intervals) and as
+``FIGURE pass_cycles_single`` at one pass per sub-block (26 intervals). Both
+must be 184 or less. Before this definition the count also took in the pass
+that starts the measurement, and the bench runs ``test=workload`` and
+``test=single`` read 178.45 and 177.22 for the same 184-cycle passes.
 
 The streams keep up at one pass per sub-block:
 

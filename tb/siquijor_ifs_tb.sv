@@ -189,6 +189,7 @@ module siquijor_ifs_tb;
   real figure_start_ns;
   real figure_end_ns;
   int figure_passes;
+  bit figure_armed;
   bit figure_running;
 
   // alternative values of ring-write passes
@@ -309,6 +310,7 @@ module siquijor_ifs_tb;
     figure_start_ns = 0.0;
     figure_end_ns = 0.0;
     figure_passes = 0;
+    figure_armed = 1'b0;
     figure_running = 1'b0;
     can_primary = 1'b1;
     can_alt = 1'b0;
@@ -395,15 +397,18 @@ module siquijor_ifs_tb;
                                index[S_RES]));
       end
     end
-    if (index[S_RES] == figure_start) begin
-      figure_running = 1'b1;
-      figure_start_cycle = cycle;
-      figure_start_ns = $realtime;
-    end
+    // Timing starts at the last beat of the pass that holds the first result of the second
+    // sub-block and counts passes ended after it, so that passes of exactly 184 cycles read 184.
+    if (index[S_RES] == figure_start) figure_armed = 1'b1;
     if (figure_running && primary[40]) begin
       figure_passes++;
       figure_end_cycle = cycle;
       figure_end_ns = $realtime;
+    end
+    if (figure_armed && !figure_running && primary[40]) begin
+      figure_running = 1'b1;
+      figure_start_cycle = cycle;
+      figure_start_ns = $realtime;
     end
     index[S_RES]++;
   endtask
@@ -739,7 +744,7 @@ module siquijor_ifs_tb;
     repeat (300) @(posedge clk);
     if (figure_mode != 0) begin
       if (figure_passes < 24) begin
-        report_error($sformatf("throughput: only %0d passes ended after the first result of the second sub-block", figure_passes));
+        report_error($sformatf("throughput: only %0d passes ended after the first pass of the second sub-block", figure_passes));
       end
       else begin
         if (figure_mode == 1) $display("FIGURE pass_cycles %0.2f", real'(figure_end_cycle - figure_start_cycle) / real'(figure_passes));
