@@ -43,6 +43,7 @@
       "+test=single",
       "+test=stalls +seed=1",
       "+test=stalls +seed=2",
+      "+test=sustained +seed=3",
       "+test=corners",
       "+test=masks",
       "+test=core_reset",

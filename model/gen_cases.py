@@ -500,7 +500,7 @@ def encoder_lanes(rng, pass_index, codebook_slots=8):
     return lanes
 
 
-def random_lanes(rng, lanes=m.LANES):
+def random_lanes(rng, lanes=m.LANES, slots=tuple(range(8))):
     chosen = []
     wedges = 0
     for _ in range(lanes):
@@ -509,7 +509,7 @@ def random_lanes(rng, lanes=m.LANES):
             kind = m.TYPE_DIFFERENCE
         wedges += kind == m.TYPE_WEDGE
         chosen.append(m.Lane(kind, rng.randrange(0, 4000), dist_index=rng.randrange(4),
-                             invert=rng.randrange(2), slot=rng.randrange(8)))
+                             invert=rng.randrange(2), slot=slots[rng.randrange(len(slots))]))
     return chosen
 
 
@@ -618,6 +618,52 @@ def case_stalls(name, seed, gap_level, bursts, res_mode, withheld):
             case.ring_access(rng.randrange(2), rng.randrange(256), rng.getrandbits(16),
                              node=rng.choice((0x00, 0x11, 0x13, 0x52, 0x7F)))
             case.ring_read(m.REG_LAMBDA)
+    case.end()
+    return case
+
+
+def case_sustained(name, seed, blocks, passes_per_block, gap_level, bursts):
+    case = Case(name, seed)
+    rng = case.rng
+    content = Content(rng)
+    case.timeout(6000, blocks * passes_per_block * 1500 + 20000)
+    case.gaps(ref=gap_level, src=gap_level, mask=gap_level, cmd=gap_level, res=gap_level, ring=gap_level)
+    case.bursts(**bursts)
+    codebook = wedge_codebook()
+    load_codebook(case, codebook)
+    block_phases = []
+    for b in range(blocks):
+        windows, source, phases = content.random_block()
+        case.send_block(case.new_block(windows, source), order=(0, 1) if rng.randrange(2) else (1, 0),
+                        filler=True)
+        block_phases.append(phases)
+
+    # Sub-block b reads slot pair b mod 4 of both macros. Its masks are reloaded only after
+    # every command of sub-block b - 4 was accepted, and its commands are offered only after
+    # the reload was accepted, so no command can meet a reload of its own slot.
+    pairs = [(2 * (b % 4), 2 * (b % 4) + 1) for b in range(blocks)]
+    command_end = []
+    for b in range(blocks):
+        if b >= 4:
+            case.wait_index("cmd", command_end[b - 4])
+            case.next_phase()
+            for macro in range(2):
+                for slot in pairs[b]:
+                    case.send_mask(macro, slot, random_mask(rng) if rng.randrange(3) == 0
+                                   else codebook[rng.randrange(16)])
+            case.wait_index("mask", case.index("mask"))
+            case.next_phase()
+        for p in range(passes_per_block):
+            header = encoder_header(int(p == 0), passes_per_block * b + p, block_phases[b])
+            case.command(header, random_lanes(rng, slots=pairs[b]), filler=True)
+        command_end.append(case.index("cmd"))
+        if b % 4 == 2:
+            case.ring_read(m.REG_LAMBDA)
+
+    case.wait_index("res", case.index("res"))
+    case.wait_ns(RING_SETTLE_NS)
+    case.next_phase()
+    case.ring_read(m.REG_PASS_COUNT, expect=case.pass_count())
     case.end()
     return case
 
@@ -1104,6 +1150,8 @@ CASES = {
     "stalls_2": lambda: case_stalls("stalls_2", 2, 40,
                                     dict(ref=40, src=120, mask=30, cmd=60, res=400, ring=8), 0,
                                     (34, 36, 38, 40, 42)),
+    "sustained_3": lambda: case_sustained("sustained_3", 3, 12, 3, 24,
+                                          dict(ref=80, src=300, mask=80, cmd=80, res=400, ring=12)),
     "corners": lambda: case_corners("corners", 103),
     "masks": lambda: case_masks("masks", 104),
     "core_reset": lambda: case_core_reset("core_reset", 105),

@@ -3,7 +3,8 @@ set -euo pipefail
 
 root=$(cd "$(dirname "$0")/.." && pwd)
 cd "$root"
-out=build/bench
+out=${BENCH_OUT:-build/bench}
+jobs=${BENCH_JOBS:-4}
 filter=${1:-}
 mkdir -p "$out"
 
@@ -34,7 +35,7 @@ mapfile -t files < "$out/files.txt"
 mapfile -t inc < "$out/inc.txt"
 top=$(cat "$out/top.txt")
 period=$(cat "$out/period.txt")
-verilator --binary --timing --timescale 1ns/1ps -j 4 \
+verilator --binary --timing --timescale 1ns/1ps -j "$jobs" \
   -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-TIMESCALEMOD \
   --x-initial unique --x-assign unique \
   --top-module "$top" --Mdir "$out/obj" -o bench \
@@ -65,5 +66,33 @@ while IFS= read -r plusargs; do
   fi
   printf '%-28s %-10s %7d ms  %s\n' "$name" "$verdict" "$milliseconds" "$figures"
 done < "$out/runs.txt"
+
+# SELF-TEST
+# A copy of the sustained case with bit 0 of its last expected result beat
+# flipped must fail on that beat and on no other.
+if [[ -z "$filter" || "+test=sustained +seed=3" == *"$filter"* ]]; then
+  mkdir -p "$out/corrupt"
+  python3 - tests/cases/sustained_3.hex "$out/corrupt/sustained_3.hex" <<'EOF'
+import pathlib, sys
+lines = pathlib.Path(sys.argv[1]).read_text().splitlines()
+last = max(k for k, line in enumerate(lines) if line.startswith("05_"))
+fields = lines[last].split("_")
+fields[-1] = f"{int(fields[-1], 16) ^ 1:016x}"
+lines[last] = "_".join(fields)
+pathlib.Path(sys.argv[2]).write_text("\n".join(lines) + "\n")
+EOF
+  log="$out/selftest_sustained.log"
+  beats=$(grep -c "^05_" tests/cases/sustained_3.hex)
+  "$out/obj/bench" +verilator+seed+1 +test=sustained +seed=3 "+cases=$out/corrupt" "+period_ns=$period" > "$log" 2>&1 || true
+  if grep -q "^BENCH FAIL" "$log" && grep -q "result beat $((beats - 1)): expected" "$log" \
+     && [[ $(grep -c "^ERROR" "$log") -eq 1 ]]; then
+    verdict="fails"
+  else
+    failed=$((failed + 1))
+    verdict="does not fail"
+  fi
+  printf '%-28s %s on a flipped result bit\n' "selftest,sustained" "$verdict"
+fi
+
 printf 'total %d ms, %d failed\n' "$total_ms" "$failed"
 [[ $failed -eq 0 ]]

@@ -91,8 +91,8 @@ class CaseFiles(unittest.TestCase):
         self.assertEqual(case.index("res"), m.LANES)
 
     def test_streams_decode_to_the_results(self):
-        # cases without resets, ring writes or mask reloads decode on their own
-        for name in ("workload", "single", "stalls_1", "stalls_2"):
+        # cases without resets or ring writes decode on their own; a mask reload binds by phase
+        for name in ("workload", "single", "stalls_1", "stalls_2", "sustained_3"):
             with self.subTest(case=name):
                 _, streams = read_case(CASES / f"{name}.hex")
                 windows = {0: [], 1: []}
@@ -101,27 +101,44 @@ class CaseFiles(unittest.TestCase):
                     windows[beats[0][2]].append(m.window_from_beats(beats))
                 sources = [m.source_from_beats([(e["payload"], e["flags"] & 1) for e in block])
                            for block in groups(streams[g.STREAM["src"]], m.SOURCE_BEATS)]
-                masks = [dict(), dict()]
+                loads = [dict(), dict()]
                 for mask in groups(streams[g.STREAM["mask"]], m.MASK_BEATS):
                     dest = mask[0]["flags"] >> 1
-                    self.assertNotIn(dest & 7, masks[dest >> 3])
-                    masks[dest >> 3][dest & 7] = m.mask_from_beats(
-                        [(e["payload"], e["flags"] & 1, dest) for e in mask])
-                words = [e["payload"] for e in streams[g.STREAM["cmd"]]]
+                    history = loads[dest >> 3].setdefault(dest & 7, [])
+                    if history:
+                        self.assertGreater(mask[0]["phase"], history[-1][0])
+                    history.append((mask[0]["phase"], m.mask_from_beats(
+                        [(e["payload"], e["flags"] & 1, dest) for e in mask])))
                 expected = [e["payload"] & ((1 << 64) - 1) for e in streams[g.STREAM["res"]]]
                 produced = []
                 block = -1
-                for command in groups(words, 1 + m.LANES):
-                    header = m.parse_header(command[0])
-                    self.assertEqual(command[0] >> 63, 1)
+                for command in groups(streams[g.STREAM["cmd"]], 1 + m.LANES):
+                    header = m.parse_header(command[0]["payload"])
+                    self.assertEqual(command[0]["payload"] >> 63, 1)
                     if header.new_block:
                         block += 1
-                    lanes = [m.parse_lane(word) for word in command[1:]]
+                    lanes = [m.parse_lane(e["payload"]) for e in command[1:]]
+                    phase = command[0]["phase"]
+                    masks = [dict(), dict()]
+                    for lane, macro in zip(lanes, m.wedge_macros(lanes)):
+                        if macro is None:
+                            continue
+                        history = loads[macro][lane.slot]
+                        self.assertNotIn(phase, [load[0] for load in history[1:]])
+                        masks[macro][lane.slot] = [load[1] for load in history if load[0] <= phase][-1]
                     result = m.evaluate_pass([windows[0][block], windows[1][block]], sources[block], header,
                                              lanes, masks, m.RESET_LAMBDA, m.reset_lane_enable())
                     produced.extend(m.result_beats(result))
                 self.assertEqual(produced, expected)
 
+    def test_sustained_reloads_masks_in_use(self):
+        _, streams = read_case(CASES / "sustained_3.hex")
+        destinations = [mask[0]["flags"] >> 1 for mask in groups(streams[g.STREAM["mask"]], m.MASK_BEATS)]
+        self.assertEqual(len(destinations), 16 + 8 * 4)
+        self.assertEqual(sorted(destinations[:16]), list(range(16)))
+        gaps = [e["payload"] for e in streams[g.STREAM["ctl"]] if e["flags"] == g.OP_GAPS]
+        self.assertEqual(len(gaps), 1)
+        self.assertTrue(all((gaps[0] >> (8 * k)) & 0xFF > 0 for k in range(6)))
 
 if __name__ == "__main__":
     unittest.main()
