@@ -95,14 +95,14 @@ proc drive_groups {groups master level} {
         lassign [centre $group] x y
         $buffer setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]
         $buffer setPlacementStatus PLACED
-        $buffer setDoNotTouch 1
-        $net setDoNotTouch 1
+        lappend ::tree_parts $buffer $net
         lappend next [list [$buffer findITerm A] $x $y]
         incr index
     }
     return $next
 }
 
+set tree_parts {}
 set sinks {}
 foreach iterm [$scan_en getITerms] {
     if {![$iterm isInputSignal]} continue
@@ -128,6 +128,13 @@ foreach sink $sinks {
     [lindex $sink 0] connect $scan_en
 }
 puts $report "port scan_en drives [llength $sinks] buffers"
+
+# Marked once every pin is connected, since a dont_touch cell takes no new
+# connection.
+foreach {buffer net} $tree_parts {
+    $buffer setDoNotTouch 1
+    $net setDoNotTouch 1
+}
 
 # LEAF BOUNDS
 set worst_pins 0
