@@ -248,10 +248,15 @@ and repair buffers held 6,665 um2 of cells, so the core is
 
 (3,073 sites by 410 rows), which placed at 51.9% (run 5 in ``runs/``).
 
-The RTL is frozen at commit 4027944, and the outline with it. The die is
-168.102 x 112.860 um (18,972 um2), and the core lies inside it with a margin
-of 1.08 um for the pins. Run 9, the first on the frozen RTL, placed at 51.9%.
-The sign-off configuration holds the die to these figures. A later RTL change
+The RTL is frozen at commit 4027944, and the outline with it. The 3:2
+applies to the die, because the die is the outline that the LEF abstract
+hands to chip integration. The first frozen outline made the core 3:2 and
+put the pin margin around it, which left the die at 168.102 x 112.860 um, an
+aspect of 1.4895. The outline is therefore a die of 168.48 x 112.32 um
+(18,923.7 um2), exactly 3:2, with the core of 3,080 sites by 408 rows
+(166.32 x 110.16 um) inside the same 1.08 um margin for the pins. It holds
+the placed area of run 9 at about 52.0%. The specification's limits hold the
+die area, and the sign-off configuration holds each side. A later RTL change
 needs a reason from a report, a review or a failing test, and is recorded
 with it in ``runs/``.
 
@@ -288,15 +293,20 @@ horizontally, so macros are only mirrored (R0, MY, MX, R180), never turned by
 Routing uses M2 to M7. One track in three of M7 is kept free across the
 block for chip routes by routing blockages, so global routing sees two thirds
 of M7. The power grid has M1 and M2 rails, M5 and M6 straps, and M8 and M9
-straps joined by stacked vias through M7. M5 straps cross each macro's M4
-supply pins.
+straps joined by stacked vias through M7. Every M8 strap runs the full width
+of the core, so that each edge bank has both rails above it. Each macro has a
+grid of its own: pairs of M5 straps every 1.44 um across its M4 supply pins,
+joined to the M6 straps above, and an M6 to M8 via stack on every third M7
+track over the macro and its halo, against every fifteenth elsewhere. A
+reference bank's whole current comes down through these stacks in an area of
+8.4 x 33.6 um.
 
 The chip's grid feeds the block only where it lands on the block's M9
 straps. We take its bumps to land every 50 um along each strap, so the static
 IR analysis feeds each rail at 24 points: the eight M9 straps of the rail, at
-21.5 um pitch, each at y = 6.4, 56.4 and 106.4 um. Feeding the straps over
-their whole length would hide most of the drop in M9, which is thin in
-ASAP7. The analysis takes the power of the bench's workload run over its
+21.5 um pitch, each at y = 6.16, 56.16 and 106.16 um, the middle row on the
+die's centre line. Feeding the straps over their whole length would hide
+most of the drop in M9, which is thin in ASAP7. The analysis takes the power of the bench's workload run over its
 measured window, and the limit is 3% per rail. The specification counts
 1.5 mW per macro. The sign-off's ir check adds that figure to the power of
 the macro's Liberty view, which for the kit's fake SRAM views is 6.6 mW of
