@@ -39,7 +39,7 @@ PIN_GROUPS = [
     ("res_", r"res_", 0x00695C),
     ("ring_", r"ring_", 0x2E7D32),
     ("scan_", r"scan_", 0x455A64),
-    ("rst_n", r"rst_n$", 0xBF360C),
+    ("rst_n", r"rst_n$", 0xEF6C00),
     ("clk", r"clk$", 0xD50000),
 ]
 
@@ -142,6 +142,8 @@ def dump(odb_path, text_path):
 
     # Ports
     for bterm in block.getBTerms():
+        if bterm.getSigType() in ("POWER", "GROUND"):
+            continue
         for bpin in bterm.getBPins():
             for box in bpin.getBoxes():
                 lines.append("pin %s %s" % (clean(bterm.getName()), box_text(box)))
@@ -181,6 +183,38 @@ def read(text_path):
         if not design[key]:
             raise SystemExit("%s lists no %s" % (text_path, key))
     return design
+
+
+# PALETTE PNG
+# The viewer writes 24-bit colour, three times the size of an indexed image.
+# The 256 most common colours keep their value, and the few edge pixels of
+# antialiasing beyond them take the nearest one.
+def write_png(pixels, png_path):
+    import struct
+    import zlib
+
+    width, height = pixels.width(), pixels.height()
+    rows = [[pixels.pixel(x, y) & 0xFFFFFF for x in range(width)] for y in range(height)]
+    counts = collections.Counter(colour for row in rows for colour in row)
+    palette = [colour for colour, _ in counts.most_common(256)]
+    channels = [((colour >> 16) & 255, (colour >> 8) & 255, colour & 255) for colour in palette]
+    index = {colour: number for number, colour in enumerate(palette)}
+    for colour in counts:
+        if colour not in index:
+            red, green, blue = (colour >> 16) & 255, (colour >> 8) & 255, colour & 255
+            index[colour] = min(range(len(channels)), key=lambda number: (channels[number][0] - red) ** 2
+                                + (channels[number][1] - green) ** 2 + (channels[number][2] - blue) ** 2)
+    data = b"".join(b"\x00" + bytes(index[colour] for colour in row) for row in rows)
+
+    def chunk(kind, body):
+        return struct.pack(">I", len(body)) + kind + body + struct.pack(">I", zlib.crc32(kind + body) & 0xFFFFFFFF)
+
+    with open(png_path, "wb") as output:
+        output.write(b"\x89PNG\r\n\x1a\n")
+        output.write(chunk(b"IHDR", struct.pack(">IIBBBBB", width, height, 8, 3, 0, 0, 0)))
+        output.write(chunk(b"PLTE", b"".join(bytes(rgb) for rgb in channels)))
+        output.write(chunk(b"IDAT", zlib.compress(data, 9)))
+        output.write(chunk(b"IEND", b""))
 
 
 # DRAW
@@ -354,7 +388,8 @@ def draw(text_path, png_path):
         properties.width = width
         properties.dither_pattern = 0
         view.insert_layer(view.end_layers(), properties)
-    view.save_image_with_options(png_path, width_px, height_px, 0, 3, 0, canvas, False)
+    pixels = view.get_pixels_with_options(width_px, height_px, 0, 3, 0, canvas)
+    write_png(pixels, png_path)
     ports = len({name for name, _ in design["pins"]})
     print("%s: %d cells, %d macros, %d ports in %d groups" % (png_path, total, len(design["macros"]), ports, len(groups)))
 
