@@ -48,6 +48,9 @@ export POST_PDN_TCL = $(FLOW_DIR)/post_pdn.tcl
 # PLACEMENT
 export PLACE_DENSITY = 0.62
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scan_stitch.tcl
+# After the timing-driven placement, whose remove_buffers would take the tree
+# apart again.
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_enable_tree.tcl
 export PRE_IO_PLACEMENT_TCL = $(FLOW_DIR)/pins.tcl
 export IO_PLACER_H = M4 M6
 export IO_PLACER_V = M5

@@ -26,6 +26,15 @@ if {$scan_en eq "NULL"} {
     utl::error FLW 962 "scan_en drives nothing"
 }
 
+# The tree hangs below the port's input buffer.
+set port_loads {}
+foreach iterm [$scan_en getITerms] {
+    if {[$iterm isInputSignal]} { lappend port_loads $iterm }
+}
+if {[llength $port_loads] == 1 && [string match BUF* [[[[lindex $port_loads 0] getInst] getMaster] getName]]} {
+    set scan_en [[[[lindex $port_loads 0] getInst] findITerm Y] getNet]
+}
+
 # A sink is an input pin with its location in microns.
 proc sink_location {iterm} {
     lassign [$iterm getAvgXY] found x y

@@ -183,5 +183,3 @@ for {set chain 0} {$chain < [llength $chains]} {incr chain} {
     utl::info FLW 955 "scan chain $chain on $clock holds [llength $members] flops"
 }
 close $report
-
-source $::env(IFS_FLOW_DIR)/scan_enable_tree.tcl

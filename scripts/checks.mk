@@ -127,3 +127,16 @@ check-ir-selftest:
 		IFS_IR_POWER=$(abspath $(IR_SELFTEST_BUILD))/missing.tsv IFS_IR_MACRO_MW=$(IR_MACRO_MW)
 	grep -q '^FAIL ir_drop: no power report ' $(CHECKS_LOGS)/check_ir_selftest_nopower.log
 	@echo "IR check fails at 8.1 mW a macro, on a damaged power report and without one"
+
+# SLEW REPORT
+# The 20 worst slew margins at SS over all nets and the scan enable leaves,
+# at placement, global route or the final stage (SLEW_STAGE=place|grt|final).
+SLEW_STAGE ?= place
+SLEW_REPORT = $(CHECKS_BUILD)/slew/$(SLEW_STAGE).rpt
+
+.PHONY: report-slew
+
+report-slew:
+	mkdir -p $(dir $(SLEW_REPORT))
+	$(CHECKS_ORFS) RUN_SCRIPT=$(abspath scripts/report_slew.tcl) RUN_LOG_NAME_STEM=report_slew_$(SLEW_STAGE) \
+		RESULTS_DIR=$(abspath $(FLOW_RESULTS)) IFS_SLEW_STAGE=$(SLEW_STAGE) IFS_SLEW_REPORT=$(abspath $(SLEW_REPORT))
