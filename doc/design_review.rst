@@ -98,7 +98,9 @@ separate review.
      - Throughput timed from the start of the run includes the first fill and
        the pipeline latency.
      - moderate
-     - Timed from the first result of the second sub-block.
+     - Timed from the end of the first pass of the second sub-block, and
+       divided by the passes that end after it, so that passes every 184
+       cycles read 184.00.
      - ``workload``, ``single``
    * - 11
      - The broadcast was counted as 84 bits. With two bytes from each mask
@@ -164,3 +166,20 @@ separate review.
        final addition is split at bit 12 over two stages. The pipe gains one
        cycle of latency, which every flag that travels with the data follows.
      - every bench run, the unit filter bench, run 9 (setup +5.3 ps at SS)
+   * - 19
+     - Outline at RTL freeze. The core was made 3:2 and the 1.08 um pin
+       margin put around it, so the die, which the abstract hands to chip
+       integration, was 168.102 x 112.860 um, an aspect of 1.4895. The
+       floorplan check measured the core with a tolerance of 0.02 and passed.
+     - moderate
+     - The die is 168.48 x 112.32 um, exactly 3:2, with the core of 3,080
+       sites by 408 rows inside the same margin. The floorplan check measures
+       the die to one site.
+     - ``make check-floorplan`` and its self-test on the old outline, run 12
+   * - 20
+     - Throughput count. Counting from the first result of the second
+       sub-block to the last, divided by the passes that ended in between,
+       includes the starting pass, so 184-cycle passes read 178.45.
+     - minor
+     - The count is of intervals between pass ends (row 10).
+     - ``workload``, ``single``
