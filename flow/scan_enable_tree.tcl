@@ -111,6 +111,36 @@ proc drive_groups {groups master level} {
     return $next
 }
 
+# The timing-driven placement has buffered scan_en for its own estimates.
+# Those buffers go, and their loads come back to the root net.
+set loads {}
+set old_buffers {}
+set nets [list $scan_en]
+while {[llength $nets]} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        if {[string match BUF* [[$inst getMaster] getName]]} {
+            lappend old_buffers $inst
+            lappend nets [[$inst findITerm Y] getNet]
+        } else {
+            lappend loads $iterm
+        }
+    }
+}
+foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $scan_en
+}
+foreach inst $old_buffers {
+    set net [[$inst findITerm Y] getNet]
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $net
+}
+utl::info FLW 966 "removed [llength $old_buffers] placement buffers from scan_en"
+
 set tree_parts {}
 set sinks {}
 foreach iterm [$scan_en getITerms] {

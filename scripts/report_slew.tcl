@@ -26,16 +26,19 @@ switch $stage {
         utl::error FLW 1201 "unknown stage $stage"
     }
 }
-set_propagated_clock [all_clocks]
-
 set stream [open $out w]
 
 # WORST SLEW MARGINS
 # The 20 pins closest to their slew limit at the slow corner, over all nets.
-puts $stream "stage $stage, slow corner (WC), 20 worst slew margins"
-sta::redirect_string_begin
-report_check_types -max_slew -max_count 20 -verbose -scenes WC
-puts $stream [sta::redirect_string_end]
+# Before the clock tree the clock nets are still unbuffered, so the list
+# starts at global route.
+if {$stage ne "place"} {
+    set_propagated_clock [all_clocks]
+    puts $stream "stage $stage, slow corner (WC), 20 worst slew margins"
+    sta::redirect_string_begin
+    report_check_types -max_slew -max_count 20 -verbose -scenes WC
+    puts $stream [sta::redirect_string_end]
+}
 
 # SCAN ENABLE LEAVES
 # Pins, half perimeter, wire length where routed, and the worst SE slew of
@@ -59,8 +62,7 @@ foreach net [$block getNets] {
         set ly [expr {min($ly, $y)}]
         set ux [expr {max($ux, $x)}]
         set uy [expr {max($uy, $y)}]
-        set pin [sta::find_pin [$iterm getName]]
-        set slew [sta::time_sta_ui [$pin slew_max]]
+        set slew [get_property [get_pins [$iterm getName]] slew_max]
         set worst [expr {max($worst, $slew)}]
     }
     set wire [$net getWire]
