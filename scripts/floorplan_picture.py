@@ -189,7 +189,7 @@ def read(text_path):
 # The viewer writes 24-bit colour, three times the size of an indexed image.
 # The 256 most common colours keep their value, and the few edge pixels of
 # antialiasing beyond them take the nearest one.
-def write_png(pixels, png_path):
+def write_png(pixels, png_path, notes):
     import struct
     import zlib
 
@@ -213,6 +213,8 @@ def write_png(pixels, png_path):
         output.write(b"\x89PNG\r\n\x1a\n")
         output.write(chunk(b"IHDR", struct.pack(">IIBBBBB", width, height, 8, 3, 0, 0, 0)))
         output.write(chunk(b"PLTE", b"".join(bytes(rgb) for rgb in channels)))
+        for keyword, value in notes:
+            output.write(chunk(b"tEXt", keyword.encode("latin-1") + b"\x00" + value.encode("latin-1")))
         output.write(chunk(b"IDAT", zlib.compress(data, 9)))
         output.write(chunk(b"IEND", b""))
 
@@ -389,7 +391,7 @@ def draw(text_path, png_path):
         properties.dither_pattern = 0
         view.insert_layer(view.end_layers(), properties)
     pixels = view.get_pixels_with_options(width_px, height_px, 0, 3, 0, canvas)
-    write_png(pixels, png_path)
+    write_png(pixels, png_path, [("Software", "scripts/floorplan_picture.py, make floorplan-picture"), ("Source", design["database"])])
     ports = len({name for name, _ in design["pins"]})
     print("%s: %d cells, %d macros, %d ports in %d groups" % (png_path, total, len(design["macros"]), ports, len(groups)))
 
