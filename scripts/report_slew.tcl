@@ -38,6 +38,8 @@ if {$stage ne "place"} {
     sta::redirect_string_begin
     report_check_types -max_slew -max_count 20 -verbose -scenes WC
     puts $stream [sta::redirect_string_end]
+    puts $stream [format "worst setup slack at WC %.1f ps, worst hold slack at BC %.1f ps" \
+        [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]]]
 }
 
 # SCAN ENABLE LEAVES
