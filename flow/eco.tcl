@@ -40,7 +40,9 @@ proc eco_inst {name} {
     return $inst
 }
 
-# Records the nets on every pin of a changed or new instance.
+# Records the nets on every pin of a changed or new instance. insert_buffer
+# appends a number to the names that it is given, so new instances are
+# taken from its result.
 set eco_nets {}
 set eco_insts {}
 proc eco_mark_inst {inst} {
@@ -54,12 +56,16 @@ proc eco_mark_inst {inst} {
 }
 
 # WIRES BEFORE
-# Length and shape count of every routed net, to count afterwards how many
-# nets the router changed besides those of the list.
+# The encoded wire of every routed net, to count afterwards how many nets the
+# router changed besides those of the list.
 proc wire_signature {net} {
     set wire [$net getWire]
     if {$wire eq "NULL"} { return "" }
-    return "[$wire getLength] [$wire length]"
+    set data {}
+    for {set index 0} {$index < [$wire length]} {incr index} {
+        lappend data [$wire getOpcode $index] [$wire getData $index]
+    }
+    return $data
 }
 set signatures {}
 foreach net [$block getNets] {
@@ -92,16 +98,16 @@ foreach change $eco_list {
             lassign $change kind net_name master_name load_names
             eco_master $master_name
             set pins [lmap name $load_names {get_pins $name}]
-            insert_buffer -buffer_cell $master_name -net [get_nets $net_name] -load_pins $pins \
-                -buffer_name eco_buffer_$index -net_name eco_net_$index
-            eco_mark_inst [eco_inst eco_buffer_$index]
+            set buffer [insert_buffer -buffer_cell $master_name -net [get_nets $net_name] -load_pins $pins \
+                -buffer_name eco_buffer_$index -net_name eco_net_$index]
+            eco_mark_inst [sta::sta_to_db_inst $buffer]
         }
         hold {
             lassign $change kind pin_name master_name
             eco_master $master_name
-            insert_buffer -buffer_cell $master_name -load_pins [list [get_pins $pin_name]] \
-                -buffer_name eco_hold_$index -net_name eco_hold_net_$index
-            eco_mark_inst [eco_inst eco_hold_$index]
+            set buffer [insert_buffer -buffer_cell $master_name -load_pins [list [get_pins $pin_name]] \
+                -buffer_name eco_hold_$index -net_name eco_hold_net_$index]
+            eco_mark_inst [sta::sta_to_db_inst $buffer]
         }
     }
     incr index
