@@ -80,4 +80,39 @@ foreach row [lrange [lsort -real -decreasing -index 4 $rows] 0 29] {
     puts $stream [format "%-28s %5d %9.1f %9.1f %9.1f" {*}$row]
 }
 close $stream
+
+# LEAF PARASITICS
+# Wire capacitance and wire length by layer of every leaf net, from the
+# global routes or the detailed routes, for the comparison of estimate and
+# extraction (tab-separated, beside the report).
+if {$stage ne "place"} {
+    set route_option [expr {$stage eq "grt" ? "-global_route" : "-detailed_route"}]
+    set table [open [file rootname $out].tsv w]
+    puts $table "net\tpins\tslew_ps\twire_cap_ff\ttotal_cap_ff\tlayers_um"
+    foreach row $rows {
+        lassign $row name pins span length slew
+        sta::redirect_string_begin
+        report_net -digits 3 $name
+        set net_report [sta::redirect_string_end]
+        # A range gives the smaller and the larger of rise and fall.
+        if {![regexp {Wire capacitance: ([0-9.-]+)} $net_report -> wire_cap] ||
+            ![regexp {Total capacitance: ([0-9.-]+)} $net_report -> total_cap]} {
+            utl::error FLW 1204 "no capacitance in the report of $name"
+        }
+        set wire_cap [lindex [split $wire_cap -] end]
+        set total_cap [lindex [split $total_cap -] end]
+        sta::redirect_string_begin
+        report_wire_length -net $name $route_option -verbose
+        set length_report [sta::redirect_string_end]
+        set layers {}
+        foreach {match layer microns} [regexp -all -inline {Layer (M[0-9]+) *: *([0-9.]+)um} $length_report] {
+            lappend layers "$layer=$microns"
+        }
+        if {![llength $layers]} {
+            utl::error FLW 1205 "no wire length by layer for $name"
+        }
+        puts $table [join [list $name $pins [format %.1f $slew] $wire_cap $total_cap [join $layers " "]] "\t"]
+    }
+    close $table
+}
 utl::info FLW 1203 "slew report of stage $stage written to $out"
