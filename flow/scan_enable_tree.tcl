@@ -87,14 +87,15 @@ proc centre {sinks} {
 }
 
 # Drives each group from a new buffer placed at its centre, and returns the
-# buffers' inputs as the sinks of the next level.
+# buffers' inputs as the sinks of the next level. A buffer and its net never
+# share a name, since a Verilog netlist cannot hold both.
 proc drive_groups {groups master level} {
     set block [ord::get_db_block]
     set next {}
     set index 0
     foreach group $groups {
         set name "scan_en_tree_${level}_$index"
-        set buffer [odb::dbInst_create $block $master $name]
+        set buffer [odb::dbInst_create $block $master ${name}_buffer]
         set net [odb::dbNet_create $block $name]
         foreach sink $group {
             [lindex $sink 0] disconnect
