@@ -41,6 +41,8 @@ foreach obstruction [$block getObstructions] {
 
 # OUTLINE BEFORE RTL FREEZE
 # The die of run 9, 168.102 x 112.860 um, whose core alone was near 3:2.
-$block setDieArea [odb::Rect 0 0 [ord::microns_to_dbu 168.102] [ord::microns_to_dbu 112.860]]
+set old_die [odb::Rect]
+$old_die init 0 0 [ord::microns_to_dbu 168.102] [ord::microns_to_dbu 112.860]
+$block setDieArea $old_die
 
 write_db $::env(RESULTS_DIR)/check_faults.odb
