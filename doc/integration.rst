@@ -1,0 +1,300 @@
+Siquijor-IFS integration notes
+==============================
+
+Siquijor-IFS is the compound-prediction interpolation filter search block of
+the AV1 encoder core. It is a flat ASAP7 hard block with seven SRAM macros,
+two asynchronous clocks (``clk`` at 833 ps and ``ring_clk`` at 5 ns), a
+reset for each, and four scan chains. These notes give what the chip team
+needs to place, route, power and time one instance. The port behaviour is
+specified in ``doc/interface.rst`` and the floorplan is derived in
+``doc/plan.rst``.
+
+Figures marked PENDING (run 12) come from the run that builds the hand-off
+database of the die below and are filled in when it has finished. Every other
+figure names the run that made it or comes from the constraints.
+
+Outline and pins
+----------------
+
+The die is 168.48 x 112.32 um, with the core 1.08 um inside it on every side
+(166.32 x 110.16 um, 408 rows). Signal pins sit on the die edge, on M5 along
+the north and south edges and on M4 and M6 along the east and west edges.
+Power comes only through M9 (see below). ``make views`` writes every pin
+with its edge, layer and centre to ``build/views/reports/pins.txt``.
+
+The pin regions follow the macros, so that each interface enters next to the
+logic it feeds. The spans below run from the first to the last pin centre of
+run 12, whose pins are placed with the placement and do not move after it.
+
+====================================  ======  ============  =================  ========
+Interface                             Edge    Layers        Span (um)          Pins
+====================================  ======  ============  =================  ========
+``ref_`` (reference stream)           north   M5            x 76.33 to 92.17   132
+``src_``, ``mask_``, ``cmd_``         west    M4, M6        y 46.19 to 74.60   204
+``res_`` (result)                     east    M4, M6        y 13.07 to 71.05   66
+``clk``                               south   M5            x 83.82            1
+``rst_n``, ``scan_``                  south   M5            x 75.95 to 83.15   11
+``ring_`` (clock, reset, data)        south   M5            x 85.26 to 88.62   36
+====================================  ======  ============  =================  ========
+
+Port budgets
+------------
+
+Every input ends at a register in the same cycle and every output comes
+straight from a register, with no combinational path from an input to an
+output. The budgets below are the time outside the block, counted from the
+mean clock arrival at the block's registers. A ready output has the budget
+of its interface's inputs, because it travels the same wires back. The
+specification has every port driven by at most a BUFx2 and loaded with at
+least 4 fF, and the block is timed with a BUFx2 on each input and 4 fF on
+each output.
+
+============================================  ============  ==========  ===========
+Ports                                         Clock         Input (ps)  Output (ps)
+============================================  ============  ==========  ===========
+``ref_``                                      ``clk``       455         455
+``src_``, ``mask_``, ``cmd_``                 ``clk``       375         375
+``res_``                                      ``clk``       333         333
+``ring_in_``, ``ring_out_``                   ``ring_clk``  2,000       2,000
+``scan_in[2:0]``, ``scan_out[2:0]`` in func   ``clk``       375         375
+``scan_in[3]``, ``scan_out[3]`` in func       ``ring_clk``  2,000       2,000
+``scan_in``, ``scan_out`` in shift            its chain's   2,000       2,000
+============================================  ============  ==========  ===========
+
+The minimum delay of every port is 0 ps, and hold is checked against it. Some port bits
+carry nothing, and the Liberty views have no arc for them:
+``cmd_data[47:24]``, ``cmd_data[61:56]`` and ``ref_tdata[127:120]`` are not
+read, and ``res_data`` bits 35 to 39, 42 to 47 and 56 to 63 are tied to 0.
+
+The block's own SDC counts the budgets from a register clock pin near the
+mean arrival (``-reference_pin``), which only means something with the
+netlist. The boundary SDC of each corner counts them from the clock edge at
+the block's clock pin instead. It raises each input delay and lowers each
+output delay by the clock arrival at that register, late where the block's
+check takes it late (input maximum, output minimum) and early elsewhere:
+
+==============  ===================  ===================
+Clock           WC, late and early   BC, late and early
+==============  ===================  ===================
+``clk``         PENDING (run 12)     PENDING (run 12)
+``ring_clk``    PENDING (run 12)     PENDING (run 12)
+==============  ===================  ===================
+
+Clocks
+------
+
+==============  ==============  ===============  =================  ================
+Clock           Period (func)   Period (shift)   Setup uncertainty  Hold uncertainty
+==============  ==============  ===============  =================  ================
+``clk``         833 ps          10 ns            25 ps              10 ps
+``ring_clk``    5 ns            10 ns            150 ps             10 ps
+==============  ==============  ===============  =================  ================
+
+The two clocks are asynchronous, and the block carries every crossing through
+its own synchronizers. The chip needs no timing relation between them, and
+paths between them inside the block are bounded by ``set_max_delay`` of one
+destination period or less. ``clk`` enters at the middle of the south edge
+and drives a buffered tree inside the block. The Liberty views carry the
+tree's insertion delay as ``min_clock_tree_path`` and ``max_clock_tree_path``
+arcs on ``clk`` and ``ring_clk``, which the chip's clock tree can balance
+against. The specification holds the skew inside the block within 80 ps,
+and run 12 reads PENDING (run 12).
+
+Resets
+------
+
+``rst_n`` resets the core (``clk``) and ``ring_rst_n`` the register ring
+(``ring_clk``). Both are active low. Each is asserted asynchronously and
+released inside the block through a two-flop synchronizer and two more
+flops, so the chip may drive them from any clock or none and needs no timing
+on them. Inside the block the assertion reaches every synchronizer within
+one period of its domain, which the SDC bounds with ``set_max_delay`` from
+the port.
+
+The behaviour is specified in ``doc/interface.rst`` (section Resets). For the
+chip it comes down to this:
+
+- Core reset alone. Within two ``clk`` cycles of ``rst_n`` falling the
+  stream readies, ``cmd_ready`` and ``res_valid`` are low, and a transfer
+  that completes in those two cycles is discarded. Everything in flight is
+  dropped, and a partly sent result is cut off without its ``LAST`` beat.
+  After ``rst_n`` rises the stream readies rise within eight cycles, and
+  ``cmd_ready`` rises once the ring values have crossed again, within 100 ns
+  while ``ring_clk`` runs. The first command after the reset starts a new
+  sub-block, and the senders must restart at a new sub-block with its
+  windows, source block and masks. The ring keeps its registers.
+- Ring reset alone. ``ring_out_valid`` is low from the second ``ring_clk``
+  edge after ``ring_rst_n`` falls, and words that arrive during the reset are
+  dropped. The node takes words again from the sixth rising edge of
+  ``ring_clk`` after the release, and the first word it takes is a command
+  word, so a packet cut by the reset must be sent again whole. The registers
+  return to their reset values, which reach the core for passes that start
+  100 ns or more after the release. The core keeps running.
+- Both resets, in either order. The core asks for a resend when it leaves
+  reset and the ring sends its reset values once when it leaves reset, so the
+  core ends up with the values that the ring reads back whichever is released
+  first. ``cmd_ready`` stays low until then.
+
+No port accepts a transfer while the logic behind it is in reset. Every bench
+run starts with both domains in reset and releases the ring first. The runs
+``core_reset`` and ``ring_reset`` reset one domain in mid-traffic and check
+the first access after each release. A release of the core before the ring
+is not run by the bench.
+
+Reserved M7 tracks
+------------------
+
+M7 runs vertically at a pitch of 64 nm. Every third M7 track is kept free
+inside the block over its full height, for chip routes that cross it from
+north to south. The reserved tracks lie at x = 0.144 + 0.192k um from the
+block's origin, 877 of the 2,633 tracks (floorplan of run 12). Inside the
+block they are routing blockages of the track's wire width, and the block's
+own M7 wires and supply vias use the other tracks.
+
+The abstract keeps these tracks open and blocks the rest of M7. Each open
+channel is 0.096 um wide, the minimum wire width (0.032 um) plus the minimum
+spacing on both sides, centred on the track. A chip route may therefore cross
+the block on a reserved track as a minimum-width M7 wire, without vias,
+because M6 below and M8 above are blocked over the whole block. Every other
+layer from M1 to M8 is one obstruction over the whole block, and M9 is
+obstructed except for the power pins.
+
+Power
+-----
+
+The block's grid has M1 and M2 rails, M5 and M6 straps, M8 straps and M9
+straps, joined by stacked vias through M7 on tracks that are not reserved.
+The chip connects to the M9 straps, which are the block's only power pins:
+
+- M9, vertical, 1.6 um wide, over the core's full height (y = 1.071 to
+  111.249 um). Eight VDD straps centred at x = 9.280 + 21.504k um and eight
+  VSS straps 3.2 um west of them, for k = 0 to 7.
+- M8, horizontal, 0.8 um wide, one strap of each net every 10.8 um between
+  x = 5.28 and 160.61 um. These are internal, and M8 is obstructed in the
+  abstract.
+
+The IR figures assume that the chip's grid lands on the M9 straps every
+50 um along each strap, at y = 6.16, 56.16 and 106.16 um, which gives 24
+points on each net (the ``[power]`` table of ``signoff/siquijor_ifs.toml``).
+Feeding the straps over their whole length would read lower, because M9 is
+thin in ASAP7. The chip's bumps or top straps should land on these points or
+closer together.
+
+The specification counts 1.5 mW for each SRAM macro (10.5 mW for the seven),
+and the block's 3% static drop limit per rail is its share. The drop in the
+chip's own grid comes on top of it.
+
+=================================================  =====================  =====================
+Figure                                             Run 9 (old outline)    Run 12
+=================================================  =====================  =====================
+Cell power on the workload, typical corner         31.1 mW                PENDING (run 12)
+Macros at 1.5 mW each                              10.5 mW                10.5 mW
+Current per net at 0.7 V                           59 mA                  PENDING (run 12)
+Mean current per landing point (24 per net)        2.5 mA                 PENDING (run 12)
+Static drop, ``make check-ir``, VDD and VSS        1.82%, 2.19%           PENDING (run 12)
+=================================================  =====================  =====================
+
+The kit's SRAM views put 6.6 mW of clock-pin power on each reference bank.
+If the chip's power plan takes the macros from their Liberty views, it will
+count 8.1 mW per bank where the specification counts 1.5 mW.
+
+Scan
+----
+
+The block has four chains, stitched by location after placement. Chains do
+not mix clocks and need no lockup latches.
+
+======  ============  ===============================  ===============
+Chain   Clock         Flops (run 12, placed)           Output
+======  ============  ===============================  ===============
+0       ``clk``       2,058                            true
+1       ``clk``       2,058                            true
+2       ``clk``       2,058                            true
+3       ``ring_clk``  91                               inverted
+======  ============  ===============================  ===============
+
+The scan cells drive QN, so a chain delivers its input inverted once for
+each cell, and the last column gives the result at ``scan_out``. The flow
+writes the chains with their first and last flops to
+``build/views/reports/scan_chains.txt``.
+
+- ``scan_en`` high shifts every chain on its own functional clock, and it is
+  also the test enable of every clock gate. It is 0 in functional mode.
+- ``scan_mode`` high hands ``rst_n`` and ``ring_rst_n`` straight to the
+  logic, past the reset synchronizers, so the tester controls the resets. It
+  is 0 in functional mode.
+- Shift runs both clocks at 10 ns (100 MHz). The shift SDC holds
+  ``scan_en`` and ``scan_mode`` at 1 and gives the scan ports 2.0 ns in and
+  out.
+
+Only the func and shift modes are timed. There is no separate capture mode.
+
+Views
+-----
+
+``make views`` writes the views from the final database into
+``build/views``, one corner per OpenROAD session, and ``make check-views``
+reads them back. WC is the SS corner of the kit (0.63 V, 100 C) and BC the
+FF corner (0.77 V, 0 C).
+
+==================================  ===========================================================
+File                                Content
+==================================  ===========================================================
+``siquijor_ifs.gds``                Layout of the block. The kit's SRAM macros have no layout, so their cells are empty
+``siquijor_ifs.lef``                Abstract with the M9 power pins, the signal pins and the reserved M7 channels
+``siquijor_ifs_WC.lib``             Liberty timing model of the func mode at WC
+``siquijor_ifs_BC.lib``             Liberty timing model of the func mode at BC
+``siquijor_ifs.v``                  Scan-inserted netlist without fill, tap and decap cells
+``siquijor_ifs.spef``               Extracted parasitics, for both corners (ASAP7 has one set of rules)
+``siquijor_ifs_func.sdc``           The block's func constraints, for the netlist and SPEF
+``siquijor_ifs_shift.sdc``          The block's shift constraints, for the netlist and SPEF
+``siquijor_ifs_boundary_WC.sdc``    Func constraints for timing the Liberty view at WC
+``siquijor_ifs_boundary_BC.sdc``    Func constraints for timing the Liberty view at BC
+``reports/``                        Timing reports at both corners and modes, pins, chains and an index
+==================================  ===========================================================
+
+Some points about the Liberty views:
+
+- They model the func mode only. Shift is timed at the chip with the netlist,
+  the SPEF and the shift SDC.
+- They are nominal. OpenROAD's ``write_timing_model`` leaves the SDC's
+  derates out of the arcs, so the boundary SDC keeps the block's 5% early and
+  late derates for the chip to apply.
+- The SRAM macros have views at the typical corner only, which the block
+  derates by 10% either way, so every figure that rests on SRAM timing is an
+  estimate. No port path passes through a macro.
+- They list ``VDD`` and ``VSS`` as plain input pins without arcs. A timing
+  netlist may leave them open.
+- They were written from an SDC without ``set_driving_cell``, so that the
+  clock port's driver is not counted inside every arc.
+
+The read-back reads the abstract and each Liberty view with a top that only
+instantiates the block, times it with the boundary SDC of the corner and
+compares every port with the block's own timing. It fails on a read error,
+an instance without a Liberty cell, pins that differ between the LEF and the
+Liberty view, and a port that has a setup or hold path in the block but none
+at the top (or the reverse). Its self-test (``make check-views-selftest``)
+drops a pin from the abstract, a hold arc from the Liberty view and the
+output delays of ``res_valid`` from the boundary SDC, and each copy must fail.
+On the views of run 12 the read-back reads PENDING (run 12).
+
+Not signed off
+--------------
+
+The block is not signed off. These items stand open with their figures:
+
+- Slew at the SE pins of the scan flops at SS: up to 328.8 ps against the
+  320 ps that Liberty allows, on 30 pins of the ``scan_en`` tree (run 9). Run
+  12 builds that tree by script. PENDING (run 12).
+- Static IR drop by the sign-off command: 5.18% on VDD and 7.22% on VSS
+  (run 9), because the command counts 8.1 mW per reference bank. Our own
+  check at the specification's 1.5 mW per macro read 1.82% and 2.19% on the
+  same run. PENDING (run 12).
+- SRAM timing at both corners is an estimate, as above.
+- Timing at the chip with the Liberty views is not the block's signed-off
+  timing, because the views are nominal. On the clock tree database of run
+  12, with placement estimates, they read the input ports up to 34 ps better
+  and the output ports up to 35 ps worse than the block's own timing at WC
+  (``runs/handoff.rst``). The figures of the final database are PENDING
+  (run 12). Flat timing with the netlist and the SPEF has no such
+  difference.

@@ -1,0 +1,167 @@
+Hand-off views and their read-back
+==================================
+
+``make views`` writes the hand-off views of the final database, and ``make
+check-views`` reads the abstract and the Liberty views back with a top that
+only instantiates the block. Both were built while run 12 was still being
+routed, so they were developed and tested on the run's earlier databases.
+The views of run 12's final database are PENDING (run 12).
+
+What the target writes
+----------------------
+
+Each OpenROAD session loads one corner, because with both corners loaded
+the fast Liberty view takes the slow clock-to-output, which hides hold at
+the top. The sessions run in this order:
+
+==============  ==============================================================================
+Session         Writes
+==============  ==============================================================================
+func at WC      SPEF (extracted once, since ASAP7 has one set of rules), netlist, abstract,
+                func SDC, boundary SDC at WC, reports, pin list, scan chains
+model at WC     Liberty view at WC, from the func SDC without ``set_driving_cell``
+func at BC      Boundary SDC at BC, reports
+model at BC     Liberty view at BC
+shift at WC     Shift SDC, reports
+shift at BC     Reports
+==============  ==============================================================================
+
+The reports (``build/views/reports``) give the worst setup and hold path of
+each path group, the filter pipes, the lanes, the macro inputs and outputs
+and the input and output ports, a port budget table, the clock latency, skew
+and clock pin slew, and an index with the headline figures of every session.
+
+Databases used
+--------------
+
+No routed database of run 12 existed yet. Extraction on an unrouted database
+writes nothing::
+
+    [WARNING RCX-0107] Nothing is extracted out of 47364 nets!
+    [INFO RCX-0134] Can't execute write_spef command. There's no extraction data.
+
+and ``scripts/write_views.tcl`` then stops with ``FLW-1107``. For the
+tests below a wrapper outside the repository replaced extraction by
+placement estimates (``estimate_parasitics -placement -spef_file``), ran
+``make views`` with ``FLOW_BUILD`` pointing at a copy of the database, and
+left every other line of the scripts as committed.
+
+=============================  ================================================================
+Database of run 12             What ran on it
+=============================  ================================================================
+``2_floorplan.odb``            func session at WC. It stopped in the pin list, because pins are
+                               placed later: ``[ERROR FLW-1122] port clk has no pin shape``
+``3_2_place_iop.odb``          func sessions at both corners, read-back at both corners
+``3_5_place_dp.odb``           ``make views`` (six sessions, 8 min on 2 threads), read-back,
+                               self-test
+``4_cts.odb`` (md5 0988c3ea)   ``make views``, read-back and self-test, after the fixes below
+=============================  ================================================================
+
+What the tests showed
+---------------------
+
+The Liberty views are nominal. ``write_timing_model`` leaves every derate of
+the SDC out of its arcs: with ``set_timing_derate -late 2.0`` the path to
+``cmd_ready`` went from 6,124.9 to 11,666.5 ps of arrival, and the two models
+were identical. The boundary SDC therefore keeps the block's 5% derates for
+the top, and only the SRAM derates, which name cells inside the block, are
+left out.
+
+Holding back ``set_driving_cell`` while the SDC is read changes the reference
+pins that ``at_mean_arrival`` picks. On ``3_2_place_iop.odb`` the worst setup
+slack from ``cmd_valid`` read -3,104.9 ps with the drivers added after the
+SDC and -1,985.6 ps with the SDC read whole. The reports and the SDC are now
+written by sessions that read the SDC whole, and only the model sessions
+drop the drivers.
+
+The boundary SDC first moved every port delay by the mean clock arrival
+that ``mean_clock_arrival`` gives, and added it to output delays as well.
+Output delays must shrink by it, since the outside register is captured that
+much later. The block's own check takes the arrival of the reference pin,
+late for input ``-max`` and output ``-min`` and early otherwise, and that
+arrival includes the clock port's driver, which the model session leaves out.
+The boundary SDC now takes those arrivals from the func session. On
+``4_cts.odb`` at WC, worst slack in ps:
+
+=================  ==============  ==================  ==================
+Ports, setup       Block's own     Top, mean arrival   Top, reference pin
+=================  ==============  ==================  ==================
+``ref`` input      28.5            119.6               52.6
+``mask`` input     7.1             104.4               37.4
+``cmd`` input      8.9             109.3               42.3
+``ref`` output     189.0           136.7               155.0
+``res`` output     250.8           198.1               216.3
+=================  ==============  ==================  ==================
+
+The remaining difference, up to 34 ps better at the inputs and 35 ps worse at
+the outputs, comes from the nominal arcs: in the block the capture clock is
+derated early and the data late, while the top derates only the arc that it
+sees. At BC the inputs read up to 18 ps better and the outputs up to 27 ps
+worse. These figures rest on placement estimates.
+
+Other findings:
+
+- ``report_clock_skew -clocks`` stops in this OpenSTA with ``can't read
+  "clks": no such variable``, so the reports take every clock at once.
+- A path end lives only until the next ``find_timing_paths``. Reading the
+  slack of an older one crashed OpenROAD (``Signal 11`` in
+  ``sta::Properties::getProperty``), so every figure is read at once.
+- The Liberty view lists ``VDD`` and ``VSS`` as plain input pins without
+  arcs.
+- ``check_setup`` on the top lists ``rst_n`` and ``ring_rst_n`` without an
+  input delay, and those two and the 19 constant ``res_data`` bits as
+  unconstrained endpoints. In the block they carry only ``set_max_delay`` or
+  nothing, so the read-back judges every port against the block's own timing
+  (``reports/untimed_func_*.txt``) and keeps ``check_setup`` for clocks,
+  loops and generated clocks.
+
+Read-back
+---------
+
+On the views of ``4_cts.odb``::
+
+    PASS read_back WC: 452 pins agree in LEF and Liberty, 776 port checks timed, 61 ports untimed as in the block, worst setup 37.4 ps at mask_tdest[1], worst hold 58.8 ps at ring_in_data[14]
+    PASS read_back BC: 452 pins agree in LEF and Liberty, 776 port checks timed, 61 ports untimed as in the block, worst setup 205.5 ps at ref_tvalid, worst hold 14.5 ps at scan_in[0]
+
+The self-test damages a copy of the WC views three ways, and each copy
+failed with its own message::
+
+    FAIL read_back WC: Liberty pins missing in the LEF: 1: ref_tlast
+    FAIL read_back WC: no constrained path at the top where the block has one: 1: cmd_valid (hold)
+    FAIL read_back WC: no constrained path at the top where the block has one: 2: res_valid (setup), res_valid (hold)
+
+By hand, an abstract with one obstruction moved to an unknown layer failed
+on the reader's warning::
+
+    FAIL read_back WC: the LEF does not read cleanly: 1: [WARNING ODB-0176] error: undefined layer (M10) referenced
+
+The abstract kept 877 reserved M7 tracks open between 878 blocked strips
+(``FLW-1104``), and the scan chains read 2,058, 2,058, 2,058 and 91 flops, as
+in run 9.
+
+Before and after
+----------------
+
+============================  ============================================  ================================================
+Item                          Before (189489b)                              After
+============================  ============================================  ================================================
+SDC handed over               func and shift, without ``set_driving_cell``  func and shift as signed off
+SDC for the Liberty views     none                                          boundary SDC at WC and BC
+SPEF                          one extraction per corner, same RC            one extraction
+Timing reports                none                                          paths, ports and clocks, both corners and modes
+Pin list and scan chains      none                                          ``pins.txt``, ``scan_chains.txt``
+Read-back of LEF and Liberty  none                                          ``make check-views``, with a self-test
+============================  ============================================  ================================================
+
+Not checked
+-----------
+
+- Nothing here ran on a routed database. Extraction, the SPEF, the GDS copy
+  and the timing figures of the final views are PENDING (run 12).
+- The abstract was read by OpenROAD only. No chip route was tried on the
+  reserved M7 channels.
+- The read-back checks that every timed port stays timed and reads the
+  views without a message. It does not bound the slack difference between
+  the Liberty views and the block.
+- The Liberty views model the func mode only. Shift is left to the netlist,
+  the SPEF and the shift SDC.
