@@ -121,19 +121,17 @@ sta::redirect_file_begin $report_dir/ports_${stem}.rpt
 sta::report_line "Port budgets of $design, mode $view_mode, corner $view_corner. Delays count from the mean clock"
 sta::report_line "arrival at the registers. Slack in ps, worst over the ports of each row."
 sta::report_line ""
-sta::report_line [format "%-17s %-12s %-12s %-6s %11s %11s  %s" Interface Clock "Max delay" "Min" Setup Hold "Worst setup at"]
+sta::report_line [format "%-17s %-26s %-5s %11s %11s  %s" Interface "Max delay" Min Setup Hold "Worst setup at"]
 foreach {interface patterns} $interfaces {
     set direction [lindex $interface 1]
     set ports [get_ports $patterns]
-    set clocks {}
     set maximum {}
     set minimum {}
     foreach port $ports {
         set name [get_full_name $port]
         if {[dict exists $port_budgets $name max]} {
             lassign [dict get $port_budgets $name max] clock value
-            lappend clocks $clock
-            lappend maximum [format %g $value]
+            lappend maximum "[format %g $value] ($clock)"
         }
         if {[dict exists $port_budgets $name min]} {
             lappend minimum [format %g [lindex [dict get $port_budgets $name min] 1]]
@@ -144,8 +142,8 @@ foreach {interface patterns} $interfaces {
     set hold [worst_path min $side $ports]
     set where [expr {$direction eq "input" ? 1 : 2}]
     set port_name [expr {[llength $setup] ? [lindex $setup $where] : "-"}]
-    sta::report_line [format "%-17s %-12s %-12s %-6s %11s %11s  %s" $interface \
-        [join [lsort -unique $clocks] ,] [join [lsort -unique $maximum] ,] [join [lsort -unique $minimum] ,] \
+    sta::report_line [format "%-17s %-26s %-5s %11s %11s  %s" $interface \
+        [join [lsort -unique $maximum] ", "] [join [lsort -unique $minimum] ", "] \
         [slack_text $setup] [slack_text $hold] $port_name]
     foreach {check worst} [list setup $setup hold $hold] {
         if {[llength $worst] && (![dict exists $worst_port $check] || [lindex $worst 0] < [lindex [dict get $worst_port $check] 0])} {
@@ -215,6 +213,8 @@ foreach clock {clk ring_clk} {
 
 sta::redirect_file_begin $report_dir/clocks_${stem}.rpt
 sta::report_line "Clocks of $design, mode $view_mode, corner $view_corner, propagated through the extracted tree."
+sta::report_line "report_clock_skew pairs launch and capture registers and adds the uncertainty. The specification's"
+sta::report_line "80 ps of skew is measured by make check-skew."
 heading "CLOCKS"
 report_clock_properties
 heading "LATENCY"
@@ -326,6 +326,6 @@ foreach clock {clk ring_clk} {
         set skew_figure [format "%s ps with %s ps of uncertainty" {*}[dict get $skew $clock]]
     }
     lassign [dict get $slew $clock] count value pin
-    puts $output [format "  %-10s setup skew %s, largest clock pin slew %.1f ps at %s" $clock $skew_figure $value $pin]
+    puts $output [format "  %-10s setup skew by report_clock_skew %s, largest clock pin slew %.1f ps at %s" $clock $skew_figure $value $pin]
 }
 close $output
