@@ -96,3 +96,22 @@ and it took the M7 phase from the first blocked track it met, so the opened
 track went unseen. Both are fixed. On the throw-away design, whose cells
 fill only 28.6% of the core, the check failed as it should with
 ``FAIL utilization 28.6% of the core (target 52% +- 5)``.
+
+Outline of the die
+------------------
+
+The check now measures the die rather than the core, to one placement site,
+and holds the utilization at placement to 52% +- 1 point. The self-test also
+puts back run 9's die (168.102 x 112.860 um) in its copy. On run 13's placed
+database the clean check printed::
+
+    PASS  utilization            52.2% of the core (target 52% +- 1)
+    PASS  outline                die 168.480 x 112.320 um, width - 1.5 x height = 0.000 um (one site 0.054)
+
+and the copy with the faults::
+
+    FAIL  outline                die 168.102 x 112.860 um, width - 1.5 x height = -1.188 um (one site 0.054)
+
+A die that small also leaves the pins and the M7 blockages of the real die
+outside it, so ``pin_sides`` and ``m7_reservation`` fail on that copy for a
+second reason.
