@@ -140,3 +140,19 @@ report-slew:
 	mkdir -p $(dir $(SLEW_REPORT))
 	$(CHECKS_ORFS) RUN_SCRIPT=$(abspath scripts/report_slew.tcl) RUN_LOG_NAME_STEM=report_slew_$(SLEW_STAGE) \
 		RESULTS_DIR=$(abspath $(FLOW_RESULTS)) IFS_SLEW_STAGE=$(SLEW_STAGE) IFS_SLEW_REPORT=$(abspath $(SLEW_REPORT))
+
+# ECO HOLD LIST
+# Writes the delay cells for the hold endpoints under HOLD_TARGET at BC on
+# the final database. The list goes into flow/eco_changes.tcl by hand.
+HOLD_TARGET ?= 15
+SETUP_FLOOR ?= 60
+HOLD_CELL ?= HB1xp67_ASAP7_75t_L
+ECO_LIST = $(CHECKS_BUILD)/eco/eco_changes.tcl
+
+.PHONY: eco-hold-list
+
+eco-hold-list:
+	mkdir -p $(dir $(ECO_LIST))
+	$(CHECKS_ORFS) RUN_SCRIPT=$(abspath scripts/eco_hold_list.tcl) RUN_LOG_NAME_STEM=eco_hold_list \
+		RESULTS_DIR=$(abspath $(FLOW_RESULTS)) IFS_ECO_LIST=$(abspath $(ECO_LIST)) \
+		IFS_HOLD_TARGET_PS=$(HOLD_TARGET) IFS_SETUP_FLOOR_PS=$(SETUP_FLOOR) IFS_HOLD_CELL=$(HOLD_CELL)
