@@ -9,9 +9,10 @@ needs to place, route, power and time one instance. The port behaviour is
 specified in ``doc/interface.rst`` and the floorplan is derived in
 ``doc/plan.rst``.
 
-Figures marked PENDING (run 12) come from the run that builds the hand-off
-database of the die below and are filled in when it has finished. Every other
-figure names the run that made it or comes from the constraints.
+The views come from run 13, the first full run on the die below. Figures
+marked PENDING (run 13) come from its sign-off, which had not finished when
+these notes were written. Every other figure names the run that made it or
+comes from the constraints.
 
 Outline and pins
 ----------------
@@ -23,8 +24,8 @@ Power comes only through M9 (see below). ``make views`` writes every pin
 with its edge, layer and centre to ``build/views/reports/pins.txt``.
 
 The pin regions follow the macros, so that each interface enters next to the
-logic it feeds. The spans below run from the first to the last pin centre of
-run 12, whose pins are placed with the placement and do not move after it.
+logic it feeds. The spans below run from the first to the last pin centre in
+run 13.
 
 ====================================  ======  ============  =================  ========
 Interface                             Edge    Layers        Span (um)          Pins
@@ -73,12 +74,15 @@ the block's clock pin instead. It raises each input delay and lowers each
 output delay by the clock arrival at that register, late where the block's
 check takes it late (input maximum, output minimum) and early elsewhere:
 
-==============  ===================  ===================
-Clock           WC, late and early   BC, late and early
-==============  ===================  ===================
-``clk``         PENDING (run 12)     PENDING (run 12)
-``ring_clk``    PENDING (run 12)     PENDING (run 12)
-==============  ===================  ===================
+==============  ======================  ======================
+Clock           WC, late and early      BC, late and early
+==============  ======================  ======================
+``clk``         320.5 ps and 274.2 ps   175.1 ps and 151.9 ps
+``ring_clk``    76.3 ps and 63.7 ps     44.0 ps and 37.3 ps
+==============  ======================  ======================
+
+These arrivals are those of run 13 and change with every run. The
+boundary SDC of the views always carries its own.
 
 Clocks
 ------
@@ -98,7 +102,7 @@ and drives a buffered tree inside the block. The Liberty views carry the
 tree's insertion delay as ``min_clock_tree_path`` and ``max_clock_tree_path``
 arcs on ``clk`` and ``ring_clk``, which the chip's clock tree can balance
 against. The specification holds the skew inside the block within 80 ps,
-and run 12 reads PENDING (run 12).
+and run 13 reads PENDING (run 13).
 
 Resets
 ------
@@ -147,7 +151,7 @@ Reserved M7 tracks
 M7 runs vertically at a pitch of 64 nm. Every third M7 track is kept free
 inside the block over its full height, for chip routes that cross it from
 north to south. The reserved tracks lie at x = 0.144 + 0.192k um from the
-block's origin, 877 of the 2,633 tracks (floorplan of run 12). Inside the
+block's origin, 877 of the 2,633 tracks (run 13). Inside the
 block they are routing blockages of the track's wire width, and the block's
 own M7 wires and supply vias use the other tracks.
 
@@ -185,13 +189,13 @@ and the block's 3% static drop limit per rail is its share. The drop in the
 chip's own grid comes on top of it.
 
 =================================================  =====================  =====================
-Figure                                             Run 9 (old outline)    Run 12
+Figure                                             Run 9 (old outline)    Run 13
 =================================================  =====================  =====================
-Cell power on the workload, typical corner         31.1 mW                PENDING (run 12)
+Cell power on the workload, typical corner         31.1 mW                PENDING (run 13)
 Macros at 1.5 mW each                              10.5 mW                10.5 mW
-Current per net at 0.7 V                           59 mA                  PENDING (run 12)
-Mean current per landing point (24 per net)        2.5 mA                 PENDING (run 12)
-Static drop, ``make check-ir``, VDD and VSS        1.82%, 2.19%           PENDING (run 12)
+Current per net at 0.7 V                           59 mA                  PENDING (run 13)
+Mean current per landing point (24 per net)        2.5 mA                 PENDING (run 13)
+Static drop, ``make check-ir``, VDD and VSS        1.82%, 2.19%           PENDING (run 13)
 =================================================  =====================  =====================
 
 The kit's SRAM views put 6.6 mW of clock-pin power on each reference bank.
@@ -205,7 +209,7 @@ The block has four chains, stitched by location after placement. Chains do
 not mix clocks and need no lockup latches.
 
 ======  ============  ===============================  ===============
-Chain   Clock         Flops (run 12, placed)           Output
+Chain   Clock         Flops (run 13)                   Output
 ======  ============  ===============================  ===============
 0       ``clk``       2,058                            true
 1       ``clk``       2,058                            true
@@ -276,7 +280,8 @@ Liberty view, and a port that has a setup or hold path in the block but none
 at the top (or the reverse). Its self-test (``make check-views-selftest``)
 drops a pin from the abstract, a hold arc from the Liberty view and the
 output delays of ``res_valid`` from the boundary SDC, and each copy must fail.
-On the views of run 12 the read-back reads PENDING (run 12).
+On the views of run 13 it passed at both corners, and the self-test failed
+on each damaged copy.
 
 Not signed off
 --------------
@@ -284,17 +289,20 @@ Not signed off
 The block is not signed off. These items stand open with their figures:
 
 - Slew at the SE pins of the scan flops at SS: up to 328.8 ps against the
-  320 ps that Liberty allows, on 30 pins of the ``scan_en`` tree (run 9). Run
-  12 builds that tree by script. PENDING (run 12).
+  320 ps that Liberty allows, on 30 pins of the ``scan_en`` tree (run 9).
+  Run 13 builds that tree by script. PENDING (run 13).
 - Static IR drop by the sign-off command: 5.18% on VDD and 7.22% on VSS
   (run 9), because the command counts 8.1 mW per reference bank. Our own
   check at the specification's 1.5 mW per macro read 1.82% and 2.19% on the
-  same run. PENDING (run 12).
+  same run. PENDING (run 13).
+- Setup at WC: the hand-off reports of run 13 read -5.2 ps, from
+  ``u_pipe1.horizontal_coef[28]`` to ``u_pipe1.horizontal_partial[13]``.
+  The sign-off's figure is PENDING (run 13).
 - SRAM timing at both corners is an estimate, as above.
-- Timing at the chip with the Liberty views is not the block's signed-off
-  timing, because the views are nominal. On the clock tree database of run
-  12, with placement estimates, they read the input ports up to 34 ps better
-  and the output ports up to 35 ps worse than the block's own timing at WC
-  (``runs/handoff.rst``). The figures of the final database are PENDING
-  (run 12). Flat timing with the netlist and the SPEF has no such
+- Timing at the chip with the Liberty views is not the block's own timing,
+  because the views are nominal. On run 13 they read the inputs up to 30 ps
+  better and the outputs up to 46 ps worse than the block at WC, and up to
+  17 ps better and 21 ps worse at BC (``runs/handoff.rst``). The tightest
+  input hold, 5.1 ps on the mask inputs at BC, reads 20.1 ps at the top. Flat
+  timing with the netlist, the SPEF and the block's SDC has no such
   difference.

@@ -3,9 +3,10 @@ Hand-off views and their read-back
 
 ``make views`` writes the hand-off views of the final database, and ``make
 check-views`` reads the abstract and the Liberty views back with a top that
-only instantiates the block. Both were built while run 12 was still being
-routed, so they were developed and tested on the run's earlier databases.
-The views of run 12's final database are PENDING (run 12).
+only instantiates the block. Both were built while run 12 was being placed
+and routed, so they were developed and tested on that run's earlier
+databases. The views of run 13's final database were then written by ``make
+views`` as part of ``make signoff``, and read back.
 
 What the target writes
 ----------------------
@@ -34,7 +35,7 @@ and clock pin slew, and an index with the headline figures of every session.
 Databases used
 --------------
 
-No routed database of run 12 existed yet. Extraction on an unrouted database
+No routed database existed during the development. Extraction on an unrouted database
 writes nothing::
 
     [WARNING RCX-0107] Nothing is extracted out of 47364 nets!
@@ -118,26 +119,59 @@ Other findings:
 Read-back
 ---------
 
-On the views of ``4_cts.odb``::
-
-    PASS read_back WC: 452 pins agree in LEF and Liberty, 776 port checks timed, 61 ports untimed as in the block, worst setup 37.4 ps at mask_tdest[1], worst hold 58.8 ps at ring_in_data[14]
-    PASS read_back BC: 452 pins agree in LEF and Liberty, 776 port checks timed, 61 ports untimed as in the block, worst setup 205.5 ps at ref_tvalid, worst hold 14.5 ps at scan_in[0]
-
-The self-test damages a copy of the WC views three ways, and each copy
-failed with its own message::
-
-    FAIL read_back WC: Liberty pins missing in the LEF: 1: ref_tlast
-    FAIL read_back WC: no constrained path at the top where the block has one: 1: cmd_valid (hold)
-    FAIL read_back WC: no constrained path at the top where the block has one: 2: res_valid (setup), res_valid (hold)
-
-By hand, an abstract with one obstruction moved to an unknown layer failed
-on the reader's warning::
+On the views of ``4_cts.odb`` of run 12 both corners passed, and the
+self-test damaged a copy of the WC views three ways, each of which failed
+with its own message. By hand, an abstract with one obstruction moved to an
+unknown layer failed on the reader's warning::
 
     FAIL read_back WC: the LEF does not read cleanly: 1: [WARNING ODB-0176] error: undefined layer (M10) referenced
 
-The abstract kept 877 reserved M7 tracks open between 878 blocked strips
-(``FLW-1104``), and the scan chains read 2,058, 2,058, 2,058 and 91 flops, as
-in run 9.
+Run 13
+------
+
+``make views`` took 7 minutes on 2 threads on run 13's ``6_final.odb``.
+Extraction found every net, and no session printed a warning::
+
+    [INFO RCX-0045] Extract 54977 nets, 436593 rsegs, 436593 caps, 538040 ccs
+    [INFO FLW-1111] boundary SDC at WC: 888 port delays moved by clk 320.5 ps late, 274.2 ps early; ring_clk 76.3 ps late, 63.7 ps early
+    [INFO FLW-1104] abstract keeps 877 reserved M7 tracks open between 878 strips
+    [INFO FLW-1111] boundary SDC at BC: 888 port delays moved by clk 175.1 ps late, 151.9 ps early; ring_clk 44.0 ps late, 37.3 ps early
+
+``make check-views`` and ``make check-views-selftest`` on these views::
+
+    PASS read_back WC: 452 pins agree in LEF and Liberty, 776 port checks timed, 61 ports untimed as in the block, worst setup 36.9 ps at mask_tdest[3], worst hold 58.1 ps at ring_in_data[5]
+    PASS read_back BC: 452 pins agree in LEF and Liberty, 776 port checks timed, 61 ports untimed as in the block, worst setup 212.6 ps at ref_tvalid, worst hold 18.5 ps at ring_in_data[5]
+    FAIL read_back WC: Liberty pins missing in the LEF: 1: ref_tlast
+    FAIL read_back WC: no constrained path at the top where the block has one: 1: cmd_valid (hold)
+    FAIL read_back WC: no constrained path at the top where the block has one: 2: res_valid (setup), res_valid (hold)
+    read-back fails on a LEF without a pin, a Liberty view without a hold arc and an SDC without an output delay
+
+Worst port slack in ps, from the block's port report and from the
+read-back:
+
+===================  =============  =============  =============  =============
+Ports (block / top)  Setup, WC      Hold, WC       Setup, BC      Hold, BC
+===================  =============  =============  =============  =============
+``ref`` input        34.0 / 54.2    68.2 / 96.6    199.7 / 212.6  11.6 / 25.9
+``mask`` input       9.7 / 36.9     37.6 / 65.3    227.2 / 244.4  5.1 / 20.1
+``cmd`` input        18.3 / 46.0    58.5 / 87.6    239.7 / 254.4  11.4 / 25.7
+``res`` input        20.3 / 49.6    77.1 / 100.3   244.9 / 261.8  23.3 / 34.8
+``ref`` output       194.9 / 165.3  124.3 / 84.8   257.4 / 239.2  71.7 / 54.2
+``res`` output       241.9 / 212.0  115.4 / 69.3   355.6 / 337.3  64.4 / 43.9
+===================  =============  =============  =============  =============
+
+The top reads the inputs up to 30 ps better and the outputs up to 46 ps
+worse at WC, and 17 ps better and 21 ps worse at BC, close to the figures of
+run 12's clock tree database. The tightest hold of the block, 5.1 ps on the mask inputs at
+BC, reads 20.1 ps at the top, so a chip that times the block by its Liberty
+views should keep that much margin on the block's inputs or time them flat.
+
+The hand-off reports of run 13 read -5.2 ps of setup at WC, from
+``u_pipe1.horizontal_coef[28]`` to ``u_pipe1.horizontal_partial[13]``, and
++5.1 ps of hold at BC. The abstract kept 877 reserved M7 tracks open, the
+pins and the scan chains (2,058, 2,058, 2,058 and 91 flops) are those of run
+12, and the GDS holds the kit's SRAM macros as empty cells
+(``LEF Cell 'fakeram7_256x32' ignored. Matches GDS_ALLOW_EMPTY``).
 
 Before and after
 ----------------
@@ -156,8 +190,8 @@ Read-back of LEF and Liberty  none                                          ``ma
 Not checked
 -----------
 
-- Nothing here ran on a routed database. Extraction, the SPEF, the GDS copy
-  and the timing figures of the final views are PENDING (run 12).
+- The development ran on placement estimates. Only run 13's views rest on
+  extraction.
 - The abstract was read by OpenROAD only. No chip route was tried on the
   reserved M7 channels.
 - The read-back checks that every timed port stays timed and reads the
