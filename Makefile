@@ -10,6 +10,7 @@ all: place
 include flow/flow.mk
 include scripts/checks.mk
 include scripts/handoff.mk
+include scripts/formal.mk
 
 # MODEL AND CASES
 model-test:

@@ -54,6 +54,7 @@ function_lane() {
     step model make model-test
     step cases make cases-check
     step function make function NUM_CORES=$function_cores
+    step mutant-proofs make -j2 mutant-proofs
 }
 
 # FLOW THROUGH GLOBAL PLACEMENT
