@@ -40,6 +40,37 @@ proc eco_inst {name} {
     return $inst
 }
 
+# Pins and nets by their exact names. A name such as gen_bank[0].u_macro/A
+# would read as a wildcard in get_pins.
+proc eco_pin {name} {
+    set pin [sta::find_pin $name]
+    if {$pin eq "NULL" || $pin eq ""} {
+        utl::error FLW 1107 "ECO: no pin $name"
+    }
+    return $pin
+}
+
+proc eco_net {name} {
+    set net [sta::find_net $name]
+    if {$net eq "NULL" || $net eq ""} {
+        utl::error FLW 1108 "ECO: no net $name"
+    }
+    return $net
+}
+
+# A new buffer goes to the centre of the pins that it drives.
+proc eco_centre {pins} {
+    set x 0
+    set y 0
+    foreach pin $pins {
+        lassign [[sta::sta_to_db_pin $pin] getAvgXY] found pin_x pin_y
+        set x [expr {$x + $pin_x}]
+        set y [expr {$y + $pin_y}]
+    }
+    set count [llength $pins]
+    return [list [ord::dbu_to_microns [expr {$x / $count}]] [ord::dbu_to_microns [expr {$y / $count}]]]
+}
+
 # Records the nets on every pin of a changed or new instance. insert_buffer
 # appends a number to the names that it is given, so new instances are
 # taken from its result.
@@ -97,15 +128,15 @@ foreach change $eco_list {
         buffer {
             lassign $change kind net_name master_name load_names
             eco_master $master_name
-            set pins [lmap name $load_names {get_pins $name}]
-            set buffer [insert_buffer -buffer_cell $master_name -net [get_nets $net_name] -load_pins $pins \
-                -buffer_name eco_buffer_$index -net_name eco_net_$index]
+            set pins [lmap name $load_names {eco_pin $name}]
+            set buffer [insert_buffer -buffer_cell $master_name -net [eco_net $net_name] -load_pins $pins \
+                -location [eco_centre $pins] -buffer_name eco_buffer_$index -net_name eco_net_$index]
             eco_mark_inst [sta::sta_to_db_inst $buffer]
         }
         hold {
             lassign $change kind pin_name master_name
             eco_master $master_name
-            set buffer [insert_buffer -buffer_cell $master_name -load_pins [list [get_pins $pin_name]] \
+            set buffer [insert_buffer -buffer_cell $master_name -load_pins [list [eco_pin $pin_name]] \
                 -buffer_name eco_hold_$index -net_name eco_hold_net_$index]
             eco_mark_inst [sta::sta_to_db_inst $buffer]
         }

@@ -100,8 +100,9 @@ check-ir:
 		IFS_IR_SOURCES=$(abspath $(IR_BUILD))/sources.txt \
 		IFS_IR_POWER=$(abspath $(IR_POWER)) IFS_IR_MACRO_MW=$(IR_MACRO_MW)
 
-# At 8.1 mW a macro, which the Liberty views give a reference bank, both nets
-# must fail. A power report with one row dropped and one row garbled, and no
+# At 20 mW a macro both nets must fail. The 8.1 mW that the Liberty views
+# give a reference bank failed only VSS once each bank had a grid of its own
+# (run 13: VDD 2.95%, VSS 3.83%). A power report with one row dropped and one row garbled, and no
 # power report at all, must each stop the check before the solver runs.
 check-ir-selftest:
 	rm -rf $(IR_SELFTEST_BUILD) $(CHECKS_LOGS)/check_ir_selftest*.log
@@ -109,7 +110,7 @@ check-ir-selftest:
 	$(PYTHON_EXE) scripts/check_ir.py $(SIGNOFF_CONFIG) > $(IR_SELFTEST_BUILD)/sources.txt
 	! $(IR_CHECK) RUN_LOG_NAME_STEM=check_ir_selftest IFS_IR_OUT=$(abspath $(IR_SELFTEST_BUILD)) \
 		IFS_IR_SOURCES=$(abspath $(IR_SELFTEST_BUILD))/sources.txt \
-		IFS_IR_POWER=$(abspath $(IR_POWER)) IFS_IR_MACRO_MW=8.1
+		IFS_IR_POWER=$(abspath $(IR_POWER)) IFS_IR_MACRO_MW=20
 	grep -q '^FAIL ir_drop VDD: [0-9.]*% ' $(CHECKS_LOGS)/check_ir_selftest.log
 	grep -q '^FAIL ir_drop VSS: [0-9.]*% ' $(CHECKS_LOGS)/check_ir_selftest.log
 
