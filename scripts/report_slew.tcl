@@ -4,7 +4,7 @@ set out $::env(IFS_SLEW_REPORT)
 
 # PARASITICS OF THE STAGE
 # Placement and global routing give estimates, the final stage the
-# extracted SPEF of each corner.
+# extracted SPEF.
 switch $stage {
     place {
         load_design 3_place.odb 3_place.sdc
@@ -15,12 +15,10 @@ switch $stage {
         estimate_parasitics -global_routing
     }
     final {
+        # One extraction serves both corners. read_spef -corner stops this
+        # OpenROAD with a segmentation fault.
         load_design 6_final.odb 6_final.sdc
-        foreach corner {WC BC} {
-            set spef $::env(RESULTS_DIR)/6_final_$corner.spef
-            if {![file exists $spef]} { set spef $::env(RESULTS_DIR)/6_final.spef }
-            read_spef -corner $corner $spef
-        }
+        read_spef $::env(RESULTS_DIR)/6_final.spef
     }
     default {
         utl::error FLW 1201 "unknown stage $stage"
@@ -43,8 +41,8 @@ if {$stage ne "place"} {
 }
 
 # SCAN ENABLE LEAVES
-# Pins, half perimeter, wire length where routed, and the worst SE slew of
-# each leaf net of the scan enable tree, worst first.
+# Pins, half perimeter of the pins and the worst SE slew of each leaf net of
+# the scan enable tree, worst first.
 set block [ord::get_db_block]
 set rows {}
 foreach net [$block getNets] {
@@ -67,17 +65,15 @@ foreach net [$block getNets] {
         set slew [get_property [get_pins [$iterm getName]] slew_max]
         set worst [expr {max($worst, $slew)}]
     }
-    set wire [$net getWire]
-    set length [expr {$wire eq "NULL" ? 0.0 : [ord::dbu_to_microns [$wire getLength]]}]
     set span [ord::dbu_to_microns [expr {$ux - $lx + $uy - $ly}]]
-    lappend rows [list [$net getName] $pins $span $length $worst]
+    lappend rows [list [$net getName] $pins $span $worst]
 }
 if {![llength $rows]} {
     utl::error FLW 1202 "no scan enable leaf net found"
 }
-puts $stream [format "%-28s %5s %9s %9s %9s" "leaf net" pins "span um" "wire um" "slew ps"]
-foreach row [lrange [lsort -real -decreasing -index 4 $rows] 0 29] {
-    puts $stream [format "%-28s %5d %9.1f %9.1f %9.1f" {*}$row]
+puts $stream [format "%-28s %5s %9s %9s" "leaf net" pins "span um" "slew ps"]
+foreach row [lrange [lsort -real -decreasing -index 3 $rows] 0 29] {
+    puts $stream [format "%-28s %5d %9.1f %9.1f" {*}$row]
 }
 close $stream
 
@@ -90,7 +86,7 @@ if {$stage ne "place"} {
     set table [open [file rootname $out].tsv w]
     puts $table "net\tpins\tslew_ps\twire_cap_ff\ttotal_cap_ff\tlayers_um"
     foreach row $rows {
-        lassign $row name pins span length slew
+        lassign $row name pins span slew
         sta::redirect_string_begin
         report_net -digits 3 $name
         set net_report [sta::redirect_string_end]
