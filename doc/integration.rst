@@ -9,10 +9,8 @@ needs to place, route, power and time one instance. The port behaviour is
 specified in ``doc/interface.rst`` and the floorplan is derived in
 ``doc/plan.rst``.
 
-The views come from run 13, the first full run on the die below. Figures
-marked PENDING (run 13) come from its sign-off, which had not finished when
-these notes were written. Every other figure names the run that made it or
-comes from the constraints.
+The views come from run 13, the first full run on the die below. Every
+figure names the run that made it or comes from the constraints.
 
 Outline and pins
 ----------------
@@ -102,7 +100,8 @@ and drives a buffered tree inside the block. The Liberty views carry the
 tree's insertion delay as ``min_clock_tree_path`` and ``max_clock_tree_path``
 arcs on ``clk`` and ``ring_clk``, which the chip's clock tree can balance
 against. The specification holds the skew inside the block within 80 ps,
-and run 13 reads PENDING (run 13).
+and run 13 reads 56.8 ps on ``clk`` and 0.6 ps on ``ring_clk`` by ``make
+check-skew`` (40.0 ps by the sign-off).
 
 Resets
 ------
@@ -191,11 +190,11 @@ chip's own grid comes on top of it.
 =================================================  =====================  =====================
 Figure                                             Run 9 (old outline)    Run 13
 =================================================  =====================  =====================
-Cell power on the workload, typical corner         31.1 mW                PENDING (run 13)
+Cell power on the workload, typical corner         31.1 mW                31.0 mW
 Macros at 1.5 mW each                              10.5 mW                10.5 mW
-Current per net at 0.7 V                           59 mA                  PENDING (run 13)
-Mean current per landing point (24 per net)        2.5 mA                 PENDING (run 13)
-Static drop, ``make check-ir``, VDD and VSS        1.82%, 2.19%           PENDING (run 13)
+Current per net at 0.7 V                           59 mA                  59 mA
+Mean current per landing point (24 per net)        2.5 mA                 2.5 mA
+Static drop, ``make check-ir``, VDD and VSS        1.82%, 2.19%           1.57%, 2.52%
 =================================================  =====================  =====================
 
 The kit's SRAM views put 6.6 mW of clock-pin power on each reference bank.
@@ -286,23 +285,23 @@ on each damaged copy.
 Not signed off
 --------------
 
-The block is not signed off. These items stand open with their figures:
+The block is not signed off. The sign-off of run 13 leaves these items open:
 
-- Slew at the SE pins of the scan flops at SS: up to 328.8 ps against the
-  320 ps that Liberty allows, on 30 pins of the ``scan_en`` tree (run 9).
-  Run 13 builds that tree by script. PENDING (run 13).
-- Static IR drop by the sign-off command: 5.18% on VDD and 7.22% on VSS
-  (run 9), because the command counts 8.1 mW per reference bank. Our own
-  check at the specification's 1.5 mW per macro read 1.82% and 2.19% on the
-  same run. PENDING (run 13).
-- Setup at WC: the hand-off reports of run 13 read -5.2 ps, from
-  ``u_pipe1.horizontal_coef[28]`` to ``u_pipe1.horizontal_partial[13]``.
-  The sign-off's figure is PENDING (run 13).
+- Setup at SS: -5.2 ps at one endpoint, from ``u_pipe1.horizontal_coef[28]``
+  to ``u_pipe1.horizontal_partial[13]``. The hand-off reports read the same.
+- Static IR drop by the sign-off command: 2.88% on VDD and 4.20% on VSS,
+  because the command counts 8.1 mW per reference bank. Our own check at the
+  specification's 1.5 mW per macro reads 1.57% and 2.52%.
+
+Run 9's slew on the ``scan_en`` tree (328.8 ps at SS against 320 ps) is met
+in run 13, where the worst pin of the block reads 246.1 ps. Two further
+points stand outside the sign-off:
+
 - SRAM timing at both corners is an estimate, as above.
 - Timing at the chip with the Liberty views is not the block's own timing,
   because the views are nominal. On run 13 they read the inputs up to 30 ps
   better and the outputs up to 46 ps worse than the block at WC, and up to
   17 ps better and 21 ps worse at BC (``runs/handoff.rst``). The tightest
-  input hold, 5.1 ps on the mask inputs at BC, reads 20.1 ps at the top. Flat
-  timing with the netlist, the SPEF and the block's SDC has no such
+  input hold, 5.1 ps on the mask inputs at BC, reads 20.1 ps at the top.
+  Flat timing with the netlist, the SPEF and the block's SDC has no such
   difference.
