@@ -159,19 +159,19 @@ sta::redirect_file_end
 # Ports without a constrained path in the block's own func timing, by check.
 # The read-back of the views expects exactly these to stay untimed at the
 # top.
-set untimed {}
-foreach port [expr {$view_mode eq "func" ? [get_ports *] : {}}] {
-    set name [get_full_name $port]
-    set direction [get_property $port direction]
-    if {$name in {clk ring_clk} || $direction ni {input output}} continue
-    set side [expr {$direction eq "input" ? "-from" : "-to"}]
-    foreach {delay check} {max setup min hold} {
-        if {![llength [find_timing_paths -path_delay $delay $side $port -group_path_count 1]]} {
-            lappend untimed "$name $check"
+if {$view_mode eq "func"} {
+    set untimed {}
+    foreach port [get_ports *] {
+        set name [get_full_name $port]
+        set direction [get_property $port direction]
+        if {$name in {clk ring_clk} || $direction ni {input output}} continue
+        set side [expr {$direction eq "input" ? "-from" : "-to"}]
+        foreach {delay check} {max setup min hold} {
+            if {![llength [find_timing_paths -path_delay $delay $side $port -group_path_count 1]]} {
+                lappend untimed "$name $check"
+            }
         }
     }
-}
-if {$view_mode eq "func"} {
     set output [open $report_dir/untimed_${stem}.txt w]
     puts $output [join [lsort -dictionary $untimed] "\n"]
     close $output
