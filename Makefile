@@ -45,6 +45,7 @@ signoff: final views
 	$(MAKE) --no-print-directory own-checks SCAN_ODB=$(FINAL_ODB) SLVT_ODB=$(FINAL_ODB) || status=1; \
 	$(MAKE) --no-print-directory check-skew SKEW_ODB=$(FINAL_ODB) || status=1; \
 	$(MAKE) --no-print-directory check-ir check-ir-selftest IR_ODB=$(FINAL_ODB) || status=1; \
+	$(MAKE) --no-print-directory check-views check-views-selftest || status=1; \
 	exit $$status
 
 # CI

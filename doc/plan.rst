@@ -60,21 +60,21 @@ The streams keep up at one pass per sub-block:
 Units
 -----
 
-============================  ====================  ===============================================================
-Unit                          Module                Function
-============================  ====================  ===============================================================
-Command and pass control      ``ifs_cmd``           Accepts commands, decodes the wedge order, starts passes and issues the 184 read slots of each
-Window loader                 ``ifs_window_loader`` Writes 46-beat windows into the free buffer of the reference's two banks
-Source loader                 ``ifs_source_loader`` Writes 43-beat source blocks as 86 words into the free half of the source macro
-Mask loader                   ``ifs_mask_loader``   Writes 32-beat masks into a slot, with a loaded flag and a use count per slot
-Filter pipe (x2)              ``ifs_filter_pipe``   Horizontal then vertical 8-tap filter, two columns per cycle
-Blend-and-cost lane (xK)      ``ifs_lane``          Blend, clip to 10 bits, 4x4 Hadamard SATD, saturating cost
-Result                        ``ifs_result``        Winner and ``LANES`` result beats, in command order
-Stall                         ``ifs_stall``         Condition registers and their copies per region
-Ring node                     ``ifs_ring_node``     Ring registers on ``ring_clk``
-Configuration crossing        ``ifs_config_sync``   Handshake crossings of the ring values and the status
-Wrappers                      ``ifs_sram_*``, ``ifs_clock_gate``, ``ifs_sync``, ``ifs_reset_sync``
-============================  ====================  ===============================================================
+========================  =====================  ========================================================================================================================
+Unit                      Module                 Function
+========================  =====================  ========================================================================================================================
+Command and pass control  ``ifs_cmd``            Accepts commands, decodes the wedge order, starts passes and issues the 184 read slots of each
+Window loader             ``ifs_window_loader``  Writes 46-beat windows into the free buffer of the reference's two banks
+Source loader             ``ifs_source_loader``  Writes 43-beat source blocks as 86 words into the free half of the source macro
+Mask loader               ``ifs_mask_loader``    Writes 32-beat masks into a slot, with a loaded flag and a use count per slot
+Filter pipe (x2)          ``ifs_filter_pipe``    Horizontal then vertical 8-tap filter, two columns per cycle
+Blend-and-cost lane (xK)  ``ifs_lane``           Blend, clip to 10 bits, 4x4 Hadamard SATD, saturating cost
+Result                    ``ifs_result``         Winner and ``LANES`` result beats, in command order
+Stall                     ``ifs_stall``          Condition registers and their copies per region
+Ring node                 ``ifs_ring_node``      Ring registers on ``ring_clk``
+Configuration crossing    ``ifs_config_sync``    Handshake crossings of the ring values and the status
+Wrappers                  ``ifs_sram_*``         Macro wrappers, and ``ifs_clock_gate``, ``ifs_sync`` and ``ifs_reset_sync`` around the clock gate and synchronizer cells
+========================  =====================  ========================================================================================================================
 
 Arithmetic
 ----------

@@ -54,7 +54,7 @@ foreach cell [all_registers -cells] {
 }
 dict for {group cells} $group_cells {
     if {![llength $cells]} {
-        utl::error FLW 1121 "no register found for the $group group"
+        utl::error FLW 1321 "no register found for the $group group"
     }
 }
 set data_inputs [lsearch -all -inline -not -exact [all_inputs] [get_ports clk]]
@@ -238,7 +238,7 @@ if {$view_mode eq "func" && $view_corner eq "WC"} {
         if {[$bterm getSigType] in {POWER GROUND}} continue
         set boxes [concat {*}[lmap bpin [$bterm getBPins] {$bpin getBoxes}]]
         if {![llength $boxes]} {
-            utl::error FLW 1122 "port [$bterm getName] has no pin shape"
+            utl::error FLW 1322 "port [$bterm getName] has no pin shape"
         }
         set box [lindex $boxes 0]
         set x [expr {([$box xMin] + [$box xMax]) / 2}]
@@ -273,7 +273,7 @@ if {$view_mode eq "func" && $view_corner eq "WC"} {
         while {$net ne "NULL" && [input_port $net] eq ""} {
             set driver [$net getFirstOutput]
             if {$driver eq "NULL"} {
-                utl::error FLW 1123 "scan chain $chain: net [$net getName] has no driver"
+                utl::error FLW 1323 "scan chain $chain: net [$net getName] has no driver"
             }
             set inst [$driver getInst]
             set master [[$inst getMaster] getName]
@@ -287,11 +287,11 @@ if {$view_mode eq "func" && $view_corner eq "WC"} {
                 incr inversions
                 set net [[$inst findITerm A] getNet]
             } else {
-                utl::error FLW 1124 "scan chain $chain passes through [$inst getName] ($master)"
+                utl::error FLW 1324 "scan chain $chain passes through [$inst getName] ($master)"
             }
         }
         if {$net eq "NULL" || [input_port $net] ne "scan_in\[$chain\]" || ![llength $flops]} {
-            utl::error FLW 1125 "scan chain $chain does not lead back to scan_in\[$chain\]"
+            utl::error FLW 1325 "scan chain $chain does not lead back to scan_in\[$chain\]"
         }
         set clocks {}
         foreach flop $flops {

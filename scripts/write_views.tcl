@@ -6,10 +6,10 @@ set session $::env(IFS_VIEW_SESSION)
 set view_dir $::env(IFS_VIEWS)
 set design $::env(DESIGN_NAME)
 if {[llength $view_corner] != 1} {
-    utl::error FLW 1101 "views are written one corner a session, got '$view_corner'"
+    utl::error FLW 1301 "views are written one corner a session, got '$view_corner'"
 }
 if {$session ni {func model shift}} {
-    utl::error FLW 1105 "no session '$session', expected func, model or shift"
+    utl::error FLW 1305 "no session '$session', expected func, model or shift"
 }
 set view_mode [expr {$session eq "model" ? "func" : $session}]
 set spef $view_dir/${design}.spef
@@ -38,7 +38,7 @@ if {$session eq "model"} {
     rename set_driving_cell {}
     rename ifs_set_driving_cell set_driving_cell
     if {!$dropped_drivers} {
-        utl::error FLW 1106 "the func SDC sets no driving cell"
+        utl::error FLW 1306 "the func SDC sets no driving cell"
     }
 }
 
@@ -50,11 +50,11 @@ if {$session eq "func" && $view_corner eq "WC"} {
     extract_parasitics -ext_model_file $::env(RCX_RULES)
     write_spef $spef
     if {![file exists $spef]} {
-        utl::error FLW 1107 "extraction gave no parasitics, so [file tail $::env(IFS_VIEW_ODB)] is not routed"
+        utl::error FLW 1307 "extraction gave no parasitics, so [file tail $::env(IFS_VIEW_ODB)] is not routed"
     }
 }
 if {![file exists $spef]} {
-    utl::error FLW 1108 "no SPEF at $spef, so the func session at WC has not run"
+    utl::error FLW 1308 "no SPEF at $spef, so the func session at WC has not run"
 }
 read_spef $spef
 
@@ -107,13 +107,13 @@ if {$session eq "func"} {
             incr moved
         }
         if {[regexp {get_(pins|cells|nets|lib_cells)} $line]} {
-            utl::error FLW 1110 "the boundary SDC cannot carry '$line'"
+            utl::error FLW 1310 "the boundary SDC cannot carry '$line'"
         }
         puts $output $line
     }
     close $output
     set shifts [lmap {clock times} $arrivals {format "%s %s late, %s early" $clock [dict get $times late] [dict get $times early]}]
-    utl::info FLW 1111 "boundary SDC at $view_corner: $moved port delays moved by [join $shifts {; }]"
+    utl::info FLW 1311 "boundary SDC at $view_corner: $moved port delays moved by [join $shifts {; }]"
 
     set output [open $view_dir/reports/index.txt a]
     puts $output ""
@@ -146,7 +146,7 @@ foreach obstruction [$block getObstructions] {
     odb::dbObstruction_destroy $obstruction
 }
 if {![llength $channels]} {
-    utl::error FLW 1102 "no reserved M7 track found for the abstract"
+    utl::error FLW 1302 "no reserved M7 track found for the abstract"
 }
 write_abstract_lef -bloat_occupied_layers $view_dir/${design}_bloated.lef
 
@@ -196,6 +196,6 @@ foreach line $lines {
 close $output
 file delete $view_dir/${design}_bloated.lef
 if {$replaced != 1} {
-    utl::error FLW 1103 "the abstract has $replaced M7 obstruction sections, expected one"
+    utl::error FLW 1303 "the abstract has $replaced M7 obstruction sections, expected one"
 }
-utl::info FLW 1104 "abstract keeps [llength $channels] reserved M7 tracks open between [llength $strips] strips"
+utl::info FLW 1304 "abstract keeps [llength $channels] reserved M7 tracks open between [llength $strips] strips"
