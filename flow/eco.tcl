@@ -162,11 +162,39 @@ foreach name [dict keys $eco_insts] {
     eco_mark_inst [eco_inst $name]
 }
 
+# NEIGHBOURS
+# The router keeps the wires of every other net as they are. A new or
+# resized cell lands among the vias and M2 wires of its neighbours, and on
+# run 13 that left 184 M1 and 270 M2 spacing markers that no iteration could
+# clear. The nets with a pin within 3 um of a changed cell are rerouted too.
+set reach [ord::microns_to_dbu 3.0]
+set windows {}
+foreach name [dict keys $eco_insts] {
+    set box [[eco_inst $name] getBBox]
+    lappend windows [list [expr {[$box xMin] - $reach}] [expr {[$box yMin] - $reach}] \
+        [expr {[$box xMax] + $reach}] [expr {[$box yMax] + $reach}]]
+}
+set neighbour_nets {}
+foreach inst [$block getInsts] {
+    set box [$inst getBBox]
+    foreach window $windows {
+        lassign $window lx ly ux uy
+        if {[$box xMax] < $lx || [$box xMin] > $ux || [$box yMax] < $ly || [$box yMin] > $uy} continue
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+            if {![dict exists $eco_nets [$net getName]]} { dict set neighbour_nets [$net getName] 1 }
+        }
+        break
+    }
+}
+
 # REROUTE
-foreach name [dict keys $eco_nets] {
+foreach name [concat [dict keys $eco_nets] [dict keys $neighbour_nets]] {
     set net [$block findNet $name]
     if {$net ne "NULL" && [$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
 }
+utl::info FLW 1109 "ECO: [dict size $neighbour_nets] neighbouring nets rerouted with them"
 global_route -end_incremental
 detailed_route -output_drc $reports/5_eco_drc.rpt -output_maze $::env(RESULTS_DIR)/eco_maze.log -verbose 1
 
@@ -194,6 +222,7 @@ foreach net [$block getNets] {
 set summary [open $reports/eco.rpt w]
 puts $summary "changes $index"
 puts $summary "nets changed $listed"
+puts $summary "neighbouring nets rerouted [dict size $neighbour_nets]"
 puts $summary "other nets rerouted $rerouted"
 puts $summary "router markers $markers"
 close $summary

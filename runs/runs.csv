@@ -10,3 +10,5 @@ Run,Commit,Stage reached,WNS (ps),TNS (ps),Hold WNS (ps),GR overflow,DRC,Cell ar
 9,9b2b8ec,GDS,5.3,0.0,8.0,0,0,7340,56.1%,route_second.rst
 10,not committed (ECO script on run 9),ECO detailed route (stopped),not taken,not taken,not taken,not routed,431555 markers at 30% (stopped),not taken,not taken,route_second.rst
 11,99f3bfc with SLEW_MARGIN=20 on the command line,global route,0.2,0.0,15.0,0,not routed,not taken,not taken,route_second.rst
+12,eb522c0 to 9cde7bd (stopped and restarted),detailed route (stopped at 20%),-0.6 (global route),not taken,10.5 (global route),0,not routed,not taken,52.2%,closure.rst
+13,9cde7bd,GDS,-5.2,-5.2,7.6,0,0,7360,56.4%,closure.rst
