@@ -190,11 +190,23 @@ foreach inst [$block getInsts] {
 }
 
 # REROUTE
-foreach name [concat [dict keys $eco_nets] [dict keys $neighbour_nets]] {
+# With eco_reroute set to all in the list, every signal wire goes and the
+# router starts again from the guides, which the incremental round changed
+# only for the listed nets. On run 13 the router could not clear the markers
+# that it found on kept wires (181 M1 and 281 M2 spacing markers after two
+# tries), and a route from the guides had converged there before.
+set reroute_nets [concat [dict keys $eco_nets] [dict keys $neighbour_nets]]
+if {[info exists eco_reroute] && $eco_reroute eq "all"} {
+    set reroute_nets {}
+    foreach net [$block getNets] {
+        if {[$net getSigType] ni {POWER GROUND}} { lappend reroute_nets [$net getName] }
+    }
+}
+foreach name $reroute_nets {
     set net [$block findNet $name]
     if {$net ne "NULL" && [$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
 }
-utl::info FLW 1109 "ECO: [dict size $neighbour_nets] neighbouring nets rerouted with them"
+utl::info FLW 1109 "ECO: [dict size $neighbour_nets] neighbouring nets, [llength $reroute_nets] nets rerouted in all"
 global_route -end_incremental
 detailed_route -output_drc $reports/5_eco_drc.rpt -output_maze $::env(RESULTS_DIR)/eco_maze.log -verbose 1
 

@@ -35,3 +35,8 @@ eco_buffer net4676 BUFx6f_ASAP7_75t_L {
     {_51430_/A}
 }
 eco_size _51578_ NOR2x1_ASAP7_75t_L
+
+# ROUTING
+# Rerouting only the changed nets and their neighbours left markers on kept
+# wires that the router could not clear (runs/closure.rst).
+set eco_reroute all
