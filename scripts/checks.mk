@@ -157,3 +157,15 @@ eco-hold-list:
 	$(CHECKS_ORFS) RUN_SCRIPT=$(abspath scripts/eco_hold_list.tcl) RUN_LOG_NAME_STEM=eco_hold_list \
 		RESULTS_DIR=$(abspath $(FLOW_RESULTS)) IFS_ECO_LIST=$(abspath $(ECO_LIST)) \
 		IFS_HOLD_TARGET_PS=$(HOLD_TARGET) IFS_SETUP_FLOOR_PS=$(SETUP_FLOOR) IFS_HOLD_CELL=$(HOLD_CELL)
+
+# SLACK BY GROUP
+# Worst setup and hold of the filter pipes, the lanes, the macro inputs and
+# the ports on the final database.
+GROUPS_REPORT = $(CHECKS_BUILD)/groups/groups.rpt
+
+.PHONY: report-groups
+
+report-groups:
+	mkdir -p $(dir $(GROUPS_REPORT))
+	$(CHECKS_ORFS) RUN_SCRIPT=$(abspath scripts/report_groups.tcl) RUN_LOG_NAME_STEM=report_groups \
+		RESULTS_DIR=$(abspath $(FLOW_RESULTS)) IFS_GROUPS_REPORT=$(abspath $(GROUPS_REPORT))
