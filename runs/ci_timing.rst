@@ -145,3 +145,18 @@ Not measured
   scan simulation could not build because a buffer of the ``scan_en`` tree
   and its net had one name, and the floorplan self-test stopped on its
   ``odb::Rect`` call. 9cde7bd and e998b75 fixed both before the final run.
+
+With the mutant proofs
+----------------------
+
+The proofs of the two surviving mutants (``make -j2 mutant-proofs``) joined
+the function lane. A clean clone of 6a84988, with an empty ``HOME`` and
+``NUM_CORES=6``, passed all nine steps in 729 s while the ECO of run 13
+routed on 8 other threads::
+
+    PASS function (270 s)
+    PASS mutant-proofs (108 s)
+    PASS place (584 s)
+    PASS own-checks (96 s)
+    PASS early (99 s)
+    9 passed, 0 failed in 729 s

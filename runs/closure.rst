@@ -211,3 +211,75 @@ south of y = 96 um on one coefficient net of pipe 1 (``net4676``, 60 loads
 from one BUFx10), at 242.4 to 246.1 ps, 23% under the 320 ps limit. No
 ``scan_mode``, reset or ``scan_en`` pin is among them, and none is within 10%
 of its limit.
+
+ECO on run 13
+-------------
+
+The one setup miss of run 13 is a coefficient net of pipe 1. ``net4676``
+carries ``u_pipe1.horizontal_coef[28]`` from one BUFx10 to 60 loads over
+28 x 22 um, and reached the NOR2 of the failing path through 78.6 ps of
+wire with a 240.6 ps slew::
+
+    60   56.4129   74.1360   37.5876  431.3347 ^ place4681/Y (BUFx10_ASAP7_75t_L)
+                  240.6048   78.5524  509.8871 ^ _51578_/A (NOR2x1_ASAP7_75t_R)
+     3    2.8322   84.1460   85.4738  595.3609 v _51578_/Y (NOR2x1_ASAP7_75t_R)
+
+The change list (``flow/eco_changes.tcl``) gives the 29 loads south of
+y = 96 um a BUFx6f of their own at their centre, and turns the NOR2 into its
+LVT twin. It took three tries on the routed database:
+
+===  ==========================================  ===============================================  =====================================
+Try  List                                        Routing                                          Outcome
+===  ==========================================  ===============================================  =====================================
+1    the two changes and 20 HB1xp67 delay cells  the 43 nets of the changed cells                 588 markers after the first pass, 457
+     on the inputs under 10 ps of hold                                                            after the second, with 184 M1 and 270
+                                                                                                  M2 spacing markers in both; stopped
+2    the two changes                             their 4 nets and 520 nets with a pin within      911 markers after the first pass, 181
+                                                 3 um of a changed cell                           M1 spacing markers; stopped
+3    the two changes                             every signal net from the guides, which the      see below
+                                                 incremental round changed for the 4 nets
+===  ==========================================  ===============================================  =====================================
+
+No cell but the new buffer moved in the legalization of try 2, and the M1
+markers kept their count whatever was rerouted, so they lie on wires that the
+router kept, not at the change. A bare ``drt::check_drc`` on the routed
+database, which the sign-off's layout help says gives false markers at its
+tiles' edges, ran out of memory beside the router and was stopped, so the
+markers were not located. The delay cells left the list after try 1,
+because hold at FF is met (7.6 ps) and the list should hold only what
+fixes a miss.
+
+Static IR drop of run 13
+------------------------
+
+The sign-off's ir check on run 13, before the ECO, read 2.88% on VDD, which
+passes, and 4.20% on VSS, against 5.18% and 7.22% on run 9. It still counts
+each reference bank at 8.1 mW, the 6.6 mW of clock-pin power that the bank's
+Liberty view gives plus the specification's 1.5 mW. The own check, at
+1.5 mW a macro and the same feed points, read 1.57% and 2.52%.
+
+We read the sign-off's ``ir/VSS.voltage.csv`` and ``ir/VSS.current.csv``
+for the worst bank and the worst standard cell:
+
+- The east bank (``gen_bank[1].u_ref1``) reads 29.4 mV, and its own clock
+  buffer ``macro_clock_6`` at (156.5, 109.1) um, the worst standard cell,
+  27.5 mV. The other banks read 22.4 to 24.3 mV, the source and mask macros
+  9.2 to 10.7 mV. Most of the drop therefore lies between the feed points
+  and the bank's corner of the die, not inside the bank.
+- Inside the bank's outline the 11.5 mA of the bank rise through 258 M4 to
+  M5 vias (at most 0.21 mA each), 36 M5 to M6 vias (at most 1.14 mA) and
+  123 M6 to M8 stacks, which carry 6.8 mA (at most 0.11 mA each). The rest
+  leaves sideways on M6. At the sign-off's 11.8 ohm a cut, the busiest M5 to
+  M6 via alone accounts for up to 13 mV if it is one cut, the stacks for
+  under 2 mV.
+- The VSS M9 strap at x = 156.6 um, the last one before the east edge,
+  carries up to 5.5 mA between the feed point at y = 106.16 um and the top of
+  the core. M9 is thin in ASAP7, and beyond that strap the east edge has no
+  VSS M9 of its own.
+
+The next grid change would therefore be more M5 to M6 cuts over the banks
+(wider macro straps, or M6 straps of the macro grid between those of the core
+grid) and a VSS M9 strap nearer the east edge, which moves the assumed feed
+points and must be agreed with the chip's grid. Neither was tried in this
+run. The row stays in ``signoff/pending`` as a fault of the command, with
+both figures.
