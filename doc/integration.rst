@@ -285,13 +285,16 @@ on each damaged copy.
 Not signed off
 --------------
 
-The block is not signed off. The sign-off of run 13 leaves these items open:
+The block is not signed off. The sign-off of run 13 after its ECO gives
+SIGNOFF OPEN, with one item open:
 
-- Setup at SS: -5.2 ps at one endpoint, from ``u_pipe1.horizontal_coef[28]``
-  to ``u_pipe1.horizontal_partial[13]``. The hand-off reports read the same.
-- Static IR drop by the sign-off command: 2.88% on VDD and 4.20% on VSS,
+- Static IR drop by the sign-off command: 2.89% on VDD and 4.20% on VSS,
   because the command counts 8.1 mW per reference bank. Our own check at the
-  specification's 1.5 mW per macro reads 1.57% and 2.52%.
+  specification's 1.5 mW per macro reads 1.58% and 2.52%.
+
+Setup at SS is +8.6 ps and hold at FF +7.2 ps after the ECO. The thinnest
+margins are in lane 1 (setup) and on the mask inputs (hold), so a chip that
+times the block by its Liberty views should keep the margins given above.
 
 Run 9's slew on the ``scan_en`` tree (328.8 ps at SS against 320 ps) is met
 in run 13, where the worst pin of the block reads 246.1 ps. Two further

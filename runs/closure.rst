@@ -249,11 +249,67 @@ markers were not located. The delay cells left the list after try 1,
 because hold at FF is met (7.6 ps) and the list should hold only what
 fixes a miss.
 
+Try 3 destroyed every signal wire and kept the guides, which the incremental
+round had changed only for the four nets of the list, and routed from them
+in 41 minutes with 8 threads::
+
+    [INFO FLW-1105] ECO: applied 2 changes on 4 nets
+    [INFO FLW-1109] ECO: 520 neighbouring nets, 54978 nets rerouted in all
+    [INFO FLW-1106] ECO: 4 nets changed, 22983 other nets rerouted, 0 router markers
+
+Of the 54,978 nets that the router laid again, 31,995 came out exactly as
+before and 22,983 differently. The router does not reuse the kept wires of
+a routed database here without markers that it cannot clear, so this stage
+costs as much as the first detailed route. Try 3 is what ``make eco`` now
+does for run 13.
+
+The sign-off before and after the ECO (the same command, ``make signoff``
+steps in the working tree, with ``--record`` after the ECO)::
+
+    SIGNOFF OPEN siquijor_ifs (not signed off): 27 passed; open: ir; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+==============================  ===============  ===============
+Run 13                          before the ECO   after the ECO
+==============================  ===============  ===============
+Setup, func, SS                 -5.2 ps          +8.6 ps
+Setup, func, TT                 +138.9 ps        +138.9 ps
+Setup, shift, SS                +362.3 ps        +362.4 ps
+Hold, func, FF                  +7.6 ps          +7.2 ps
+Hold, func, SS                  +24.7 ps         +25.9 ps
+Port register skew              18.6 ps          18.7 ps
+Clock slew at TT                27.2 ps          27.0 ps
+Clock skew, sign-off            40.0 ps          39.9 ps
+Clock skew, own check (clk)     56.8 ps          56.8 ps
+Placed cells                    54,707           54,708
+Utilization after repair        56.4%            56.4%
+Wire                            229,488 um       229,482 um
+IR drop, sign-off, VDD / VSS    2.88% / 4.20%    2.89% / 4.20%
+Power on the workload           78.1 mW          78.1 mW
+Verdict                         FAIL             OPEN (ir pending)
+==============================  ===============  ===============
+
+Worst slack by group after the ECO (``make report-groups``, the flow's
+extraction; macro paths are estimates, since the views are typical only)::
+
+    group                       setup ps  worst setup endpoint                          hold ps
+    filter pipe 0                   15.0  u_pipe0.vertical_partial[152]$_DFF_P_/D          10.3
+    filter pipe 1                   13.2  u_pipe1.horizontal_partial[61]$_DFF_P_/D         10.1
+    lane 0                          18.7  gen_lane[0].u_lane.maximum_sign[3]$_DFF_P_/D      9.6
+    lane 1                           8.6  gen_lane[1].u_lane.maximum[40]$_DFF_P_/D          6.1
+    macro inputs (estimate)        257.3  gen_mask[1].u_mask_ram.u_macro/addr_in[2]         6.9
+    output ports                   189.9  ref_tready                                       38.8
+    input ports                    130.2  u_ring_node.pass_count[9]$_SDFFE_PP0P_/D          6.6
+
+Every corner and mode is non-negative. The thinnest margins are setup in
+lane 1 (8.6 ps) and hold at FF (7.2 ps by the sign-off), below the 15 ps
+that the flow aims at. The hand-off notes give the chip team the margins
+that its flat timing needs (``doc/integration.rst``).
+
 Static IR drop of run 13
 ------------------------
 
-The sign-off's ir check on run 13, before the ECO, read 2.88% on VDD, which
-passes, and 4.20% on VSS, against 5.18% and 7.22% on run 9. It still counts
+The sign-off's ir check on run 13 read 2.88% on VDD before the ECO and 2.89%
+after it, which passes, and 4.20% on VSS, against 5.18% and 7.22% on run 9. It still counts
 each reference bank at 8.1 mW, the 6.6 mW of clock-pin power that the bank's
 Liberty view gives plus the specification's 1.5 mW. The own check, at
 1.5 mW a macro and the same feed points, read 1.57% and 2.52%.

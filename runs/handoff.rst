@@ -166,11 +166,15 @@ run 12's clock tree database. The tightest hold of the block, 5.1 ps on the mask
 BC, reads 20.1 ps at the top, so a chip that times the block by its Liberty
 views should keep that much margin on the block's inputs or time them flat.
 
-The hand-off reports of run 13 read -5.2 ps of setup at WC, from
-``u_pipe1.horizontal_coef[28]`` to ``u_pipe1.horizontal_partial[13]``, as the
-sign-off of the same database does (-5.245 ps at SS). For hold they read
-+5.1 ps at BC, on a port path from ``mask_tdata[2]``, where the sign-off
-reads +7.6 ps at FF. We have not traced that difference. The mean clock
+Before the ECO, the hand-off reports of run 13 read -5.2 ps of setup at WC,
+from ``u_pipe1.horizontal_coef[28]`` to ``u_pipe1.horizontal_partial[13]``,
+as the sign-off of the same database does (-5.245 ps at SS). For hold they
+read +5.1 ps at BC, on a port path from ``mask_tdata[2]``, where the sign-off
+reads +7.6 ps at FF. We have not traced that difference. After the ECO,
+``make views`` wrote the views again and ``make check-views`` and its
+self-test passed on them; the reports read +8.6 ps of setup at WC (lane 1)
+and +6.1 ps of hold at BC (``mask_tdata[60]``), the sign-off +8.6 ps at SS
+and +7.2 ps at FF. The mean clock
 arrival at SS by the sign-off, 295.3 ps, lies between the reference pin's
 early and late arrivals that the boundary SDC takes (274.2 and 320.5 ps). The abstract kept 877 reserved M7 tracks open, the
 pins and the scan chains (2,058, 2,058, 2,058 and 91 flops) are those of run

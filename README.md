@@ -6,112 +6,127 @@ windows with separable 8-tap filters, blends the two predictions in two ways
 per pass (average, distance weights, a stored wedge mask or difference
 weighting), and returns one SATD-based rate-distortion cost per lane and the
 winning lane, bit-exact to the reference model in `model/`. It is
-implemented flat in ASAP7 at 833 ps (1.2 GHz) with seven SRAM macros and
-54,704 placed cells (run 9).
+implemented flat in ASAP7 at 833 ps (1.2 GHz) with seven SRAM macros on a
+3:2 die of 168.48 x 112.32 um, with 54,708 placed cells (run 13).
 
-![Run 9 after detailed routing](runs/images/route_run9.png)
+![Run 13 placed: cells by unit, the seven macros with their pin edges, and the ports by interface](runs/images/floorplan.png)
 
 ## Targets and results
 
 The run named in each row made the figure. The RTL is frozen at commit
-4027944 (see below). Bench, coverage and mutant figures come from the
-function checks on that RTL, and the layout figures from run 9 (flow of
-9b2b8ec), which `make signoff` built again from a clean clone (see below).
+4027944. Bench, coverage and mutant figures come from the function checks on
+that RTL, and the layout figures from run 13 (flow of 9cde7bd, ECO list of
+6a84988), checked by the steps of `make signoff` run one by one in the
+working tree (`runs/closure.rst`). Run 13 has not yet been rebuilt from a
+clean clone.
 `runs/README.rst` lists the runs, and `runs/signoff.csv` holds the figures of
-the recorded sign-off run, against which the sign-off's record check compares
-every full run.
+the recorded sign-off run.
 
 | Target | Specification | Measured | Run | State |
 |---|---|---|---|---|
-| Bit-exact results under random stalls | every beat equals the model | 9 of 9 bench runs pass, also on the final netlist | `signoff` bench and gatesim | met |
-| Throughput, three passes per sub-block | `pass_cycles` at most 184 | 178.45 (184 cycles between passes) | bench `test=workload` | met |
-| Throughput, one pass per sub-block | `pass_cycles_single` at most 184 | 177.22 (184 cycles between passes) | bench `test=single` | met |
+| Bit-exact results under random stalls | every beat equals the model | 10 of 10 bench runs pass, among them the sustained run of 36 passes with random stalls on every stream at once, also on the synthesized and final netlists | `signoff` bench and gatesim | met |
+| Throughput, three passes per sub-block | `pass_cycles` at most 184 | 184.00 (intervals between pass ends) | bench `test=workload` | met |
+| Throughput, one pass per sub-block | `pass_cycles_single` at most 184 | 184.00 | bench `test=single` | met |
 | Coverage | 90% lines and branches | 99.6% lines, 99.2% branches | `signoff` coverage | met |
-| Mutants | 85% of 30, 70% of 20 in control | 93.3%, 100% | `signoff` mutants | met |
-| Core clock at SS | setup slack not negative at 833 ps | +5.3 ps after routing (extracted, 5% derates) | run 9, `signoff` slack | met |
-| Hold at SS and FF | not negative | +31.3 ps at SS, +8.0 ps at FF | run 9, `signoff` slack | met |
-| Clock skew | within 80 ps | clk 49.3 ps, ring_clk 0.2 ps (41.7 ps by the sign-off) | run 9, `make check-skew` on the final database | met |
-| Port register skew and clock slew | within 41.65 ps of the mean, at most 60 ps at TT | 24.9 ps, 32.8 ps | run 9, `signoff` clocks | met |
-| Slew at every pin | Liberty's limit (320 ps at SE pins) | 30 SE pins at up to 328.8 ps at SS on the `scan_en` tree | run 9, `signoff` electrical | open |
-| Routing | no overflow, no marker | 0 overflow, 0 markers, DRC and LVS pass | run 9 | met |
+| Mutants | 85% of 30, 70% of 20 in control | 93.3%, 100%; both survivors proved equivalent under stated input rules | `signoff` mutants, `make mutant-proofs` | met |
+| Core clock at SS | setup slack not negative at 833 ps | +8.6 ps after the ECO (-5.2 ps before it), extracted, 5% derates | run 13, `signoff` slack | met |
+| Hold at SS and FF | not negative | +25.9 ps at SS, +7.2 ps at FF | run 13, `signoff` slack | met |
+| Clock skew | within 80 ps | clk 56.8 ps, ring_clk 0.6 ps (39.9 ps by the sign-off) | run 13, `make check-skew` | met |
+| Port register skew and clock slew | within 41.65 ps of the mean, at most 60 ps at TT | 18.7 ps, 27.0 ps | run 13, `signoff` clocks | met |
+| Slew at every pin | Liberty's limit (320 ps) | every pin within it; worst SE pin 79.6 ps, worst pin of the design 246.1 ps (before the ECO) | run 13, `signoff` electrical, `make report-slew` | met |
+| Routing | no overflow, no marker | 0 overflow, 0 markers, DRC and LVS pass | run 13 | met |
 | Scan chains | every chain shifts | 4 chains (2,058, 2,058, 2,058 and 91 flops), no mismatch | `make scan-shift` on the final database | met |
 | No unknown control output after reset | four-state simulation | none in 1,200 cycles | `make four-state` | met |
-| Utilization | 52% at placement | 51.9% (56.1% after the clock tree and repair) | run 9 | met |
-| Outline | 3:2 rectangle | die 168.102 x 112.860 um, core 165.942 x 110.700 um | run 9 | met, frozen |
-| Cells | about 50,000 placed | 46,035 at placement, 54,704 after the clock tree and repair | run 9 | met |
-| SLVT share | at most 28% of cells | 8.3% | `make check-slvt` on the final database | met |
-| M7 reservation | one track in three free | 875 of 2,627 tracks blocked, 171 um of wire on M7 | run 9 | met |
-| Static IR drop | at most 3% per rail with 1.5 mW per macro | 1.82% VDD, 2.19% VSS by `make check-ir`; the sign-off's ir check reads 5.18% and 7.22% because it counts 8.1 mW per bank | run 9 | met by the own check, pending in the sign-off |
-| Sign-off | SIGNOFF PASS | SIGNOFF OPEN: 25 checks pass, electrical (the `scan_en` slew) and ir are open and pending, lock and record not applicable in a clone without the locked folder and with `--record` | run 9, `make signoff` from a clean clone | open |
+| Utilization | 52% at placement | 52.2% (56.4% after the clock tree and repair) | run 13, `make check-floorplan` | met |
+| Outline | 3:2 rectangle | die 168.48 x 112.32 um (3:2 to one site), core 166.32 x 110.16 um | run 13 | met, frozen |
+| Cells | about 50,000 placed | 46,351 at placement, 54,708 after the clock tree and repair | run 13 | met |
+| SLVT share | at most 28% of cells | 8.3% of 54,708 cells | `make check-slvt` on the final database | met |
+| M7 reservation | one track in three free | 877 of 2,633 tracks blocked | run 13 | met |
+| Static IR drop | at most 3% per rail with 1.5 mW per macro | 1.58% VDD, 2.52% VSS by `make check-ir`; the sign-off's ir check reads 2.89% VDD, which passes, and 4.20% VSS because it counts 8.1 mW per bank | run 13 | met by the own check, pending in the sign-off |
+| Sign-off | SIGNOFF PASS | SIGNOFF OPEN: 27 checks pass, ir is open and pending on VSS, record not applicable with `--record`; every own check passes | run 13, the steps of `make signoff` in the working tree | open |
 
 ## Closed and open
 
 Closed:
 
-- Specification (`doc/interface.rst`), plan (`doc/plan.rst`) and review
-  table (`doc/design_review.rst`).
+- Specification (`doc/interface.rst`), plan (`doc/plan.rst`), review table
+  (`doc/design_review.rst`) and integration notes for the chip team
+  (`doc/integration.rst`).
 - Reference model, RTL at two lanes (frozen), self-checking testbench with
-  nine runs, coverage and mutants, all in CI.
-- Constraints by mode (`constraints/`), synthesis, floorplan, power grid,
-  scan insertion, placement, clock tree, global and detailed routing, fill
-  and GDS (`flow/`), and the hand-off views from `make views`.
-- Run 9 meets setup and hold at every corner in both modes, port skew,
-  clock slew, DRC, LVS, routing, equivalence, the gate-level runs, crossings
-  and the outline goals, and every own check passes on its final database
-  (`runs/route_second.rst`).
-- `make signoff` from a clean clone: a clone of be577a9 built synthesis to
-  routing with 8 threads and gave the same databases as run 9, stage by
-  stage. It was then moved to 5fa9ff7, which changes only `signoff/pending`
-  and the run records, and `make signoff SIGNOFF_FLAGS=--record` built the
-  final stage and the views and ran the command and the own checks. The
-  command gave SIGNOFF OPEN and wrote `runs/signoff.csv`.
+  ten runs (the sustained run under random stalls on every stream among
+  them), coverage, mutants and the formal proofs of the two surviving mutants,
+  all in CI (`make ci`, 9 steps, 12 min on 6 threads in a clean clone of
+  6a84988).
+- Constraints by mode (`constraints/`), synthesis, floorplan on the 3:2 die,
+  power grid with a grid of its own over each macro, scan insertion and a
+  designed `scan_en` tree, placement, clock tree, global and detailed routing,
+  an ECO stage, fill and GDS (`flow/`), and the hand-off views with their
+  timing reports and read-back check (`make views`, `make check-views`).
+- Run 13 meets setup and hold at every corner in both modes after its ECO,
+  slew at every pin, port skew, clock slew, DRC, LVS, routing, equivalence,
+  the gate-level runs, crossings, power and the outline goals, and every own
+  check passes on its final database (`runs/closure.rst`).
 
 Open:
 
 - The design is not signed off.
-- Slew on the `scan_en` tree at SS: 30 SE pins at up to 328.8 ps against
-  320 ps. An ECO on the routed database failed in detailed routing, and a
-  slew margin for the flow's repair reached only 3 nets (run 11), so the
-  next run bounds the leaf nets of the `scan_en` tree themselves.
-- Static IR drop by the sign-off: 5.18% VDD and 7.22% VSS. The command adds
-  the specification's 1.5 mW per macro to the 6.6 mW of clock-pin power that
-  the kit's fake bank views give, so it counts 8.1 mW per bank. The own
-  check, at 1.5 mW per macro as the specification counts, reads 1.82% and
-  2.19%. The item is pending as a fault of the command.
-- The locked limits plan 100,000 cells, while the specification estimates
-  about 50,000 (`locked_cells` in `signoff/pending`).
+- Static IR drop by the sign-off: 2.89% on VDD, which passes, and 4.20% on
+  VSS. The command adds the specification's 1.5 mW per macro to the 6.6 mW
+  of clock-pin power that the kit's fake bank views give, so it counts
+  8.1 mW per bank. The own check, at 1.5 mW per macro as the specification
+  counts, reads 1.58% and 2.52%. The item is pending as a fault of the
+  command. `runs/closure.rst` reads where the drop lies and which grid change
+  would come next.
+- The ECO stage reroutes every signal net from its guides. Rerouting only the
+  changed nets and their neighbours left router markers on kept wires that
+  the router could not clear, and their cause was not found.
+- Setup in lane 1 (+8.6 ps) and hold at FF (+7.2 ps) are met with less than
+  the 15 ps that the flow aims at.
+- Run 13 has not been rebuilt by one uninterrupted `make signoff` from a clean
+  clone placed beside the locked limits, so `runs/signoff.csv` comes from the
+  working tree, and the release run (`signoff run --release`) has not been
+  made.
 
 The block is flat, so no timing across levels of hierarchy applies. The
 checks that `signoff` does not make are the project's own scripts: the
 floorplan and scan check (`scripts/check_floorplan.tcl`), the scan shift
-simulation, the four-state simulation, the SLVT share, the clock skew and the
-static IR drop at the specification's macro power (`scripts/checks.mk`). Each
-is seen to fail on a planted fault by its self-test (`runs/own_checks.rst`,
-`runs/flow_checks.rst`).
+simulation, the four-state simulation, the SLVT share, the clock skew, the
+static IR drop at the specification's macro power (`scripts/checks.mk`) and
+the read-back of the hand-off views (`scripts/handoff.mk`). Each is seen to
+fail on a planted fault by its self-test (`runs/own_checks.rst`,
+`runs/flow_checks.rst`, `runs/handoff.rst`).
 
 ## RTL freeze
 
 The RTL is frozen at commit 4027944, the last change being the two-stage
 vertical sum of the filter pipe, made for the setup miss of run 6. The
-outline is fixed with it: the die is 168.102 x 112.860 um (18,972 um2), the
-core 165.942 x 110.700 um, and run 9 placed at 51.9%. The sign-off
-configuration holds the die to these figures. A later RTL change needs a
-reason from a report, a review or a failing test.
+outline is fixed with it. The 3:2 applies to the die, which the LEF abstract
+hands to chip integration: 168.48 x 112.32 um (18,923.7 um2), with the core
+of 166.32 x 110.16 um 1.08 um inside it. Run 13 placed at 52.2%. The first
+frozen outline had made the core 3:2 instead, which left the die at
+168.102 x 112.860 um, and was moved for that reason (`doc/plan.rst`,
+`runs/closure.rst`). The specification's limits hold the die area and the
+sign-off configuration each side. A later RTL change needs a reason from a
+report, a review or a failing test.
 
 ## Using it
 
 The project needs these tools, as installed on the build machine: the
 `signoff` command (the project's sign-off), OpenROAD-flow-scripts with the
 ASAP7 platform, Yosys with read_slang, OpenROAD, Verilator, Icarus Verilog,
-KLayout and Python 3.
+SymbiYosys with Yices, KLayout and Python 3.
 
 | Command | What it does |
 |---|---|
-| `make ci` | The landing checks: model tests, generated cases, `signoff run --only lock,design,bench,mutants,coverage`, the flow through placement, `signoff run --early` on the placed database, the floorplan and scan check, the scan shift, four-state and SLVT checks, and a self-test of each own check |
-| `make signoff` | The flow to GDS, the hand-off views, `signoff run` on the final layout, and every own check on the same databases; `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` |
-| `make place`, `make global-route`, `make route`, `make final` | The flow up to a stage, into `build/flow` |
-| `make views` | GDS, LEF abstract with the reserved M7 tracks open, Liberty at WC and BC (one corner a session, from an SDC without `set_driving_cell`), scan-inserted netlist, SPEF and SDC for both modes, into `build/views` |
+| `make ci` | The landing checks: model tests, generated cases, `signoff run --only lock,design,bench,mutants,coverage`, the mutant proofs, the flow through placement, `signoff run --early` on the placed database, the floorplan and scan check, the scan shift, four-state and SLVT checks, and a self-test of each own check |
+| `make signoff` | The flow to GDS with the ECO stage, the hand-off views, `signoff run` on the final layout, and every own check on the same databases; `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` |
+| `make place`, `make global-route`, `make route`, `make eco`, `make final` | The flow up to a stage, into `build/flow`; `make eco` applies the changes listed in `flow/eco_changes.tcl` to the routed database |
+| `make views`, `make check-views`, `make handoff` | GDS, LEF abstract with the reserved M7 tracks open, Liberty at WC and BC, scan-inserted netlist, SPEF, SDC for both modes and timing reports into `build/views`, and the read-back of the abstract and Liberty with a small top |
 | `make function` | `signoff run --only lock,design,bench,mutants,coverage` |
+| `make report-slew SLEW_STAGE=place\|grt\|final` | The 20 worst slew margins at SS and the `scan_en` leaves at a stage |
+| `make report-groups`, `make eco-hold-list` | Worst setup and hold by unit group, and a list of delay cells for weak hold endpoints, on the final database |
+| `make -j2 mutant-proofs` | The formal proofs of the two surviving mutants, each with a self-test on a reachable mutant |
+| `make floorplan-picture` | The picture above, from the placed database |
 | `bash tests/run_bench.sh` | The bench on its own, under Verilator |
 
 The test command is `make ci`. `.ci/run` installs what it needs and calls it.
@@ -126,10 +141,10 @@ inputs changes.
 | `rtl/` | SystemVerilog RTL, one module per file, top `siquijor_ifs` |
 | `tb/` | Top-level testbench and behavioural models of the SRAM macros |
 | `model/` | Reference model and the generator of `tests/cases/` |
-| `tests/` | Generated cases, model tests and unit tests |
+| `tests/` | Generated cases, model tests, unit tests and formal checks |
 | `constraints/` | SDC for the `func` and `shift` modes |
-| `flow/` | Flow settings and hooks |
-| `scripts/` | The project's own checks |
+| `flow/` | Flow settings, hooks and the ECO stage |
+| `scripts/` | The project's own checks, the hand-off views and reports |
 | `signoff/` | Sign-off configuration, locked limits and open items |
-| `doc/` | Specification, plan and review |
+| `doc/` | Specification, plan, review and integration notes |
 | `runs/` | Run table, run records and the recorded sign-off figures |
