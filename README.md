@@ -96,6 +96,18 @@ the read-back of the hand-off views (`scripts/handoff.mk`). Each is seen to
 fail on a planted fault by its self-test (`runs/own_checks.rst`,
 `runs/flow_checks.rst`, `runs/handoff.rst`).
 
+## Release
+
+Release 1.0 is not declared. `signoff run --release` on run 13 after its
+ECO (commit 60db1f1, the database of the sign-off above) gave
+`SIGNOFF FAIL siquijor_ifs (not signed off): 28 passed; failed: ir`, because
+a release allows no pending item. The one item is the sign-off's static IR
+drop on VSS, 4.20% against 3% with 8.1 mW counted per reference bank, where
+the own check at the specification's 1.5 mW per macro reads 2.52%. The
+record check passed, so the run's figures equal `runs/signoff.csv`. Release
+1.0 also waits for one uninterrupted `make signoff` from a clean clone beside
+the locked limits, which must reproduce these figures.
+
 ## RTL freeze
 
 The RTL is frozen at commit 4027944, the last change being the two-stage
