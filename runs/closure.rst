@@ -339,3 +339,14 @@ grid) and a VSS M9 strap nearer the east edge, which moves the assumed feed
 points and must be agreed with the chip's grid. Neither was tried in this
 run. The row stays in ``signoff/pending`` as a fault of the command, with
 both figures.
+
+Release run
+-----------
+
+``signoff run --release`` on the same database (commit 60db1f1)::
+
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF FAIL siquijor_ifs (not signed off): 28 passed; failed: ir; not applicable: frozen, antenna, rebuilt, levels, faults
+
+A release allows no pending item, so the IR item on VSS fails it. Run 13 has
+not been rebuilt by one uninterrupted ``make signoff`` from a clean clone.
