@@ -132,9 +132,11 @@ min = 112.319
 max = 112.321
 
 # POWER
-# The chip's bumps are taken to land on the block's M9 straps every 50 um
-# along each strap, at 6.16, 56.16 and 106.16 um from the bottom of the die,
-# the middle row on the die's centre line.
+# The chip's grid lands on each M9 strap where it crosses the M8 strap of its
+# own net nearest to the bump rows at 6.16, 56.16 and 106.16 um, which lie
+# 50 um apart with the middle row on the die's centre line. A point between
+# two crossings reaches the strap only through one end of a dangling chain in
+# the solver's mesh, which adds up to 12 um of M9 to its path.
 # The straps lie at a pitch of 21.504 um, VSS 3.2 um west of VDD.
 [power]
 mode = "func"
@@ -142,24 +144,24 @@ workload = "test=workload"
 from_ns = "measure_start_ns"
 to_ns = "measure_end_ns"
 sources.VDD = [
-    ["M9", 9.280, 6.16], ["M9", 9.280, 56.16], ["M9", 9.280, 106.16],
-    ["M9", 30.784, 6.16], ["M9", 30.784, 56.16], ["M9", 30.784, 106.16],
-    ["M9", 52.288, 6.16], ["M9", 52.288, 56.16], ["M9", 52.288, 106.16],
-    ["M9", 73.792, 6.16], ["M9", 73.792, 56.16], ["M9", 73.792, 106.16],
-    ["M9", 95.296, 6.16], ["M9", 95.296, 56.16], ["M9", 95.296, 106.16],
-    ["M9", 116.800, 6.16], ["M9", 116.800, 56.16], ["M9", 116.800, 106.16],
-    ["M9", 138.304, 6.16], ["M9", 138.304, 56.16], ["M9", 138.304, 106.16],
-    ["M9", 159.808, 6.16], ["M9", 159.808, 56.16], ["M9", 159.808, 106.16],
+    ["M9", 9.280, 1.977], ["M9", 9.280, 55.977], ["M9", 9.280, 109.977],
+    ["M9", 30.784, 1.977], ["M9", 30.784, 55.977], ["M9", 30.784, 109.977],
+    ["M9", 52.288, 1.977], ["M9", 52.288, 55.977], ["M9", 52.288, 109.977],
+    ["M9", 73.792, 1.977], ["M9", 73.792, 55.977], ["M9", 73.792, 109.977],
+    ["M9", 95.296, 1.977], ["M9", 95.296, 55.977], ["M9", 95.296, 109.977],
+    ["M9", 116.800, 1.977], ["M9", 116.800, 55.977], ["M9", 116.800, 109.977],
+    ["M9", 138.304, 1.977], ["M9", 138.304, 55.977], ["M9", 138.304, 109.977],
+    ["M9", 159.808, 1.977], ["M9", 159.808, 55.977], ["M9", 159.808, 109.977],
 ]
 sources.VSS = [
-    ["M9", 6.080, 6.16], ["M9", 6.080, 56.16], ["M9", 6.080, 106.16],
-    ["M9", 27.584, 6.16], ["M9", 27.584, 56.16], ["M9", 27.584, 106.16],
-    ["M9", 49.088, 6.16], ["M9", 49.088, 56.16], ["M9", 49.088, 106.16],
-    ["M9", 70.592, 6.16], ["M9", 70.592, 56.16], ["M9", 70.592, 106.16],
-    ["M9", 92.096, 6.16], ["M9", 92.096, 56.16], ["M9", 92.096, 106.16],
-    ["M9", 113.600, 6.16], ["M9", 113.600, 56.16], ["M9", 113.600, 106.16],
-    ["M9", 135.104, 6.16], ["M9", 135.104, 56.16], ["M9", 135.104, 106.16],
-    ["M9", 156.608, 6.16], ["M9", 156.608, 56.16], ["M9", 156.608, 106.16],
+    ["M9", 6.080, 6.993], ["M9", 6.080, 60.993], ["M9", 6.080, 104.193],
+    ["M9", 27.584, 6.993], ["M9", 27.584, 60.993], ["M9", 27.584, 104.193],
+    ["M9", 49.088, 6.993], ["M9", 49.088, 60.993], ["M9", 49.088, 104.193],
+    ["M9", 70.592, 6.993], ["M9", 70.592, 60.993], ["M9", 70.592, 104.193],
+    ["M9", 92.096, 6.993], ["M9", 92.096, 60.993], ["M9", 92.096, 104.193],
+    ["M9", 113.600, 6.993], ["M9", 113.600, 60.993], ["M9", 113.600, 104.193],
+    ["M9", 135.104, 6.993], ["M9", 135.104, 60.993], ["M9", 135.104, 104.193],
+    ["M9", 156.608, 6.993], ["M9", 156.608, 60.993], ["M9", 156.608, 104.193],
 ]
 
 # STRUCTURE
