@@ -183,3 +183,15 @@ separate review.
      - minor
      - The count is of intervals between pass ends (row 10).
      - ``workload``, ``single``
+   * - 21
+     - IR landing points. The plan landed the chip's bumps on each M9 strap
+       at the bump rows, between two M8 crossings of the strap's net. The
+       solver joins such a point to the strap only through one end of a
+       chain of nodes, so the current of the north-east point ran 4.9 um
+       north and 6.8 um back to the crossing at y = 104.19 um. The sign-off
+       read 4.20% on VSS at the east bank.
+     - moderate
+     - Each rail lands on the crossings of its own M8 straps nearest to the
+       bump rows, at most 4.83 um from the row. The integration notes give
+       the points to the chip team.
+     - the sign-off's ir check on run 13 after the ECO (VDD 2.38%, VSS 2.24%)

@@ -172,16 +172,25 @@ The chip connects to the M9 straps, which are the block's only power pins:
 - M9, vertical, 1.6 um wide, over the core's full height (y = 1.071 to
   111.249 um). Eight VDD straps centred at x = 9.280 + 21.504k um and eight
   VSS straps 3.2 um west of them, for k = 0 to 7.
-- M8, horizontal, 0.8 um wide, one strap of each net every 10.8 um between
-  x = 5.28 and 160.61 um. These are internal, and M8 is obstructed in the
-  abstract.
+- M8, horizontal, 0.8 um wide, one strap of each net every 10.8 um across
+  the core (x = 1.08 to 167.40 um). These are internal, and M8 is obstructed
+  in the abstract.
 
-The IR figures assume that the chip's grid lands on the M9 straps every
-50 um along each strap, at y = 6.16, 56.16 and 106.16 um, which gives 24
-points on each net (the ``[power]`` table of ``signoff/siquijor_ifs.toml``).
+The IR figures assume that the chip's grid lands on each M9 strap where the
+strap crosses an M8 strap of its own net, in three rows 50 um apart, which
+gives 24 points on each net (the ``[power]`` table of
+``signoff/siquijor_ifs.toml``):
+
+=====  =====================================  ================================
+Net    x of the M9 strap centres (um)         y of the landing points (um)
+=====  =====================================  ================================
+VDD    9.280 + 21.504k, k = 0 to 7            1.977, 55.977, 109.977
+VSS    6.080 + 21.504k, k = 0 to 7            6.993, 60.993, 104.193
+=====  =====================================  ================================
+
 Feeding the straps over their whole length would read lower, because M9 is
 thin in ASAP7. The chip's bumps or top straps should land on these points or
-closer together.
+closer together, and on an M8 crossing of the same net.
 
 The specification counts 1.5 mW for each SRAM macro (10.5 mW for the seven),
 and the block's 3% static drop limit per rail is its share. The drop in the

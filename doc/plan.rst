@@ -302,19 +302,25 @@ reference bank's whole current comes down through these stacks in an area of
 8.4 x 33.6 um.
 
 The chip's grid feeds the block only where it lands on the block's M9
-straps. We take its bumps to land every 50 um along each strap, so the static
-IR analysis feeds each rail at 24 points: the eight M9 straps of the rail, at
-21.5 um pitch, each at y = 6.16, 56.16 and 106.16 um, the middle row on the
-die's centre line. Feeding the straps over their whole length would hide
-most of the drop in M9, which is thin in ASAP7. The analysis takes the power of the bench's workload run over its
-measured window, and the limit is 3% per rail. The specification counts
-1.5 mW per macro. The sign-off's ir check adds that figure to the power of
-the macro's Liberty view, which for the kit's fake SRAM views is 6.6 mW of
-clock-pin power per reference bank, because the macro clocks are never
-gated. Our own check (``make check-ir``) counts each macro at exactly 1.5 mW
-and is the figure that we hold to the limit. That 3% is the block's share.
-The drop in the chip's own grid comes on top of it and is budgeted at the
-chip level.
+straps. We take its bumps in rows every 50 um, at y = 6.16, 56.16 and
+106.16 um with the middle row on the die's centre line, and land each rail on
+each of its eight M9 straps (21.5 um pitch) where the strap crosses the M8
+strap of the same net nearest to the row. The static IR analysis therefore
+feeds each rail at 24 points, VDD at y = 1.977, 55.977 and 109.977 um and VSS
+at y = 6.993, 60.993 and 104.193 um. A landing point between two crossings
+gave a drop that the strap does not have, because the solver's mesh joins
+such a point to the strap only through one end of a chain of nodes, which
+added up to 12 um of M9 to its path. Feeding the straps over their whole
+length would hide most of the drop in M9, which is thin in ASAP7.
+
+The analysis takes the power of the bench's workload run over its measured
+window, and the limit is 3% per rail. The specification counts 1.5 mW per
+macro. The sign-off's ir check adds that figure to the power of the macro's
+Liberty view, which for the kit's fake SRAM views is 6.6 mW of clock-pin
+power per reference bank, because the macro clocks are never gated. The grid
+must meet 3% under that counting too. Our own check (``make check-ir``)
+counts each macro at exactly 1.5 mW. That 3% is the block's share. The drop
+in the chip's own grid comes on top of it and is budgeted at the chip level.
 
 Risks
 -----

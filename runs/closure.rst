@@ -350,3 +350,47 @@ Release run
 
 A release allows no pending item, so the IR item on VSS fails it. Run 13 has
 not been rebuilt by one uninterrupted ``make signoff`` from a clean clone.
+
+IR landing points
+-----------------
+
+The sign-off's ir check was tried again on run 13 after the ECO, with the
+same grid. Its current file for VSS shows where the drop at the east bank
+came from. The solver's mesh of each M9 strap has nodes along both edges of
+the strap, joined at every M8 crossing, and a chain of nodes every 0.8 um
+along its centre line, which is joined to the edges at one end of each span
+only. A landing point between two crossings becomes a node of that chain.
+The point at (156.608, 106.16) um therefore fed the strap 4.9 um north and
+then 6.8 um back south to the crossing at y = 104.19 um::
+
+    M9,156.6080,106.1600,M9,156.6080,107.0710,5.537e-03
+    ...
+    M9,156.6080,110.2710,M9,156.6080,111.0710,5.537e-03
+    M9,156.6080,111.0710,M9,157.1210,104.3070,5.537e-03
+    M9,156.6080,95.0710,M9,156.6080,95.8710,0.000e+00
+
+At 0.401 ohm a square on a 1.6 um strap, those 11.7 um carry 5.5 mA over
+2.9 ohm, about 16 mV of the 29.4 mV at the bank. A strap that conducts along
+its length would bring the current 2 um down to the crossing. Cells within
+3 um of the north-east point read 17.6 to 27.5 mV, and those of the south
+row, whose points lie 0.8 um from a crossing, 2.2 to 4.3 mV.
+
+Each rail now lands on the M8 crossing of its own net nearest to each bump
+row, at most 4.83 um from the row (``doc/plan.rst``, Floorplan and power).
+The grid and the database are unchanged.
+
+=======================================  =================  =================
+Static drop, run 13 after the ECO        Points on rows     Points on crossings
+=======================================  =================  =================
+Sign-off ir check, VDD                   2.89%              2.38% (16.7 mV)
+Sign-off ir check, VSS                   4.20% (29.4 mV)    2.24% (15.7 mV)
+``make check-ir`` at 1.5 mW, VDD         1.58%              1.42%
+``make check-ir`` at 1.5 mW, VSS         2.52%              1.46%
+``make check-ir-selftest`` at 20 mW      fails both         4.60%, 4.89%
+=======================================  =================  =================
+
+The worst VDD point is ``hold11960`` at (92.69, 86.67) um and the worst VSS
+point the east bank at (163.22, 94.18) um. The sign-off's check still counts
+8.1 mW for each reference bank, so the grid now meets 3% under both
+countings, and ``signoff/pending`` is empty. The sign-off run of this try
+used ``--only ir`` and is not a record.

@@ -127,7 +127,7 @@ check-ir-selftest:
 		IFS_IR_SOURCES=$(abspath $(IR_SELFTEST_BUILD))/sources.txt \
 		IFS_IR_POWER=$(abspath $(IR_SELFTEST_BUILD))/missing.tsv IFS_IR_MACRO_MW=$(IR_MACRO_MW)
 	grep -q '^FAIL ir_drop: no power report ' $(CHECKS_LOGS)/check_ir_selftest_nopower.log
-	@echo "IR check fails at 8.1 mW a macro, on a damaged power report and without one"
+	@echo "IR check fails at 20 mW a macro, on a damaged power report and without one"
 
 # SLEW REPORT
 # The 20 worst slew margins at SS over all nets and the scan enable leaves,
