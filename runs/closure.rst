@@ -376,7 +376,7 @@ its length would bring the current 2 um down to the crossing. Cells within
 row, whose points lie 0.8 um from a crossing, 2.2 to 4.3 mV.
 
 Each rail now lands on the M8 crossing of its own net nearest to each bump
-row, at most 4.83 um from the row (``doc/plan.rst``, Floorplan and power).
+row, at most 4.83 um from the row (implementation plan, Floorplan).
 The grid and the database are unchanged.
 
 =======================================  =================  =================
