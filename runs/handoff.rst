@@ -170,11 +170,18 @@ Before the ECO, the hand-off reports of run 13 read -5.2 ps of setup at WC,
 from ``u_pipe1.horizontal_coef[28]`` to ``u_pipe1.horizontal_partial[13]``,
 as the sign-off of the same database does (-5.245 ps at SS). For hold they
 read +5.1 ps at BC, on a port path from ``mask_tdata[2]``, where the sign-off
-reads +7.6 ps at FF. We have not traced that difference. After the ECO,
+reads +7.6 ps at FF. The difference after the ECO is traced below. After the ECO,
 ``make views`` wrote the views again and ``make check-views`` and its
 self-test passed on them; the reports read +8.6 ps of setup at WC (lane 1)
 and +6.1 ps of hold at BC (``mask_tdata[60]``), the sign-off +8.6 ps at SS
-and +7.2 ps at FF. The mean clock
+and +7.2 ps at FF. The two hold figures differ in their reference pin only.
+The sign-off times the same port path at FF with +10.0 ps, launched at
+``u_pipe0.gen_vertical[1].taps[0]$_DFF_P_/CLK`` (155.5 ps), which the SDC's
+``at_mean_arrival`` chose with all three of its corners loaded. The BC
+session has one corner loaded and chose ``u_pipe1.head[0]$_DFF_P_/CLK``
+(151.6 ps), which launches the input 3.9 ps earlier. Every cell and wire
+delay of the path is the same in both reports, and the worst register path
+reads +7.2 ps in both. The mean clock
 arrival at SS by the sign-off, 295.3 ps, lies between the reference pin's
 early and late arrivals that the boundary SDC takes (274.2 and 320.5 ps). The abstract kept 877 reserved M7 tracks open, the
 pins and the scan chains (2,058, 2,058, 2,058 and 91 flops) are those of run
