@@ -75,11 +75,12 @@ check takes it late (input maximum, output minimum) and early elsewhere:
 ==============  ======================  ======================
 Clock           WC, late and early      BC, late and early
 ==============  ======================  ======================
-``clk``         320.5 ps and 274.2 ps   175.1 ps and 151.9 ps
-``ring_clk``    76.3 ps and 63.7 ps     44.0 ps and 37.3 ps
+``clk``         317.1 ps and 272.5 ps   180.7 ps and 155.5 ps
+``ring_clk``    77.7 ps and 64.9 ps     45.1 ps and 38.4 ps
 ==============  ======================  ======================
 
-These arrivals are those of run 13 and change with every run. The
+These arrivals are those of run 13 after the ECO, with the reference pins
+chosen on extracted arrivals, and change with every run. The
 boundary SDC of the views always carries its own.
 
 Clocks
@@ -314,6 +315,7 @@ points stand outside the sign-off:
   because the views are nominal. On run 13 they read the inputs up to 30 ps
   better and the outputs up to 46 ps worse than the block at WC, and up to
   17 ps better and 21 ps worse at BC (``runs/handoff.rst``). The tightest
-  input hold, 5.1 ps on the mask inputs at BC, reads 20.1 ps at the top.
+  input hold of the mask inputs at BC, 10.0 ps in the block after the ECO,
+  reads 24.0 ps at the top.
   Flat timing with the netlist, the SPEF and the block's SDC has no such
   difference.

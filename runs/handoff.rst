@@ -174,19 +174,42 @@ reads +7.6 ps at FF. The difference after the ECO is traced below. After the ECO
 ``make views`` wrote the views again and ``make check-views`` and its
 self-test passed on them; the reports read +8.6 ps of setup at WC (lane 1)
 and +6.1 ps of hold at BC (``mask_tdata[60]``), the sign-off +8.6 ps at SS
-and +7.2 ps at FF. The two hold figures differ in their reference pin only.
-The sign-off times the same port path at FF with +10.0 ps, launched at
-``u_pipe0.gen_vertical[1].taps[0]$_DFF_P_/CLK`` (155.5 ps), which the SDC's
-``at_mean_arrival`` chose with all three of its corners loaded. The BC
-session has one corner loaded and chose ``u_pipe1.head[0]$_DFF_P_/CLK``
-(151.6 ps), which launches the input 3.9 ps earlier. Every cell and wire
-delay of the path is the same in both reports, and the worst register path
-reads +7.2 ps in both. The mean clock
-arrival at SS by the sign-off, 295.3 ps, lies between the reference pin's
-early and late arrivals that the boundary SDC takes (274.2 and 320.5 ps). The abstract kept 877 reserved M7 tracks open, the
+and +7.2 ps at FF. The mean clock arrival at SS by the sign-off, 295.3 ps,
+lies between the reference pin's early and late arrivals that the boundary
+SDC takes (274.2 and 320.5 ps). The abstract kept 877 reserved M7 tracks open, the
 pins and the scan chains (2,058, 2,058, 2,058 and 91 flops) are those of run
 12, and the GDS holds the kit's SRAM macros as empty cells
 (``LEF Cell 'fakeram7_256x32' ignored. Matches GDS_ALLOW_EMPTY``).
+
+Reference pins
+--------------
+
+The hold figures of the hand-off reports and of the sign-off differed on a
+port path. The sign-off times ``mask_tdata[60]`` at FF with +10.0 ps,
+launched at ``u_pipe0.gen_vertical[1].taps[0]$_DFF_P_/CLK`` (155.5 ps),
+and the BC report read +6.1 ps, launched at ``u_pipe1.head[0]$_DFF_P_/CLK``
+(151.6 ps). Every cell and wire delay of the path was the same in both. The
+views script read the mode SDC before the SPEF, so ``at_mean_arrival`` chose
+its reference pins from clock arrivals without parasitics, while the sign-off
+reads the SPEF first. The script now reads the SPEF first. ``make views``,
+``make check-views`` and its self-test on run 13 after the ECO then gave::
+
+    [INFO FLW-1311] boundary SDC at WC: 888 port delays moved by clk 317.1 ps late, 272.5 ps early; ring_clk 77.7 ps late, 64.9 ps early
+    [INFO FLW-1311] boundary SDC at BC: 888 port delays moved by clk 180.7 ps late, 155.5 ps early; ring_clk 45.1 ps late, 38.4 ps early
+    PASS read_back WC: 452 pins agree in LEF and Liberty, 776 port checks timed, 61 ports untimed as in the block, worst setup 42.2 ps at mask_tdest[3], worst hold 59.3 ps at ring_in_data[5]
+    PASS read_back BC: 452 pins agree in LEF and Liberty, 776 port checks timed, 61 ports untimed as in the block, worst setup 206.9 ps at ref_tvalid, worst hold 19.6 ps at ring_in_data[5]
+
+==============================================  =================  =================
+Run 13 after the ECO                            SDC before SPEF    SPEF before SDC
+==============================================  =================  =================
+BC report, ``mask_tdata[60]`` hold              +6.1 ps            +10.0 ps
+BC report, worst hold                           +6.1 ps            +7.2 ps
+Sign-off at FF, worst hold                      +7.2 ps            +7.2 ps
+Boundary SDC, clk late and early at WC          320.5, 274.2 ps    317.1, 272.5 ps
+Boundary SDC, clk late and early at BC          175.1, 151.9 ps    180.7, 155.5 ps
+Read-back, worst setup and hold at WC           36.9, 58.1 ps      42.2, 59.3 ps
+Read-back, worst setup and hold at BC           212.6, 18.5 ps     206.9, 19.6 ps
+==============================================  =================  =================
 
 Before and after
 ----------------

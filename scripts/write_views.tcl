@@ -20,6 +20,24 @@ source_env_var_if_exists PLATFORM_TCL
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(IFS_VIEW_ODB)
 
+# PARASITICS
+# ASAP7 has one set of extraction rules, so both corners get the same RC. The
+# first session extracts, and the others read its SPEF. The SPEF is read
+# before the SDC, because at_mean_arrival chooses its reference pins from the
+# clock arrivals that it finds when the SDC is read.
+if {$session eq "func" && $view_corner eq "WC"} {
+    define_process_corner -ext_model_index 0 X
+    extract_parasitics -ext_model_file $::env(RCX_RULES)
+    write_spef $spef
+    if {![file exists $spef]} {
+        utl::error FLW 1307 "extraction gave no parasitics, so [file tail $::env(IFS_VIEW_ODB)] is not routed"
+    }
+}
+if {![file exists $spef]} {
+    utl::error FLW 1308 "no SPEF at $spef, so the func session at WC has not run"
+}
+read_spef $spef
+
 # CONSTRAINTS
 # The Liberty view must not count the driving cell of the clock port into its
 # arcs, so the model session drops set_driving_cell from the func SDC. The
@@ -41,22 +59,6 @@ if {$session eq "model"} {
         utl::error FLW 1306 "the func SDC sets no driving cell"
     }
 }
-
-# PARASITICS
-# ASAP7 has one set of extraction rules, so both corners get the same RC. The
-# first session extracts, and the others read its SPEF.
-if {$session eq "func" && $view_corner eq "WC"} {
-    define_process_corner -ext_model_index 0 X
-    extract_parasitics -ext_model_file $::env(RCX_RULES)
-    write_spef $spef
-    if {![file exists $spef]} {
-        utl::error FLW 1307 "extraction gave no parasitics, so [file tail $::env(IFS_VIEW_ODB)] is not routed"
-    }
-}
-if {![file exists $spef]} {
-    utl::error FLW 1308 "no SPEF at $spef, so the func session at WC has not run"
-}
-read_spef $spef
 
 # TIMING MODEL
 if {$session eq "model"} {
