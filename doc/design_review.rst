@@ -76,7 +76,7 @@ separate review.
      - Channels of about 50 um, pairs flush with the side edges, the window
        loader in the gap between the pairs, halos of 2 um and a
        density-limited zone in front of each pin edge.
-     - Placement runs 3 to 5 (``runs/placement_first.rst``)
+     - Placement runs 3 to 5 (First placements and the outline)
    * - 8
      - Source stored two samples per word. A pass reads 128 words, which
        leaves 56 free cycles, so a pass at one pass per sub-block takes 256

@@ -6,11 +6,13 @@ the AV1 encoder core. It is a flat ASAP7 hard block with seven SRAM macros,
 two asynchronous clocks (``clk`` at 833 ps and ``ring_clk`` at 5 ns), a
 reset for each, and four scan chains. These notes give what the chip team
 needs to place, route, power and time one instance. The port behaviour is
-specified in ``doc/interface.rst`` and the floorplan is derived in
-``doc/plan.rst``.
+specified in the interface specification and the floorplan is derived in
+the implementation plan (Floorplan).
 
-The views come from run 13, the first full run on the die below. Every
-figure names the run that made it or comes from the constraints.
+The views come from run 14, the release 1.0 database, which rebuilt run 13
+(the first full run on the die below) exactly from a clean clone. A figure
+that names run 13 holds for run 14 too. Every figure names the run that made
+it or comes from the constraints.
 
 Outline and pins
 ----------------
@@ -115,7 +117,7 @@ on them. Inside the block the assertion reaches every synchronizer within
 one period of its domain, which the SDC bounds with ``set_max_delay`` from
 the port.
 
-The behaviour is specified in ``doc/interface.rst`` (section Resets). For the
+The behaviour is specified in the interface specification (Resets). For the
 chip it comes down to this:
 
 - Core reset alone. Within two ``clk`` cycles of ``rst_n`` falling the
@@ -198,14 +200,18 @@ and the block's 3% static drop limit per rail is its share. The drop in the
 chip's own grid comes on top of it.
 
 =================================================  =====================  =====================
-Figure                                             Run 9 (old outline)    Run 13
+Figure                                             Run 9 (old outline)    Run 14
 =================================================  =====================  =====================
 Cell power on the workload, typical corner         31.1 mW                31.0 mW
 Macros at 1.5 mW each                              10.5 mW                10.5 mW
 Current per net at 0.7 V                           59 mA                  59 mA
 Mean current per landing point (24 per net)        2.5 mA                 2.5 mA
-Static drop, ``make check-ir``, VDD and VSS        1.82%, 2.19%           1.57%, 2.52%
+Static drop, ``make check-ir``, VDD and VSS        1.82%, 2.19%           1.42%, 1.46%
+Static drop, sign-off (8.1 mW a bank), VDD, VSS    5.18%, 7.22%           2.38%, 2.24%
 =================================================  =====================  =====================
+
+Run 9 fed the straps at the bump rows themselves, between M8 crossings. Run
+14 feeds them at the crossings above.
 
 The kit's SRAM views put 6.6 mW of clock-pin power on each reference bank.
 If the chip's power plan takes the macros from their Liberty views, it will
@@ -292,29 +298,25 @@ output delays of ``res_valid`` from the boundary SDC, and each copy must fail.
 On the views of run 13 it passed at both corners, and the self-test failed
 on each damaged copy.
 
-Not signed off
---------------
+Sign-off
+--------
 
-The block is not signed off. The sign-off of run 13 after its ECO gives
-SIGNOFF OPEN, with one item open:
+Release 1.0 is signed off. Run 14, one ``make signoff`` of commit 4ffd709
+from a clean clone, gave SIGNOFF PASS with no pending item, and
+``signoff run --release`` on the same database gave SIGNOFF PASS with 29
+checks passed. Every own check passed on the same databases.
 
-- Static IR drop by the sign-off command: 2.89% on VDD and 4.20% on VSS,
-  because the command counts 8.1 mW per reference bank. Our own check at the
-  specification's 1.5 mW per macro reads 1.58% and 2.52%.
-
-Setup at SS is +8.6 ps and hold at FF +7.2 ps after the ECO. The thinnest
-margins are in lane 1 (setup) and on the mask inputs (hold), so a chip that
-times the block by its Liberty views should keep the margins given above.
-
-Run 9's slew on the ``scan_en`` tree (328.8 ps at SS against 320 ps) is met
-in run 13, where the worst pin of the block reads 246.1 ps. Two further
-points stand outside the sign-off:
+Setup at SS is +8.6 ps and hold at FF +7.2 ps. The thinnest margins are in
+lane 1 (setup) and on register paths into lane 1 (hold), so a chip that times
+the block by its Liberty views should keep the margins given above. The worst
+pin slew at SS is 245.2 ps against Liberty's 320 ps. Two points stand outside
+the sign-off:
 
 - SRAM timing at both corners is an estimate, as above.
 - Timing at the chip with the Liberty views is not the block's own timing,
   because the views are nominal. On run 13 they read the inputs up to 30 ps
   better and the outputs up to 46 ps worse than the block at WC, and up to
-  17 ps better and 21 ps worse at BC (``runs/handoff.rst``). The tightest
+  17 ps better and 21 ps worse at BC (hand-off record, Run 13). The tightest
   input hold of the mask inputs at BC, 10.0 ps in the block after the ECO,
   reads 24.0 ps at the top.
   Flat timing with the netlist, the SPEF and the block's SDC has no such

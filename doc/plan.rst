@@ -8,12 +8,12 @@ distance weights, a stored wedge mask or difference weighting), and returns
 one rate-distortion cost per way together with the winning lane. Every result
 is bit-exact to the reference model in ``model/``. The block is implemented
 flat in ASAP7 at 833 ps (1.2 GHz) with seven SRAM macros and about 50,000
-placed cells. The ports, beat formats and ring registers are specified in
-``doc/interface.rst``.
+placed cells. The ports, beat formats and ring registers are specified in the interface
+specification.
 
 ``LANES`` may be 2 to 4. We build two lanes, because two come nearest the
 estimate of about 50,000 placed cells (46,663 placed in run 5, where three
-lanes placed at 53,666). The choice is recorded in ``runs/lanes.rst``.
+lanes placed at 53,666). The choice is recorded in the run record Choice of LANES.
 
 Throughput
 ----------

@@ -303,7 +303,7 @@ extraction; macro paths are estimates, since the views are typical only)::
 Every corner and mode is non-negative. The thinnest margins are setup in
 lane 1 (8.6 ps) and hold at FF (7.2 ps by the sign-off), below the 15 ps
 that the flow aims at. The hand-off notes give the chip team the margins
-that its flat timing needs (``doc/integration.rst``).
+that its flat timing needs (integration notes, Sign-off).
 
 Static IR drop of run 13
 ------------------------
@@ -394,3 +394,73 @@ point the east bank at (163.22, 94.18) um. The sign-off's check still counts
 8.1 mW for each reference bank, so the grid now meets 3% under both
 countings, and ``signoff/pending`` is empty. The sign-off run of this try
 used ``--only ir`` and is not a record.
+
+Run 14: one ``make signoff`` from a clean clone
+-----------------------------------------------
+
+Run 14 is one uninterrupted command on a clean clone of commit 4ffd709,
+placed beside the locked limits so that the lock check runs, with an empty
+``HOME`` and 8 threads::
+
+    make signoff NUM_CORES=8 SIGNOFF_FLAGS=--record
+
+It took 138 min 50 s: synthesis 2.5 min, floorplan 1.5, placement 6.5,
+clock tree 3.5, global route 5, detailed route 41 (0 markers), the ECO 43,
+final 4, and then the views, the sign-off and every own check. Every
+database through ``5_route.odb`` has the same checksum as run 13's in the
+working tree, except ``5_1_grt.odb``, which is 12 bytes longer because it
+holds the path of the flow folder. The ECO printed the same lines as on
+run 13::
+
+    [INFO FLW-1105] ECO: applied 2 changes on 4 nets
+    [INFO FLW-1106] ECO: 4 nets changed, 22983 other nets rerouted, 0 router markers
+
+The sign-off, with ``--record``::
+
+    PASS  ir           2 of 2 items passed, 685 s
+    PASS  drc          3 of 3 items passed, 733 s
+    N/A   record       17 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS siquijor_ifs: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The figures that it wrote equal those already in ``runs/signoff.csv``, so the
+file did not change. Every own check passed, and each self-test failed on its
+planted fault::
+
+    PASS  outline                die 168.480 x 112.320 um, width - 1.5 x height = 0.000 um (one site 0.054)
+    PASS scan_shift: 4 chains of 2058 2058 2058 91 flops, 8488 bits compared, 0 mismatches
+    PASS four_state: 1200 clk and 200 ring_clk edges after reset, no unknown control output, 2 result beats
+    PASS slvt_share: 8.3% of 54708 cells are SLVT (limit 28%)
+    PASS clock_skew clk: 56.8 ps over 6187 clock pins (197.6 to 254.4 ps, limit 80 ps)
+    PASS ir_drop VDD: 1.42% (9.9 mV), worst at hold11960 (92.69, 86.67 um), over 124633 pins (limit 3%)
+    PASS ir_drop VSS: 1.46% (10.2 mV), worst at clkbuf_0_gen_lane[1].u_lane.difference_clk (117.23, 23.76 um), over 124633 pins (limit 3%)
+
+==============================  ==================
+Run 14 (sign-off)               Figure
+==============================  ==================
+Setup, func, SS / TT / FF       +8.6 / +138.9 / +194.0 ps
+Setup, shift, SS                +362.4 ps
+Hold, func, SS / TT / FF        +25.9 / +17.8 / +7.2 ps
+Port register skew (clk, FF)    18.7 ps
+Clock slew at TT                27.0 ps
+Clock skew, sign-off            39.9 ps
+Worst slew, SS                  245.2 ps (limit 320 ps)
+IR drop, VDD / VSS              2.38% / 2.24% (limit 3%)
+Power on the workload, TT       78.1 mW
+Placed cells, utilization       54,708, 56.4%
+Wire, vias                      229,482 um, 484,171
+Router and DRC markers          0, 0
+==============================  ==================
+
+Release run
+~~~~~~~~~~~
+
+``signoff run --release`` on the same clone and database, after run 14::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS siquijor_ifs: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The record check compared its figures with ``runs/signoff.csv`` and found
+them equal. The checks that did not apply say why: the kit has no antenna
+rules, the configuration freezes nothing and lists no rebuilt view or
+planted fault, and no macro is a hardened block.

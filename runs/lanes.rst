@@ -25,6 +25,6 @@ repair and timing repair still to come add cells to both, which moves three
 lanes further away. We therefore build with ``LANES = 2``. Four lanes were
 not tried, since they would add a further 6,900 cells.
 
-Per-unit counts are in ``synthesis_units.rst``. With two lanes a command has
+Per-unit counts are in the record Synthesis by unit. With two lanes a command has
 two lane beats and a pass returns two result beats. A third wedge lane cannot
 occur, so that rule of the interface is tested in the reference model only.

@@ -34,11 +34,11 @@ The macro positions follow from the outline:
   channel between the banks of a pair is 72.0 - 2 x 8.36 = 55.2 um. The plan
   asked for about 50 um. We gave the extra width to the pipes' channels and
   kept the window loader's gap at 22 um, because each pipe is 2,110 um2 of
-  cells (see ``synthesis_units.rst``) and the loader 81 um2.
+  cells (see Synthesis by unit) and the loader 81 um2.
 - The source and mask macros take 8.36 + 2 x 16.72 + 3 x 10 = 71.8 um along
   the south edge, against about 66 um in the plan. A channel of 8 um leaves
   rows of 4 um that no M5 strap pair crosses, so their rails floated
-  (``flow_checks.rst``). A 10 um channel is also the depth of the density
+  (Flow checks seen to fail). A 10 um channel is also the depth of the density
   zone in front of the pins.
 - The west edge keeps about 29 um between the south-west macros and the
   west reference bank for the 201 ``src_``, ``mask_`` and ``cmd_`` pins, on

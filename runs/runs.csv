@@ -13,3 +13,4 @@ Run,Commit,Stage reached,WNS (ps),TNS (ps),Hold WNS (ps),GR overflow,DRC,Cell ar
 12,eb522c0 to 9cde7bd (stopped and restarted),detailed route (stopped at 20%),-0.6 (global route),not taken,10.5 (global route),0,not routed,not taken,52.2%,closure.rst
 13,9cde7bd,GDS,-5.2,-5.2,7.6,0,0,7360,56.4%,closure.rst
 13 after ECO,9cde7bd with the ECO list of 6a84988,GDS,8.6,0.0,7.2,0,0,7361,56.4%,closure.rst
+14,4ffd709 (clean clone; flow 9cde7bd and ECO list 6a84988 unchanged),GDS after the ECO,8.6,0.0,7.2,0,0,7361,56.4%,closure.rst
