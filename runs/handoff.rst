@@ -237,3 +237,24 @@ Not checked
   the Liberty views and the block.
 - The Liberty views model the func mode only. Shift is left to the netlist,
   the SPEF and the shift SDC.
+
+Release views
+-------------
+
+The views of release 1.0 come from run 14's ``6_final.odb`` in the clean
+clone of its sign-off. Run 14's own ``make signoff`` wrote them with the
+views script of 4ffd709, which read the SDC before the SPEF. The clone was
+then moved to a4a7910, and ``make views check-views check-views-selftest``
+wrote them again from the same database in 7 min, which rebuilt only the
+views::
+
+    [INFO RCX-0045] Extract 54978 nets, 436284 rsegs, 436284 caps, 537820 ccs
+    [INFO FLW-1311] boundary SDC at WC: 888 port delays moved by clk 317.1 ps late, 272.5 ps early; ring_clk 77.7 ps late, 64.9 ps early
+    [INFO FLW-1311] boundary SDC at BC: 888 port delays moved by clk 180.7 ps late, 155.5 ps early; ring_clk 45.1 ps late, 38.4 ps early
+    PASS read_back WC: 452 pins agree in LEF and Liberty, 776 port checks timed, 61 ports untimed as in the block, worst setup 42.2 ps at mask_tdest[3], worst hold 59.3 ps at ring_in_data[5]
+    PASS read_back BC: 452 pins agree in LEF and Liberty, 776 port checks timed, 61 ports untimed as in the block, worst setup 206.9 ps at ref_tvalid, worst hold 19.6 ps at ring_in_data[5]
+    read-back fails on a LEF without a pin, a Liberty view without a hold arc and an SDC without an output delay
+
+Every view and report equals the one written in the working tree from run 13
+after the ECO, except the GDS and the SPEF, whose headers carry the time of
+writing, and the index, which names the commit.
