@@ -160,3 +160,19 @@ routed on 8 other threads::
     PASS own-checks (96 s)
     PASS early (99 s)
     9 passed, 0 failed in 729 s
+
+At release
+----------
+
+A clean clone of de4d5d4, with an empty ``HOME`` and ``NUM_CORES=6``,
+passed all nine steps in 806 s while an ECO experiment routed on 8 other
+threads::
+
+    PASS function (267 s)
+    PASS mutant-proofs (123 s)
+    PASS place (635 s)
+    PASS floorplan (31 s)
+    PASS own-checks (96 s)
+    PASS early (123 s)
+    PASS check-selftest (17 s)
+    9 passed, 0 failed in 806 s

@@ -55,8 +55,8 @@ Closed:
 - Reference model, RTL at two lanes (frozen), self-checking testbench with
   ten runs (the sustained run under random stalls on every stream among
   them), coverage, mutants and the formal proofs of the two surviving mutants,
-  all in CI (`make ci`, 9 steps, 12 min 43 s on 6 threads in a clean clone of
-  990a737).
+  all in CI (`make ci`, 9 steps, 13 min 26 s on 6 threads in a clean clone of
+  de4d5d4, beside an 8-thread route).
 - Constraints by mode (`constraints/`), synthesis, floorplan on the 3:2 die,
   power grid with a grid of its own over each macro, scan insertion and a
   designed `scan_en` tree, placement, clock tree, global and detailed routing,
