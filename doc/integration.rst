@@ -295,8 +295,8 @@ Liberty view, and a port that has a setup or hold path in the block but none
 at the top (or the reverse). Its self-test (``make check-views-selftest``)
 drops a pin from the abstract, a hold arc from the Liberty view and the
 output delays of ``res_valid`` from the boundary SDC, and each copy must fail.
-On the views of run 13 it passed at both corners, and the self-test failed
-on each damaged copy.
+On the release views of run 14 it passed at both corners, and the self-test
+failed on each damaged copy.
 
 Sign-off
 --------
