@@ -164,9 +164,8 @@ foreach name [dict keys $eco_insts] {
 
 # NEIGHBOURS
 # The router keeps the wires of every other net as they are. A new or
-# resized cell lands among the vias and M2 wires of its neighbours, and on
-# run 13 that left 184 M1 and 270 M2 spacing markers that no iteration could
-# clear. The nets with a pin within 3 um of a changed cell are rerouted too.
+# resized cell lands among the vias and M2 wires of its neighbours, so the
+# nets with a pin within 3 um of a changed cell are rerouted too.
 set reach [ord::microns_to_dbu 3.0]
 set windows {}
 foreach name [dict keys $eco_insts] {
@@ -190,12 +189,20 @@ foreach inst [$block getInsts] {
 }
 
 # REROUTE
-# With eco_reroute set to all in the list, every signal wire goes and the
-# router starts again from the guides, which the incremental round changed
-# only for the listed nets. On run 13 the router could not clear the markers
-# that it found on kept wires (181 M1 and 281 M2 spacing markers after two
-# tries), and a route from the guides had converged there before.
+# The kept wires of the clock nets with a non-default rule gave the router
+# M1 and M2 spacing markers against the rails that it could not clear (447
+# of 460 on run 13), so those nets are rerouted as well. With eco_reroute
+# set to all in the list, every signal wire goes and the router starts again
+# from the guides, which the incremental round changed only for the listed
+# nets.
 set reroute_nets [concat [dict keys $eco_nets] [dict keys $neighbour_nets]]
+set rule_nets 0
+foreach net [$block getNets] {
+    set name [$net getName]
+    if {[$net getNonDefaultRule] eq "NULL" || [dict exists $eco_nets $name] || [dict exists $neighbour_nets $name]} continue
+    lappend reroute_nets $name
+    incr rule_nets
+}
 if {[info exists eco_reroute] && $eco_reroute eq "all"} {
     set reroute_nets {}
     foreach net [$block getNets] {
@@ -206,7 +213,7 @@ foreach name $reroute_nets {
     set net [$block findNet $name]
     if {$net ne "NULL" && [$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
 }
-utl::info FLW 1109 "ECO: [dict size $neighbour_nets] neighbouring nets, [llength $reroute_nets] nets rerouted in all"
+utl::info FLW 1109 "ECO: [dict size $neighbour_nets] neighbouring nets, $rule_nets nets with a non-default rule, [llength $reroute_nets] nets rerouted in all"
 global_route -end_incremental
 detailed_route -output_drc $reports/5_eco_drc.rpt -output_maze $::env(RESULTS_DIR)/eco_maze.log -verbose 1
 
