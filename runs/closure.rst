@@ -464,3 +464,44 @@ The record check compared its figures with ``runs/signoff.csv`` and found
 them equal. The checks that did not apply say why: the kit has no antenna
 rules, the configuration freezes nothing and lists no rebuilt view or
 planted fault, and no macro is a hardened block.
+
+Cause of the ECO markers
+------------------------
+
+The incremental reroute of try 2 was run again on a scratch copy of run 13's
+``5_3_fillcell.odb``, with one round of the router's optimization, so that
+it wrote its marker report. It left 460 markers, and 447 of them name a
+clock net, 382 of those with a rail::
+
+    violation type: Metal Spacing
+        srcs: net:VSS net:clknet_0_u_pipe0.row_clk
+        bbox = (23.9940, 79.3890) - (24.0300, 79.4070) on Layer M1
+
+The clock tree's nets carry a non-default rule, and their kept wires did not
+pass the router's spacing check against the rails once it read them back,
+although the same wires had routed clean. The markers lay all over the
+block, not at the change, which is why rerouting the neighbours did not help.
+The next try rerouted the 148 nets with a non-default rule together with the
+4 changed nets and their 520 neighbours::
+
+    [INFO FLW-1190] ECO experiment: 148 nets with a non-default rule rerouted too
+    [INFO DRT-0199]   Number of violations = 676.
+    [INFO DRT-0199]   Number of violations = 31.
+    [INFO DRT-0199]   Number of violations = 0.
+    [INFO FLW-1106] ECO: 4 nets changed, 540 other nets rerouted, 0 router markers
+
+==================================  ====================  ===================
+ECO on run 13                       From the guides       Changed, neighbours
+                                    (release 1.0)         and rule nets
+==================================  ====================  ===================
+Nets rerouted                       54,978                672
+Other nets that came out different  22,983                540
+Detailed route                      41 min                23 min
+Router markers                      0                     0
+==================================  ====================  ===================
+
+``flow/eco.tcl`` now reroutes the nets with a non-default rule on its
+incremental path. Release 1.0 was built with the list's ``set eco_reroute
+all``, which the list keeps, so the release database does not change. The
+timing of the incremental result was not signed off, and its database was
+not kept.
