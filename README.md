@@ -68,10 +68,12 @@ Closed:
 
 Open and weak points:
 
-- The ECO stage reroutes every signal net from its guides (43 min in run 14).
-  Rerouting only the changed nets and their neighbours left router markers
-  on kept wires that the router could not clear, and their cause was not
-  found.
+- Release 1.0's ECO rerouted every signal net from its guides (43 min in
+  run 14). The markers that an incremental reroute left came from the kept
+  wires of the clock nets with a non-default rule, and `flow/eco.tcl` now
+  reroutes those nets too. On a scratch copy of run 13 that routed to 0
+  markers in 23 min, but its timing was not signed off, so the release list
+  still routes from the guides.
 - Setup in lane 1 (+8.6 ps) and hold at FF (+7.2 ps) are met with less than
   the 15 ps that the flow aims at.
 - The static IR figures rest on the chip's grid landing on the M8/M9
