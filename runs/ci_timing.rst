@@ -176,3 +176,6 @@ threads::
     PASS early (123 s)
     PASS check-selftest (17 s)
     9 passed, 0 failed in 806 s
+
+A clean clone of 20ae772, with an empty ``HOME`` and all 15 threads, passed
+all nine steps in 694 s with the machine otherwise idle.

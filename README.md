@@ -55,8 +55,8 @@ Closed:
 - Reference model, RTL at two lanes (frozen), self-checking testbench with
   ten runs (the sustained run under random stalls on every stream among
   them), coverage, mutants and the formal proofs of the two surviving mutants,
-  all in CI (`make ci`, 9 steps, 13 min 26 s on 6 threads in a clean clone of
-  de4d5d4, beside an 8-thread route).
+  all in CI (`make ci`, 9 steps, 11 min 40 s on all 15 threads in a clean
+  clone of 20ae772).
 - Constraints by mode (`constraints/`), synthesis, floorplan on the 3:2 die,
   power grid with a grid of its own over each macro, scan insertion and a
   designed `scan_en` tree, placement, clock tree, global and detailed routing,
@@ -104,7 +104,9 @@ lists no rebuilt view or planted fault, and no macro is a hardened block.
 The hand-off views and reports of the release were written from the same
 database by the views script of commit a4a7910, which reads the SPEF before
 the SDC so that the boundary SDC's reference pins are chosen on extracted
-arrivals (hand-off record, Reference pins). The open and weak points above stand, and
+arrivals (hand-off record, Reference pins). `make eco` at b288e9e, with the
+incremental path of the ECO stage changed, rebuilt the release's routed
+database with the same checksum. The open and weak points above stand, and
 none of them fails a check.
 
 ## RTL freeze
