@@ -5,13 +5,22 @@ import tomllib
 NETS = ("VDD", "VSS")
 
 
+# The power table may stand in an included file.
+def power_table(path):
+    with open(path, "rb") as config_file:
+        config = tomllib.load(config_file)
+    if "power" in config:
+        return config["power"]
+    if "include" in config:
+        return power_table(config["include"])
+    return {}
+
+
 def main():
     if len(sys.argv) != 2:
         sys.exit("usage: check_ir.py CONFIG.toml")
-    with open(sys.argv[1], "rb") as config_file:
-        config = tomllib.load(config_file)
 
-    sources = config.get("power", {}).get("sources", {})
+    sources = power_table(sys.argv[1]).get("sources", {})
     for net in NETS:
         points = sources.get(net)
         if not points:

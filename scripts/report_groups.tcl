@@ -44,6 +44,7 @@ set groups [list \
     "filter pipe 1" [data_pins u_pipe1.] \
     "lane 0" [data_pins {gen_lane[0].}] \
     "lane 1" [data_pins {gen_lane[1].}] \
+    "result unit" [data_pins u_result.] \
     "macro inputs (estimate)" [macro_inputs] \
     "output ports" [all_outputs] \
 ]

@@ -14,8 +14,12 @@ import json, pathlib, sys, tomllib
 out = pathlib.Path(sys.argv[1])
 design = json.loads(pathlib.Path("design.json").read_text())
 bench = design["bench"]
-config = tomllib.loads(pathlib.Path("signoff/siquijor_ifs.toml").read_text())
-models = [path for macro in config.get("macro", []) for path in macro.get("model", [])]
+models = []
+config_path = "signoff/siquijor_ifs.toml"
+while config_path:
+    config = tomllib.loads(pathlib.Path(config_path).read_text())
+    models += [path for macro in config.get("macro", []) for path in macro.get("model", [])]
+    config_path = config.get("include")
 files = design["files"] + models + bench["files"]
 for path in files:
     if not pathlib.Path(path).is_file():
