@@ -8,7 +8,9 @@ by their plusargs (``+test=NAME``) in ``design.json``. A second review of the
 plan added rows 12 to 16, and the change in row 17 was reviewed the same way.
 Row 18 records a change of pipeline depth that the plan leaves to the first
 routed timing. It was checked by the bench and the sign-off, not by a
-separate review.
+separate review. Row 22 is a fault found in release 1.0 and fixed by ECO 1.
+Its case was worked through the result unit, the model and the netlist, and
+it is covered by bench runs of its own.
 
 .. list-table::
    :header-rows: 1
@@ -195,3 +197,21 @@ separate review.
        bump rows, at most 4.83 um from the row. The integration notes give
        the points to the chip team.
      - the sign-off's ir check on run 13 after the ECO (VDD 2.38%, VSS 2.24%)
+   * - 22
+     - A disabled lane wins a saturated tie. With ``LAMBDA`` and every rate
+       at 0xFFFF, a lane with SATD of 512 or more costs 0xFFFFFFFF, which is
+       also the cost of a lane that ``LANE_ENABLE`` disables. With
+       ``LANE_ENABLE`` = 0b10, release 1.0 reports ``WINNER`` = 0, so mode
+       decision picks a candidate that was never evaluated. The ``corners``
+       case had this pass and expected 0, because the model applied the same
+       rule.
+     - moderate
+     - ECO 1 (``eco/``). Among lanes of equal cost a lane without ``FORCED``
+       wins over a forced lane, then the lowest index wins. A forced lane
+       always costs 0xFFFFFFFF, so for two lanes the next winner becomes
+       (cost 1 < cost 0) or (lane 0 forced and lane 1 not). On the final
+       database an AND4 and an OR2 in front of the winner register make the
+       change.
+     - ``tie_saturated`` (fails on release 1.0's RTL), ``tie_forced``,
+       ``corners`` pass 46, on the patched RTL and on both netlists of the
+       ECO's sign-off

@@ -96,8 +96,8 @@ global_route -start_incremental
 set anchor [$winner getLocation]
 set tie [odb::dbInst_create $block [eco_master AND4x1_ASAP7_75t_R] eco_winner_forced_tie]
 set next [odb::dbInst_create $block [eco_master OR2x2_ASAP7_75t_R] eco_winner_next]
-set tie_net [odb::dbNet_create $block eco_winner_forced_tie]
-set next_net [odb::dbNet_create $block eco_winner_next]
+set tie_net [odb::dbNet_create $block eco_winner_forced_tie_net]
+set next_net [odb::dbNet_create $block eco_winner_next_net]
 
 [$tie findITerm A] connect $busy_net
 [$tie findITerm B] connect $not_scored_net

@@ -16,7 +16,17 @@ keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
 reason = "a functional change made on release 1.0's final database, which must keep every placed cell, the clock tree and the abstract"
 
 # ECO TARGETS
-# At most 2% of the block's nets are rerouted. The change needs two gates.
+# At most 2% of the block's nets are rerouted. The change needs two new
+# gates (an AND4 for the tie and an OR2 in front of the winner register) and
+# removes none. Filler cells are not counted.
 [[goal]]
 figure = "nets_rerouted"
 max = 1100
+
+[[goal]]
+figure = "cells_added"
+max = 2
+
+[[goal]]
+figure = "cells_removed"
+max = 0
