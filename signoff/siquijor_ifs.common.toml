@@ -134,7 +134,6 @@ max = 112.321
 # The straps lie at a pitch of 21.504 um, VSS 3.2 um west of VDD.
 [power]
 mode = "func"
-workload = "test=workload"
 from_ns = "measure_start_ns"
 to_ns = "measure_end_ns"
 sources.VDD = [

@@ -5,3 +5,6 @@ design = "design.json"
 synth = "build/flow/results/asap7/siquijor_ifs/base/1_2_yosys.v"
 odb = "build/flow/results/asap7/siquijor_ifs/base/6_final.odb"
 gds = "build/flow/results/asap7/siquijor_ifs/base/6_final.gds"
+
+[power]
+workload = "test=workload"

@@ -30,3 +30,6 @@ max = 2
 [[goal]]
 figure = "cells_removed"
 max = 0
+
+[power]
+workload = "test=workload,cases=cases"
