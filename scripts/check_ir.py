@@ -5,15 +5,15 @@ import tomllib
 NETS = ("VDD", "VSS")
 
 
-# The power table may stand in an included file.
+# The keys of the power table may be spread over the included files.
 def power_table(path):
     with open(path, "rb") as config_file:
         config = tomllib.load(config_file)
-    if "power" in config:
-        return config["power"]
+    table = dict(config.get("power", {}))
     if "include" in config:
-        return power_table(config["include"])
-    return {}
+        for key, value in power_table(config["include"]).items():
+            table.setdefault(key, value)
+    return table
 
 
 def main():
