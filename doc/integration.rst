@@ -9,10 +9,13 @@ needs to place, route, power and time one instance. The port behaviour is
 specified in the interface specification and the floorplan is derived in
 the implementation plan (Floorplan).
 
-The views come from run 14, the release 1.0 database, which rebuilt run 13
-(the first full run on the die below) exactly from a clean clone. A figure
-that names run 13 holds for run 14 too. Every figure names the run that made
-it or comes from the constraints.
+The current views are those of release 1.1, written by run 15 from the
+database of ECO 1. ECO 1 changes one rule of the result unit and nothing at
+the block's boundary (see Release 1.1 below). Run 15 first rebuilt release
+1.0's database (run 14), which rebuilt run 13 (the first full run on the die
+below) exactly from a clean clone. A figure that names run 13 or run 14 holds
+for release 1.1 too unless the section on release 1.1 gives another. Every
+figure names the run that made it or comes from the constraints.
 
 Outline and pins
 ----------------
@@ -297,6 +300,37 @@ drops a pin from the abstract, a hold arc from the Liberty view and the
 output delays of ``res_valid`` from the boundary SDC, and each copy must fail.
 On the release views of run 14 it passed at both corners, and the self-test
 failed on each damaged copy.
+
+Release 1.1
+-----------
+
+Release 1.1 is release 1.0 with ECO 1, a change of function in the result
+unit. Mode decision reads ``WINNER`` without ``FORCED``. When every enabled
+lane's cost saturates at 0xFFFFFFFF, a disabled lane ties with it, and
+release 1.0 gave the win to the lower index, so mode decision could pick a
+candidate that was never evaluated. In release 1.1 a lane without ``FORCED``
+wins a tie over a forced lane, and the lowest index wins among the rest.
+With every lane forced, lane 0 wins as before. Costs, ``FORCED``, the beat
+order, the ports, the register ring and the throughput do not change. The
+interface specification in the patch of ECO 1 (``eco/winner_tie.patch``)
+gives the new rule, and review row 22 the failing case.
+
+What changed for the chip team:
+
+- Function only. Two gates were added in front of the winner register of the
+  result unit, and 349 nets around them and the clock nets with a
+  non-default rule were routed again. No cell moved.
+- The pins, the outline and the abstract are unchanged. The LEF of release
+  1.1 equals that of release 1.0 byte for byte.
+- The GDS, the netlist, the SPEF, the Liberty views and the SDC files are
+  issued again. The clock arrivals that the SDC files use as reference moved
+  by 0.1 ps, because the rerouted clock nets changed their wire loads, and
+  the port budgets in the boundary SDC move by the same amount.
+- Checked again on the ECO's final database: the full sign-off in both
+  modes and at both corners, with equivalence against the patched RTL
+  resynthesized, the bench on the patched RTL and on both netlists, the
+  frozen check against release 1.0, and every own check (scan shift, four
+  states, SLVT share, clock skew, IR drop and the read-back of the views).
 
 Sign-off
 --------

@@ -45,6 +45,7 @@ set groups [list \
     "lane 0" [data_pins {gen_lane[0].}] \
     "lane 1" [data_pins {gen_lane[1].}] \
     "result unit" [data_pins u_result.] \
+    "winner register" [data_pins u_result.winner] \
     "macro inputs (estimate)" [macro_inputs] \
     "output ports" [all_outputs] \
 ]
