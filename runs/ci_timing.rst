@@ -179,3 +179,26 @@ threads::
 
 A clean clone of 20ae772, with an empty ``HOME`` and all 15 threads, passed
 all nine steps in 694 s with the machine otherwise idle.
+
+With ECO 1
+----------
+
+CI gained two steps in the function lane: ``make eco-function`` applies the
+patch of ECO 1 to a copy and runs lock, design and bench on the ECO's
+configuration, and ``make eco-bench-release`` requires ``tie_saturated`` to
+fail on release 1.0's result unit. A clean clone of c4e7253, with an empty
+``HOME`` and ``NUM_CORES=6``, passed all eleven steps in 849 s while run 15
+routed on 8 other threads::
+
+    PASS model (3 s)
+    PASS cases (2 s)
+    PASS function (294 s)
+    PASS eco-function (25 s)
+    PASS eco-bench-release (11 s)
+    PASS mutant-proofs (114 s)
+    PASS place (667 s)
+    PASS floorplan (31 s)
+    PASS own-checks (126 s)
+    PASS early (134 s)
+    PASS check-selftest (17 s)
+    11 passed, 0 failed in 849 s

@@ -1,0 +1,128 @@
+ECO 1 and release 1.1
+=====================
+
+ECO 1 changes the winner rule of the result unit on release 1.0's final
+database (run 14, commit 4ffd709). Release 1.1 is the result. Slack is in ps,
+setup at SS (WC) and hold at FF (BC), with 5% derates and 10% on the macros,
+whose views are typical only, so SRAM paths are estimates.
+
+The fault
+---------
+
+Mode decision reads ``WINNER`` without ``FORCED``. With ``LAMBDA`` and the
+rates at 0xFFFF, a lane with SATD of 512 or more costs 0xFFFFFFFF, the same
+as a disabled lane. Release 1.0 gave such a tie to the lower index, so with
+``LANE_ENABLE`` = 0b10 it reported lane 0, which was never evaluated. The
+``corners`` case had this pass (tag 46) and expected 0, because the model
+had the same rule. The new rule lets a lane without ``FORCED`` win a tie over
+a forced lane, then the lowest index. Review row 22 has the case.
+
+The patch
+---------
+
+``eco/winner_tie.patch`` changes the result unit's winner loop, the model,
+the case generator, the cases, the model tests, ``design.json`` and the
+interface specification's winner rule. The frozen files stay as they are,
+and ``make eco-source`` applies the patch to a copy in ``build/eco1/src``,
+with ``build/eco1/design.json`` pointing at it.
+
+- The winner loop lets lane k beat a lower lane if its cost is lower or if
+  the other lane is forced and lane k is not, and lose to a higher lane on
+  the mirror condition. A forced lane always reports 0xFFFFFFFF, so no
+  unforced lane costs more than a forced one and the flag alone settles the
+  tie. An assertion holds that invariant for every captured lane. For two
+  lanes the next winner is (cost 1 < cost 0) or (lane 0 forced and lane 1
+  not). A Yosys SAT run outside the repository showed the loop equal to that
+  expression for every input, and the sign-off's equivalence check proves
+  the ECO's netlist against the patched RTL.
+- Two new bench runs, ``tie_saturated`` (five passes at ``LAMBDA`` and rates
+  of 0xFFFF with SATD of 37,670 to 42,544: both lanes saturated, lane 0
+  disabled, lane 1 disabled) and ``tie_forced`` (two passes with every lane
+  forced, then two with normal costs). The bench itself needed no change.
+  The bench now has twelve runs, the sign-off's maximum.
+- ``corners.hex`` changes in pass 46 only (result beats 90 and 91, ``WINNER``
+  from 0 to 1). The other nine cases are unchanged.
+- On release 1.0's result unit, ``make eco-bench-release`` runs
+  ``tie_saturated`` and requires it to fail. It does, on the four beats of the
+  two passes with lane 0 disabled::
+
+    ERROR 960.032 ns: result beat 4: expected tag 3 lane 0 winner 1 last 0 forced 1 cost 0xffffffff (word 0x00030204ffffffff)
+          got tag 3 lane 0 winner 0 last 0 forced 1 cost 0xffffffff (word 0x00030200ffffffff)
+
+  ``tie_forced`` passes there, as it must, since lane 0 wins in both rules.
+  The regenerated ``corners`` also fails on release 1.0's RTL, on beats 90
+  and 91.
+
+The netlist change
+------------------
+
+No tool computes a functional patch, so the change was derived by hand and
+is proved by the sign-off's equivalence check against the patched RTL
+through the flow's synthesis. The flops map to cells with QN only, and each
+holds its RTL value. The winner register loads ``winner_next`` while
+``busy`` and not ``scored``, so forcing its D input to 1 in that cycle when
+lane 0 is forced and lane 1 is not gives the new rule in front of the logic
+that synthesis made for the old comparison:
+
+    D = D_old | (busy & !scored & forced0 & !forced1)
+
+``eco/eco_winner.tcl`` finds the five registers by name, takes !scored and
+!forced1 from their QN nets and busy and forced0 from the inverters that the
+netlist already has on their QN nets, and adds an AND4 for the product and
+an OR2 in front of D. That is the count the change needs: the library has no
+cell that ORs a four-input product with a fifth input (no AO41), and no net
+of the netlist carries busy & !scored alone. We did not search the netlist
+for a net that carries part of the product. Its lines in the trial::
+
+    [INFO FLW-1205] ECO: busy _41744_, not scored _00509_, forced0 _24807_, not forced1 _06392_, old next state _08059_
+    [INFO FLW-1206] ECO: 2 cells added on 7 nets
+    [INFO FLW-1207] ECO: eco_winner_forced_tie AND4x1_ASAP7_75t_R at 107.298 46.71 um
+    [INFO FLW-1207] ECO: eco_winner_next OR2x2_ASAP7_75t_R at 107.784 47.25 um
+
+The fillers are removed, the two cells go to the winner register's place,
+every other cell is locked around the detailed placement, and the fillers go
+back after routing. The routing is the incremental path of the release's ECO
+stage: the changed nets, the nets with a pin within 3 um of a new cell and
+the clock nets with a non-default rule lose their wires, and the router
+starts from the incremental global route. The new nets are named apart from
+the new cells, because a cell and a net of one name broke the netlist that
+the sign-off writes (Yosys: ``Cannot add cell `\eco_winner_forced_tie'
+because a signal with the same name was already created``).
+
+Trial in the working tree
+-------------------------
+
+The trial ran on the working tree's copy of release 1.0 (the databases of
+run 13 after the ECO, which have run 14's checksums)::
+
+    [INFO FLW-1208] ECO: 336 neighbouring nets, 146 nets with a non-default rule, 489 nets rerouted in all
+    [INFO DRT-0199]   Number of violations = 529.
+    [INFO DRT-0199]   Number of violations = 27.
+    [INFO DRT-0199]   Number of violations = 6.
+    [INFO DRT-0199]   Number of violations = 0.
+    [INFO FLW-1209] ECO: 7 nets changed, 366 other nets rerouted, 0 router markers
+
+The ECO stage took 29.5 min on 8 threads, most of it in the first pass of
+the detailed router over the whole die. Its sign-off failed three checks, and
+each failure led to a fix before run 15:
+
+- ``frozen`` could not read the netlist because of the name clash above. The
+  nets were renamed in the trial's database, and the script now names them
+  apart. Then ``frozen`` passed with ``cells_added=2 cells_removed=0
+  cells_resized=0 cells_moved=0 nets_rerouted=349``.
+- ``power`` and ``ir`` stopped, because the ECO's bench runs are named with
+  the folder of the patched cases (``test=workload,cases=cases``) and the
+  shared ``[power]`` table named ``test=workload``. Each configuration now
+  names its own workload, and both checks then passed (78.117 mW, as release
+  1.0).
+- ``record`` had no rows for the ECO's configuration, which only a run with
+  ``--record`` writes.
+
+Every other check passed, among them equiv, rtl, gatesim (24 items on both
+netlists), bench (12 runs), coverage, mutants (the same two survivors as
+release 1.0, in files that the patch leaves alone, which ``make
+mutant-proofs`` proves equivalent), drc, lvs, routing and slack. The own
+checks on the trial's final database found one fault of their own: the IR
+check read the feed points from the configuration file alone, which now
+names only its workload, so ``scripts/check_ir.py`` merges the power table
+over the included files.
