@@ -260,6 +260,15 @@ die area, and the sign-off configuration holds each side. A later RTL change
 needs a reason from a report, a review or a failing test, and is recorded
 with it in ``runs/``.
 
+After release 1.0 a change of function is made as an ECO. The frozen RTL,
+scripts and databases stay as they are, so ``make`` still rebuilds release
+1.0. The change to the RTL, the model, the cases and the interface
+specification is a patch in ``eco/`` that ``make`` applies to a copy in the
+build folder, the netlist change is a script on release 1.0's final
+database, and the ECO has a sign-off configuration of its own with a frozen
+table. ECO 1 (review row 22, run record ECO 1 and release 1.1) changes the
+winner rule of the result unit with two gates.
+
 Every macro has its signal pins on M4 along one long edge. M4 runs
 horizontally, so macros are only mirrored (R0, MY, MX, R180), never turned by
 90 degrees, and each pin edge faces east or west.
