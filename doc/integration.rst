@@ -318,14 +318,16 @@ gives the new rule, and review row 22 the failing case.
 What changed for the chip team:
 
 - Function only. Two gates were added in front of the winner register of the
-  result unit, and 349 nets around them and the clock nets with a
-  non-default rule were routed again. No cell moved.
+  result unit, and 349 nets around them and among the clock nets with a
+  non-default rule were routed again (run 15). No cell moved.
 - The pins, the outline and the abstract are unchanged. The LEF of release
   1.1 equals that of release 1.0 byte for byte.
 - The GDS, the netlist, the SPEF, the Liberty views and the SDC files are
-  issued again. The clock arrivals that the SDC files use as reference moved
-  by 0.1 ps, because the rerouted clock nets changed their wire loads, and
-  the port budgets in the boundary SDC move by the same amount.
+  issued again. The mean clock arrivals that the SDC files use as reference
+  moved by at most 0.6 ps (``clk`` at WC 317.6 ps late and 272.4 ps early,
+  at BC 180.5 and 156.0 ps), because the clock nets with a non-default rule
+  were routed again, and the port budgets in the boundary SDC move with
+  them.
 - Checked again on the ECO's final database: the full sign-off in both
   modes and at both corners, with equivalence against the patched RTL
   resynthesized, the bench on the patched RTL and on both netlists, the
@@ -335,12 +337,20 @@ What changed for the chip team:
 Sign-off
 --------
 
-Release 1.0 is signed off. Run 14, one ``make signoff`` of commit 4ffd709
-from a clean clone, gave SIGNOFF PASS with no pending item, and
-``signoff run --release`` on the same database gave SIGNOFF PASS with 29
-checks passed. Every own check passed on the same databases.
+Release 1.1 is signed off. Run 15, one ``make signoff`` of commit c4e7253
+from a clean clone, rebuilt release 1.0 and gave SIGNOFF PASS on it (28
+checks passed), applied ECO 1 and gave SIGNOFF PASS on the ECO's
+configuration (29 passed, the frozen check among them), and every own check
+passed on both final databases. ``signoff run --release`` on the ECO's
+configuration in the same clone gave SIGNOFF PASS.
 
-Setup at SS is +8.6 ps and hold at FF +7.2 ps. The thinnest margins are in
+Release 1.0 was signed off by run 14, one ``make signoff`` of commit 4ffd709
+from a clean clone, with SIGNOFF PASS and no pending item, and
+``signoff run --release`` on the same database gave SIGNOFF PASS with 29
+checks passed.
+
+Setup at SS is +9.5 ps in release 1.1 (+8.6 ps in release 1.0) and hold at
+FF +7.2 ps in both. The thinnest margins are in
 lane 1 (setup) and on register paths into lane 1 (hold), so a chip that times
 the block by its Liberty views should keep the margins given above. The worst
 pin slew at SS is 245.2 ps against Liberty's 320 ps. Two points stand outside

@@ -126,3 +126,152 @@ checks on the trial's final database found one fault of their own: the IR
 check read the feed points from the configuration file alone, which now
 names only its workload, so ``scripts/check_ir.py`` merges the power table
 over the included files.
+
+Run 15
+------
+
+Run 15 is one uninterrupted ``make signoff NUM_CORES=8 SIGNOFF_FLAGS=--record``
+of commit c4e7253 in a clean clone beside the locked limits, with an empty
+``HOME``. It rebuilt release 1.0 with run 14's checksums through the final
+database (``5_route.odb`` 66d97cda..., ``6_final.odb`` 40b97c3a...), and
+its ECO stage routed from the guides as before::
+
+    [INFO FLW-1106] ECO: 4 nets changed, 22983 other nets rerouted, 0 router markers
+
+ECO 1 then ran on that final database. Its lines equal the trial's, and
+its stage took 28.4 min::
+
+    [INFO FLW-1208] ECO: 336 neighbouring nets, 146 nets with a non-default rule, 489 nets rerouted in all
+    [INFO DRT-0199]   Number of violations = 529.
+    [INFO DRT-0199]   Number of violations = 27.
+    [INFO DRT-0199]   Number of violations = 6.
+    [INFO DRT-0199]   Number of violations = 0.
+    [INFO FLW-1209] ECO: 7 nets changed, 366 other nets rerouted, 0 router markers
+
+The script counts 366 nets whose encoded wires differ, among them the 146
+clock nets that it reroutes on purpose. The sign-off's frozen check compares
+the routed shapes and counts 349. Both sign-off runs gave SIGNOFF PASS::
+
+    SIGNOFF PASS siquijor_ifs: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS siquijor_ifs-eco1: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+    PASS  frozen       6 of 6 items passed, 251 s
+    PASS  equiv        6 of 6 items passed, 288 s
+    PASS  gatesim      24 of 24 items passed, 664 s
+    PASS  goals        12 of 12 items passed, 0 s
+    figures: cells_added=2 cells_removed=0 cells_resized=0 cells_moved=0 nets_rerouted=349
+
+Record is not applicable in a run with ``--record``, which wrote both
+configurations' figures to ``runs/signoff.csv``. Release 1.0's rows came out
+unchanged. ``signoff run --release`` on the ECO's configuration, in the same
+clone, is given under Release below.
+
+Before and after
+----------------
+
+Worst slack of each mode and corner by the sign-off (ps). Release 1.0 is run
+15's rebuild, which equals run 14.
+
+======  ======  ===============  ===============  ==============  ==============
+Mode    Corner  Setup, 1.0       Setup, 1.1       Hold, 1.0       Hold, 1.1
+======  ======  ===============  ===============  ==============  ==============
+func    SS      8.6              9.5              25.9            26.0
+func    TT      138.9            139.2            17.8            17.9
+func    FF      194.0            194.5            7.2             7.2
+shift   SS      362.4            359.4            25.9            26.0
+shift   TT      500.6            497.7            17.8            17.9
+shift   FF      581.5            578.9            7.2             7.2
+======  ======  ===============  ===============  ==============  ==============
+
+Worst slack by group (``make report-groups``, setup at WC and hold at BC from
+the final extraction, which reads hold lower than the sign-off, 6.0 against
+7.2 ps on lane 1):
+
+========================  ==========  ==========  =========  =========
+Group                     Setup, 1.0  Setup, 1.1  Hold, 1.0  Hold, 1.1
+========================  ==========  ==========  =========  =========
+filter pipe 0             15.0        14.8        10.3       10.7
+filter pipe 1             13.2        12.3        10.1       10.4
+lane 0                    18.7        18.7        9.6        9.6
+lane 1                    8.6         9.5         6.1        6.0
+result unit               28.3        28.2        13.5       13.4
+winner register           181.8       141.7       15.8       15.7
+macro inputs (estimate)   257.3       257.2       6.9        6.9
+output ports              189.9       189.6       38.8       38.8
+input ports               130.2       130.1       6.6        6.4
+========================  ==========  ==========  =========  =========
+
+The result unit's worst setup path still ends at ``res_data[2]`` (28.2 ps),
+and its worst hold path at the scan input of ``result_cost[31]`` (13.4 ps).
+The winner register's own setup path now runs from the forced flags through
+the AND4 and the OR2 and has 141.7 ps, against 181.8 ps through the cost
+comparison before. The other moves, up to 0.9 ps, come from the rerouted
+clock nets, whose arrivals changed by a fraction of a picosecond.
+
+==========================  ================  ================
+Figure                      Release 1.0       Release 1.1
+==========================  ================  ================
+Placed cells                54,708            54,710
+Cell area (um2)             7,360.6           7,360.8
+Wire length (um)            229,482           229,496
+Power (mW, workload)        78.117            78.117
+IR drop VDD, VSS            2.38%, 2.24%      2.38%, 2.24%
+Port skew, clock slew (ps)  18.7, 27.0        18.8, 27.0
+Worst pin slew at SS (ps)   245.2             245.2
+Cells of the resynthesis    46,291            46,085
+==========================  ================  ================
+
+The resynthesized patched RTL has 206 cells fewer than release 1.0's
+synthesis. It is the reference for equivalence only, and nothing of it is
+placed.
+
+Pictures
+--------
+
+.. image:: images/route_m5m6_run15.png
+
+The M5 (blue) and M6 (orange) signal wires of release 1.1, without the power
+straps. M6 carries the long east-west routes between the reference banks in
+the north and past the source and mask macros in the south-west, and M5 the
+north-south runs between the pipes and the lanes. Which nets these are was
+not traced.
+
+.. image:: images/route_m7_run15.png
+
+M7 of release 1.1. The reserved tracks (hatched) are finer than a pixel at
+this scale, so the inset shows 2.4 x 1.6 um of them with the one wire that
+lies there. The router put 121 um of signal wire on M7 in all.
+
+.. image:: images/eco1_region_run15.png
+
+The region of ECO 1: the two new cells (magenta, labelled), the seven nets
+that changed (teal) and the rerouted nets (orange), over the dim outlines of
+the cells around the result unit.
+
+Not checked
+-----------
+
+- The floorplan check (utilization, keep-outs, pin sides, M7 reservation)
+  ran on release 1.0's placed database only. The frozen check holds the
+  ECO's placement, pins and outline to release 1.0's.
+- The IR figures count the same feed points as release 1.0, with the same
+  dependence on where the chip's grid lands.
+- ``eco/eco_winner.tcl`` repeats the rerouting part of ``flow/eco.tcl``,
+  which is frozen with release 1.0 and so cannot be split into a shared file.
+
+Release
+-------
+
+``signoff run signoff/siquijor_ifs_eco1.toml --release`` ran in run 15's
+clone on its databases, after ``make signoff`` had ended, and took 941 s::
+
+    PASS  frozen       6 of 6 items passed, 173 s
+    PASS  goals        12 of 12 items passed, 0 s
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS siquijor_ifs-eco1: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+The hand-off views of release 1.1 are the ones that run 15's ``make
+signoff`` wrote to ``build/eco1/views`` with the views script of the same
+commit, and its read-back passed at both corners (WC worst setup 42.1 ps at
+``mask_tdest[3]``, BC worst hold 19.5 ps at ``ring_in_data[3]``). The LEF
+equals release 1.0's byte for byte.

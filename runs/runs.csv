@@ -14,3 +14,5 @@ Run,Commit,Stage reached,WNS (ps),TNS (ps),Hold WNS (ps),GR overflow,DRC,Cell ar
 13,9cde7bd,GDS,-5.2,-5.2,7.6,0,0,7360,56.4%,closure.rst
 13 after ECO,9cde7bd with the ECO list of 6a84988,GDS,8.6,0.0,7.2,0,0,7361,56.4%,closure.rst
 14,4ffd709 (clean clone; flow 9cde7bd and ECO list 6a84988 unchanged),GDS after the ECO,8.6,0.0,7.2,0,0,7361,56.4%,closure.rst
+15,c4e7253 (clean clone; release 1.0 rebuilt with run 14's checksums),GDS after the ECO,8.6,0.0,7.2,0,0,7361,56.4%,eco1.rst
+15 ECO 1,c4e7253 (ECO 1 on run 15's release 1.0 database),GDS after ECO 1,9.5,0.0,7.2,incremental route only,0,7361,56.4%,eco1.rst

@@ -7,44 +7,50 @@ per pass (average, distance weights, a stored wedge mask or difference
 weighting), and returns one SATD-based rate-distortion cost per lane and the
 winning lane, bit-exact to the reference model in `model/`. It is
 implemented flat in ASAP7 at 833 ps (1.2 GHz) with seven SRAM macros on a
-3:2 die of 168.48 x 112.32 um, with 54,708 placed cells (run 14). Release
-1.0 is signed off: `signoff run --release` gives SIGNOFF PASS on run 14.
+3:2 die of 168.48 x 112.32 um, with 54,710 placed cells (run 15).
+
+Release 1.1 is the current release: release 1.0 with ECO 1, which lets a
+lane without `FORCED` win a cost tie over a forced lane. ECO 1 is a patch in
+`eco/` and a script on release 1.0's final database that adds two gates.
+Release 1.0 stays buildable, and `make signoff` rebuilds it, applies the ECO
+and signs off both.
 
 ![Run 13 placed, which run 14 rebuilt exactly: cells by unit, the seven macros with their pin edges, and the ports by interface](runs/images/floorplan.png)
 
 ## Targets and results
 
-The run named in each row made the figure. The RTL is frozen at commit
-4027944. Run 14 is one uninterrupted `make signoff NUM_CORES=8
-SIGNOFF_FLAGS=--record` of commit 4ffd709 in a clean clone beside the
-locked limits, with an empty `HOME` (flow of 9cde7bd, ECO list of 6a84988).
-Its databases equal those of run 13 in the working tree, and it wrote
-`runs/signoff.csv` (closure record, Run 14). Bench, coverage and mutant
-figures come from the function checks of the same sign-off run. The run
-table in `runs/` lists every run.
+The run named in each column made its figures. Run 15 is one uninterrupted
+`make signoff NUM_CORES=8 SIGNOFF_FLAGS=--record` of commit c4e7253 in a
+clean clone beside the locked limits, with an empty `HOME`. It rebuilt
+release 1.0 (run 14, commit 4ffd709) with the same database checksums, ran
+ECO 1 on it, and signed off both, and it wrote `runs/signoff.csv`. Bench,
+coverage and mutant figures come from the function checks of the same
+sign-off runs. The RTL is frozen at commit 4027944, and release 1.1's RTL is
+that RTL with the patch of ECO 1. The run table in `runs/` lists every run.
 
-| Target | Specification | Measured | Run | State |
+| Target | Specification | Release 1.1 (run 15) | Release 1.0 (run 14) | State |
 |---|---|---|---|---|
-| Bit-exact results under random stalls | every beat equals the model | 10 of 10 bench runs pass, among them the sustained run of 36 passes with random stalls on every stream at once, also on the synthesized and final netlists | run 14, `signoff` bench and gatesim | met |
-| Throughput, three passes per sub-block | `pass_cycles` at most 184 | 184.00 (intervals between pass ends) | run 14, bench `test=workload` | met |
-| Throughput, one pass per sub-block | `pass_cycles_single` at most 184 | 184.00 | run 14, bench `test=single` | met |
-| Coverage | 90% lines and branches | 99.6% lines, 99.2% branches | run 14, `signoff` coverage | met |
-| Mutants | 85% of 30, 70% of 20 in control | 93.3%, 100%; both survivors proved equivalent under stated input rules | run 14, `signoff` mutants; `make mutant-proofs` in CI | met |
-| Core clock at SS | setup slack not negative at 833 ps | +8.6 ps after the ECO (-5.2 ps before it in run 13), extracted, 5% derates | run 14, `signoff` slack | met |
-| Hold at SS and FF | not negative | +25.9 ps at SS, +7.2 ps at FF | run 14, `signoff` slack | met |
-| Clock skew | within 80 ps | clk 56.8 ps, ring_clk 0.6 ps (39.9 ps by the sign-off) | run 14, `make check-skew` | met |
-| Port register skew and clock slew | within 41.65 ps of the mean, at most 60 ps at TT | 18.7 ps, 27.0 ps | run 14, `signoff` clocks | met |
-| Slew at every pin | Liberty's limit (320 ps) | every pin within it; worst pin 245.2 ps at SS, worst SE pin 79.6 ps (run 13 before the ECO) | run 14, `signoff` electrical; `make report-slew` | met |
-| Routing | no overflow, no marker | 0 overflow, 0 router markers, DRC and LVS pass | run 14 | met |
-| Scan chains | every chain shifts | 4 chains (2,058, 2,058, 2,058 and 91 flops), no mismatch | run 14, `make scan-shift` on the final database | met |
-| No unknown control output after reset | four-state simulation | none in 1,200 cycles | run 14, `make four-state` | met |
-| Utilization | 52% at placement | 52.2% (56.4% after the clock tree and repair) | run 14, `make check-floorplan` | met |
-| Outline | 3:2 rectangle | die 168.48 x 112.32 um (3:2 to one site), core 166.32 x 110.16 um | run 14 | met, frozen |
-| Cells | about 50,000 placed | 46,351 at placement, 54,708 after the clock tree and repair | run 14 | met |
-| SLVT share | at most 28% of cells | 8.3% of 54,708 cells | run 14, `make check-slvt` | met |
-| M7 reservation | one track in three free | 877 of 2,633 tracks blocked | run 14, `make check-floorplan` | met |
-| Static IR drop | at most 3% per rail with 1.5 mW per macro | 2.38% VDD, 2.24% VSS by the sign-off, which counts 8.1 mW per reference bank; 1.42% and 1.46% by `make check-ir` at 1.5 mW per macro | run 14, `signoff` ir | met |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS: 28 checks pass, 6 not applicable with reasons; every own check passes; `--release` gives SIGNOFF PASS with 29 | run 14 and the release run | met |
+| Bit-exact results under random stalls | every beat equals the model | 12 of 12 bench runs pass, with the two tie runs of ECO 1, also on the resynthesized and final netlists | 10 of 10 bench runs pass, among them the sustained run of 36 passes with random stalls on every stream at once, also on both netlists | met |
+| Throughput, three passes per sub-block | `pass_cycles` at most 184 | 184.00 (intervals between pass ends) | 184.00 | met |
+| Throughput, one pass per sub-block | `pass_cycles_single` at most 184 | 184.00 | 184.00 | met |
+| Coverage | 90% lines and branches | 99.6% lines, 99.2% branches | 99.6%, 99.2% | met |
+| Mutants | 85% of 30, 70% of 20 in control | 93.3%, 100%, with the same two survivors, proved equivalent under stated input rules | 93.3%, 100% | met |
+| Core clock at SS | setup slack not negative at 833 ps | +9.5 ps | +8.6 ps (-5.2 ps in run 13 before release 1.0's ECO) | met |
+| Hold at SS and FF | not negative | +26.0 ps at SS, +7.2 ps at FF | +25.9 ps, +7.2 ps | met |
+| Clock skew | within 80 ps | clk 56.8 ps, ring_clk 0.6 ps (39.5 ps by the sign-off) | 56.8 ps, 0.6 ps (39.9 ps) | met |
+| Port register skew and clock slew | within 41.65 ps of the mean, at most 60 ps at TT | 18.8 ps, 27.0 ps | 18.7 ps, 27.0 ps | met |
+| Slew at every pin | Liberty's limit (320 ps) | every pin within it; worst pin 245.2 ps at SS | the same | met |
+| Routing | no overflow, no marker | 0 router markers after the ECO's incremental route, DRC and LVS pass | 0 overflow, 0 markers, DRC and LVS pass | met |
+| Scan chains | every chain shifts | 4 chains (2,058, 2,058, 2,058 and 91 flops), no mismatch | the same | met |
+| No unknown control output after reset | four-state simulation | none in 1,200 cycles, on the patched RTL | none in 1,200 cycles | met |
+| Utilization | 52% at placement | release 1.0's placement, which the frozen check holds | 52.2% (56.4% after the clock tree and repair) | met |
+| Outline | 3:2 rectangle | unchanged (frozen check) | die 168.48 x 112.32 um (3:2 to one site), core 166.32 x 110.16 um | met, frozen |
+| Cells | about 50,000 placed | 54,710 | 46,351 at placement, 54,708 after the clock tree and repair | met |
+| SLVT share | at most 28% of cells | 8.3% of 54,710 cells | 8.3% of 54,708 | met |
+| M7 reservation | one track in three free | unchanged, since the ECO adds no blockage (not checked again on its database) | 877 of 2,633 tracks blocked | met |
+| Static IR drop | at most 3% per rail with 1.5 mW per macro | by the sign-off 2.38% VDD and 2.24% VSS, counting 8.1 mW per reference bank; 1.42% and 1.46% by `make check-ir` at 1.5 mW per macro | the same | met |
+| ECO size | at most 1,100 nets rerouted, no more cells than the change needs | 349 nets rerouted, 2 cells added, none removed, resized or moved | all 54,978 signal nets rerouted from the guides | met |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS with the frozen check; every own check passes; `--release` gives SIGNOFF PASS | SIGNOFF PASS; `--release` gave SIGNOFF PASS with 29 | met |
 
 ## Closed and open
 
@@ -53,28 +59,28 @@ Closed:
 - Interface specification, implementation plan, design review table and
   integration notes for the chip team, in `doc/`.
 - Reference model, RTL at two lanes (frozen), self-checking testbench with
-  ten runs (the sustained run under random stalls on every stream among
-  them), coverage, mutants and the formal proofs of the two surviving mutants,
-  all in CI (`make ci`, 9 steps, 11 min 40 s on all 15 threads in a clean
-  clone of 20ae772).
+  ten runs in release 1.0 and twelve with ECO 1 (the sustained run under
+  random stalls on every stream among them), coverage, mutants and the formal proofs of the two surviving mutants,
+  all in CI.
 - Constraints by mode (`constraints/`), synthesis, floorplan on the 3:2 die,
   power grid with a grid of its own over each macro, scan insertion and a
   designed `scan_en` tree, placement, clock tree, global and detailed routing,
   an ECO stage, fill and GDS (`flow/`), and the hand-off views with their
   timing reports and read-back check (`make views`, `make check-views`).
-- Sign-off: run 14 gives SIGNOFF PASS from one `make signoff` in a clean
-  clone, every own check passes on its databases, and `signoff/pending` is
-  gone.
+- ECO 1 (`eco/`): the patch to the RTL, model, cases and interface
+  specification with two bench runs of its own, the netlist change on release
+  1.0's final database, its incremental route, its views and its sign-off
+  configuration with a frozen table. CI applies the patch and runs lock,
+  design and bench on that configuration, and shows the new case failing on
+  release 1.0's result unit (`make ci`, 11 steps, 849 s on 6 threads in a
+  clean clone of c4e7253).
+- Sign-off: run 15 gives SIGNOFF PASS on both configurations from one `make
+  signoff` in a clean clone, every own check passes on both final databases,
+  and nothing is pending.
 
 Open and weak points:
 
-- Release 1.0's ECO rerouted every signal net from its guides (43 min in
-  run 14). The markers that an incremental reroute left came from the kept
-  wires of the clock nets with a non-default rule, and `flow/eco.tcl` now
-  reroutes those nets too. On a scratch copy of run 13 that routed to 0
-  markers in 23 min, but its timing was not signed off, so the release list
-  still routes from the guides.
-- Setup in lane 1 (+8.6 ps) and hold at FF (+7.2 ps) are met with less than
+- Setup in lane 1 (+9.5 ps) and hold at FF (+7.2 ps) are met with less than
   the 15 ps that the flow aims at.
 - The static IR figures rest on the chip's grid landing on the M8/M9
   crossings that the integration notes list. The sign-off's solver joins a
@@ -82,6 +88,14 @@ Open and weak points:
   4.20% on VSS with the earlier points on the bump rows.
 - SRAM timing rests on typical-only views with 10% derates and is an
   estimate at every corner.
+- The ECO's first detailed-routing pass covers the whole die, so the
+  incremental route of two gates still took about 30 min on 8 threads.
+- The M7 reservation, the utilization and the pin sides are checked by the
+  floorplan check on release 1.0's placed database only. The frozen check
+  holds the ECO's placement, pins and outline to release 1.0's.
+- The table of cases in `tests/cases/README.rst`, a locked file, does not
+  parse as reStructuredText (the `sustained_3` row runs into the column
+  margin). The copy that the patch of ECO 1 writes has the table fixed.
 
 The block is flat, so no timing across levels of hierarchy applies. The
 checks that `signoff` does not make are the project's own scripts: the
@@ -91,6 +105,22 @@ static IR drop at the specification's macro power (`scripts/checks.mk`) and
 the read-back of the hand-off views (`scripts/handoff.mk`). Each is seen to
 fail on a planted fault by its self-test (the run records Own checks, Flow
 checks seen to fail, and Hand-off views and their read-back).
+
+## Release 1.1
+
+Release 1.1 is the database of ECO 1 from run 15, built from commit
+c4e7253. `make signoff` there gave SIGNOFF PASS on release 1.0's
+configuration and on the ECO's, and every own check passed on both final
+databases. `signoff run --release` on the ECO's configuration, in the same
+clean clone, gave `SIGNOFF PASS siquijor_ifs-eco1: 30 passed; not
+applicable: antenna, rebuilt, levels, faults`, with the frozen check against
+release 1.0 and a record check of 19 figures among the passes. The database, the hand-off views in
+`build/eco1/views`, the record in `runs/signoff.csv` and the figures above
+all come from that one commit and run. The change, the cells and nets it
+touched, the tool's lines and the figures before and after are in the run
+record ECO 1 and release 1.1. The integration notes (Release 1.1) say what
+changed for the chip team: function only, with the pins and the abstract
+unchanged.
 
 ## Release 1.0
 
@@ -132,7 +162,10 @@ SymbiYosys with Yices, KLayout and Python 3.
 | Command | What it does |
 |---|---|
 | `make ci` | The landing checks: model tests, generated cases, `signoff run --only lock,design,bench,mutants,coverage`, the mutant proofs, the flow through placement, `signoff run --early` on the placed database, the floorplan and scan check, the scan shift, four-state and SLVT checks, and a self-test of each own check |
-| `make signoff` | The flow to GDS with the ECO stage, the hand-off views, `signoff run` on the final layout, and every own check on the same databases; `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` |
+| `make signoff` | Release 1.0's flow to GDS with its ECO stage and views, ECO 1 on its final database with its own views, `signoff run` on both final layouts, and every own check on both; `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` |
+| `make eco-source`, `make eco-synth`, `make eco-route`, `make eco-final`, `make eco-views` | ECO 1: the patched copy in `build/eco1`, its synthesis (the reference netlist), the change and its incremental route on release 1.0's final database, fill and GDS, and the views into `build/eco1/views` |
+| `make eco-function`, `make eco-bench-release`, `make eco-own-checks`, `make eco-groups` | The function checks on the ECO's configuration, the new case failing on release 1.0's result unit, the own checks on the ECO's final database, and slack by group before and after the ECO |
+| `make route-pictures`, `make eco-picture` | Pictures of the routed M5 and M6 wires and of M7 with its reserved tracks, and of the ECO's region with its cells, changed nets and rerouted nets |
 | `make place`, `make global-route`, `make route`, `make eco`, `make final` | The flow up to a stage, into `build/flow`; `make eco` applies the changes listed in `flow/eco_changes.tcl` to the routed database |
 | `make views`, `make check-views`, `make handoff` | GDS, LEF abstract with the reserved M7 tracks open, Liberty at WC and BC, scan-inserted netlist, SPEF, SDC for both modes and timing reports into `build/views`, and the read-back of the abstract and Liberty with a small top |
 | `make function` | `signoff run --only lock,design,bench,mutants,coverage` |
@@ -157,7 +190,8 @@ inputs changes.
 | `tests/` | Generated cases, model tests, unit tests and formal checks |
 | `constraints/` | SDC for the `func` and `shift` modes |
 | `flow/` | Flow settings, hooks and the ECO stage |
+| `eco/` | ECO 1: the patch, the netlist change and its make targets |
 | `scripts/` | The project's own checks, the hand-off views and reports |
-| `signoff/` | Sign-off configuration and the specification's locked limits |
+| `signoff/` | Sign-off configurations of release 1.0 and ECO 1, their shared settings, and the specification's locked limits |
 | `doc/` | Specification, plan, review and integration notes |
 | `runs/` | Run table, run records and the recorded sign-off figures |
