@@ -203,9 +203,31 @@ input ports               130.2       130.1       6.6        6.4
 
 The result unit's worst setup path still ends at ``res_data[2]`` (28.2 ps),
 and its worst hold path at the scan input of ``result_cost[31]`` (13.4 ps).
-The winner register's own setup path now runs from the forced flags through
-the AND4 and the OR2 and has 141.7 ps, against 181.8 ps through the cost
-comparison before. The other moves, up to 0.9 ps, come from the rerouted
+The winner register's worst setup path still runs through the cost
+comparison, which now ends in the new OR2, and has 141.7 ps against 181.8 ps
+before. The OR2 takes 41.9 ps of it. From the report of the ECO's database
+(``make report-groups`` writes the full paths after its table)::
+
+    Startpoint: u_result.result_cost[0]$_DFFE_PP_
+    Endpoint: u_result.winner[0]$_DFFE_PP_
+     300.5  300.5   clock network delay (propagated)
+      63.2  363.7 ^ u_result.result_cost[0]$_DFFE_PP_/QN (SDFHx1_ASAP7_75t_L)
+      ...
+      18.7  901.2 v _81618_/Y (AOI211x1_ASAP7_75t_SL)
+      41.9  943.0 v eco_winner_next/Y (OR2x2_ASAP7_75t_R)
+       0.1  943.1 v u_result.winner[0]$_DFFE_PP_/D (SDFHx1_ASAP7_75t_L)
+             141.7   slack (MET)
+
+The worst path of the unit starts at ``res_ready``, which loads the output
+register as the interface requires::
+
+    Startpoint: res_ready (input port clocked by clk)
+    Endpoint: u_result.res_data[2]$_SDFFE_PP0P_
+     333.0  647.4 v input external delay
+      59.3 1021.9 v _66147_/Y (OA211x2_ASAP7_75t_R)
+              28.2   slack (MET)
+
+The other moves, up to 0.9 ps, come from the rerouted
 clock nets, whose arrivals changed by a fraction of a picosecond.
 
 ==========================  ================  ================

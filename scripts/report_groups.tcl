@@ -67,4 +67,12 @@ set path [lindex [find_timing_paths -path_delay min -from [all_inputs] -group_pa
 set hold_line [format "%9.1f  %s" [expr {[$path slack] * 1e12}] [get_full_name [$path pin]]]
 puts $out [format "%-26s %s %s" "input ports" $setup_line $hold_line]
 close $out
+
+# RESULT UNIT PATHS
+# The worst setup path into the result unit and into its winner register,
+# in full, after the table.
+set result_pins [data_pins u_result.]
+set winner_pins [data_pins u_result.winner]
+report_checks -path_delay max -to $result_pins -format full -digits 1 >> $::env(IFS_GROUPS_REPORT)
+report_checks -path_delay max -to $winner_pins -format full -digits 1 >> $::env(IFS_GROUPS_REPORT)
 utl::info FLW 1212 "slack by group written to $::env(IFS_GROUPS_REPORT)"
