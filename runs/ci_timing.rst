@@ -202,3 +202,6 @@ routed on 8 other threads::
     PASS early (134 s)
     PASS check-selftest (17 s)
     11 passed, 0 failed in 849 s
+
+A clean clone of 4862b83, with an empty ``HOME`` and all 15 threads, passed
+all eleven steps in 772 s while nothing else ran.

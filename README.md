@@ -72,8 +72,8 @@ Closed:
   1.0's final database, its incremental route, its views and its sign-off
   configuration with a frozen table. CI applies the patch and runs lock,
   design and bench on that configuration, and shows the new case failing on
-  release 1.0's result unit (`make ci`, 11 steps, 849 s on 6 threads in a
-  clean clone of c4e7253).
+  release 1.0's result unit (`make ci`, 11 steps, 772 s on all 15 threads
+  in a clean clone of 4862b83).
 - Sign-off: run 15 gives SIGNOFF PASS on both configurations from one `make
   signoff` in a clean clone, every own check passes on both final databases,
   and nothing is pending.
