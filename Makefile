@@ -11,7 +11,6 @@ include flow/flow.mk
 include scripts/checks.mk
 include scripts/handoff.mk
 include scripts/formal.mk
-include eco/eco.mk
 
 # MODEL AND CASES
 model-test:
@@ -31,30 +30,22 @@ function:
 early: place
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_ODB) -j $(NUM_CORES)
 
-# The full sign-off: every check of the command on release 1.0's final
-# layout and on the ECO's, then the project's own checks on the same
-# databases. The two sign-off runs go side by side, and so do the two sets of
-# own checks. The IR checks read the power reports of those sign-off runs. A
-# failing step does not stop the later ones, and the target fails if any step
-# failed. SIGNOFF_FLAGS=--record renews runs/signoff.csv from the runs.
+# The full sign-off: every check of the command on the final layout, then
+# the project's own checks on the same database. The IR check reads the power
+# report of the sign-off run. A failing step does not stop the later ones,
+# and the target fails if any step failed. SIGNOFF_FLAGS=--record renews
+# runs/signoff.csv from the run.
 FINAL_ODB = $(FLOW_RESULTS)/6_final.odb
 SIGNOFF_FLAGS ?=
 SIGNOFF_JOBS ?= $(NUM_CORES)
 
-signoff: final views eco-synth eco-final eco-views
+signoff: final views
 	mkdir -p build/signoff
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/full \
-		> build/signoff/full.log 2>&1 & release=$$!; \
-	$(MAKE) --no-print-directory eco-signoff-run NUM_CORES=$(SIGNOFF_JOBS) > build/signoff/$(ECO_NAME).log 2>&1 & eco=$$!; \
-	wait $$release || status=1; \
-	wait $$eco || status=1; \
-	cat build/signoff/full.log build/signoff/$(ECO_NAME).log; \
-	$(MAKE) --no-print-directory release-own-checks > build/signoff/release_own_checks.log 2>&1 & release=$$!; \
-	$(MAKE) --no-print-directory eco-own-checks > build/signoff/$(ECO_NAME)_own_checks.log 2>&1 & eco=$$!; \
-	wait $$release || status=1; \
-	wait $$eco || status=1; \
-	cat build/signoff/release_own_checks.log build/signoff/$(ECO_NAME)_own_checks.log; \
+		> build/signoff/full.log 2>&1 || status=1; \
+	cat build/signoff/full.log; \
+	$(MAKE) --no-print-directory release-own-checks || status=1; \
 	exit $$status
 
 release-own-checks:
@@ -95,11 +86,8 @@ floorplan-picture:
 # The final report deletes the routing blockages before it writes
 # 6_final.def, so the pictures read a DEF written from the database.
 ROUTE_PICTURE_ODB ?= $(FINAL_ODB)
-ECO_PICTURE_ODB ?= $(ECO_FINAL_ODB)
-ECO_PICTURE_LIST ?= $(ECO_REPORTS)/eco_objects.txt
-ECO_PICTURE_WINDOW ?=
 
-.PHONY: route-pictures eco-picture
+.PHONY: route-pictures
 
 route-pictures:
 	mkdir -p $(PICTURE_DIR)
@@ -107,10 +95,3 @@ route-pictures:
 	openroad -exit -no_splash $(PICTURE_DIR)/write_route_def.tcl
 	DEF=$(PICTURE_DIR)/route.def OUT=$(PICTURE_DIR)/route_m5m6.png MODE=m5m6 klayout -zz -r scripts/route_picture.py
 	DEF=$(PICTURE_DIR)/route.def OUT=$(PICTURE_DIR)/route_m7.png MODE=m7 klayout -zz -r scripts/route_picture.py
-
-eco-picture:
-	mkdir -p $(PICTURE_DIR)
-	echo "read_db $(ECO_PICTURE_ODB); write_def $(PICTURE_DIR)/eco.def" > $(PICTURE_DIR)/write_eco_def.tcl
-	openroad -exit -no_splash $(PICTURE_DIR)/write_eco_def.tcl
-	DEF=$(PICTURE_DIR)/eco.def ECO_LIST=$(ECO_PICTURE_LIST) WINDOW="$(ECO_PICTURE_WINDOW)" OUT=$(PICTURE_DIR)/eco.png MODE=eco \
-		klayout -zz -r scripts/route_picture.py

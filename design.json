@@ -48,7 +48,9 @@
       "+test=masks",
       "+test=core_reset",
       "+test=ring_reset",
-      "+test=ring"
+      "+test=ring",
+      "+test=tie_saturated",
+      "+test=tie_forced"
     ]
   },
   "spec": "doc/interface.rst",

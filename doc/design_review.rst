@@ -206,7 +206,7 @@ it is covered by bench runs of its own.
        case had this pass and expected 0, because the model applied the same
        rule.
      - moderate
-     - ECO 1 (``eco/``). Among lanes of equal cost a lane without ``FORCED``
+     - ECO 1, now part of the sources. Among lanes of equal cost a lane without ``FORCED``
        wins over a forced lane, then the lowest index wins. A forced lane
        always costs 0xFFFFFFFF, so for two lanes the next winner becomes
        (cost 1 < cost 0) or (lane 0 forced and lane 1 not). On the final

@@ -312,8 +312,7 @@ candidate that was never evaluated. In release 1.1 a lane without ``FORCED``
 wins a tie over a forced lane, and the lowest index wins among the rest.
 With every lane forced, lane 0 wins as before. Costs, ``FORCED``, the beat
 order, the ports, the register ring and the throughput do not change. The
-interface specification in the patch of ECO 1 (``eco/winner_tie.patch``)
-gives the new rule, and review row 22 the failing case.
+interface specification (Results) gives the new rule, and review row 22 the failing case.
 
 What changed for the chip team:
 

@@ -257,8 +257,10 @@ of the absolute values of all 256 coefficients. SATD is at most 1,047,552.
 
 A lane whose bit in ``LANE_ENABLE`` is 0 at the start of the pass, and a third
 or later wedge lane, report ``cost = 0xFFFFFFFF`` with ``FORCED`` set. The
-winner is the lane with the lowest cost, and the lowest lane index among equal
-costs. Forced lanes take part with their cost.
+winner is the lane with the lowest cost. Among lanes of equal cost, a lane
+without ``FORCED`` wins over a forced lane, and the lowest lane index wins
+among the rest. A lane whose cost saturates thus wins over a disabled lane,
+and lane 0 wins when every lane is forced.
 
 Results
 -------

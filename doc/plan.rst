@@ -260,14 +260,15 @@ die area, and the sign-off configuration holds each side. A later RTL change
 needs a reason from a report, a review or a failing test, and is recorded
 with it in ``runs/``.
 
-After release 1.0 a change of function is made as an ECO. The frozen RTL,
-scripts and databases stay as they are, so ``make`` still rebuilds release
-1.0. The change to the RTL, the model, the cases and the interface
-specification is a patch in ``eco/`` that ``make`` applies to a copy in the
-build folder, the netlist change is a script on release 1.0's final
-database, and the ECO has a sign-off configuration of its own with a frozen
-table. ECO 1 (review row 22, run record ECO 1 and release 1.1) changes the
-winner rule of the result unit with two gates.
+After a release, a change of function is first made as an ECO. The frozen
+RTL, scripts and databases stay as they are, so ``make`` still rebuilds the
+release. The change to the RTL, the model, the cases and the interface
+specification is a patch that ``make`` applies to a copy in the build
+folder, the netlist change is a script on the release's final database, and
+the ECO has a sign-off configuration of its own with a frozen table. ECO 1
+(review row 22, run record ECO 1 and release 1.1) changed the winner rule of
+the result unit with two gates. Its patch was later merged into the sources,
+and release 1.1 is rebuilt from its own commit, c4e7253.
 
 Every macro has its signal pins on M4 along one long edge. M4 runs
 horizontally, so macros are only mirrored (R0, MY, MX, R180), never turned by

@@ -189,12 +189,10 @@ foreach inst [$block getInsts] {
 }
 
 # REROUTE
-# The kept wires of the clock nets with a non-default rule gave the router
-# M1 and M2 spacing markers against the rails that it could not clear (447
-# of 460 on run 13), so those nets are rerouted as well. With eco_reroute
-# set to all in the list, every signal wire goes and the router starts again
-# from the guides, which the incremental round changed only for the listed
-# nets.
+# Only the changed nets, their neighbours and the clock nets with a
+# non-default rule lose their wires. The kept wires of the rule nets gave the
+# router M1 and M2 spacing markers against the rails that it could not clear
+# (447 of 460 on run 13), so they are rerouted as well.
 set reroute_nets [concat [dict keys $eco_nets] [dict keys $neighbour_nets]]
 set rule_nets 0
 foreach net [$block getNets] {
@@ -202,12 +200,6 @@ foreach net [$block getNets] {
     if {[$net getNonDefaultRule] eq "NULL" || [dict exists $eco_nets $name] || [dict exists $neighbour_nets $name]} continue
     lappend reroute_nets $name
     incr rule_nets
-}
-if {[info exists eco_reroute] && $eco_reroute eq "all"} {
-    set reroute_nets {}
-    foreach net [$block getNets] {
-        if {[$net getSigType] ni {POWER GROUND}} { lappend reroute_nets [$net getName] }
-    }
 }
 foreach name $reroute_nets {
     set net [$block findNet $name]
@@ -227,25 +219,33 @@ if {[file exists $reports/5_eco_drc.rpt]} {
 }
 
 # NETS REROUTED
-set rerouted 0
-set listed 0
+set rerouted {}
 foreach net [$block getNets] {
     if {[$net getSigType] in {POWER GROUND}} continue
     set name [$net getName]
-    if {[dict exists $eco_nets $name]} {
-        incr listed
-        continue
-    }
-    if {![dict exists $signatures $name] || [dict get $signatures $name] ne [wire_signature $net]} { incr rerouted }
+    if {[dict exists $eco_nets $name]} continue
+    if {![dict exists $signatures $name] || [dict get $signatures $name] ne [wire_signature $net]} { lappend rerouted $name }
 }
 set summary [open $reports/eco.rpt w]
 puts $summary "changes $index"
-puts $summary "nets changed $listed"
-puts $summary "neighbouring nets rerouted [dict size $neighbour_nets]"
-puts $summary "other nets rerouted $rerouted"
+puts $summary "cells added or resized [dict size $eco_insts]"
+puts $summary "nets changed [dict size $eco_nets]"
+puts $summary "neighbouring nets [dict size $neighbour_nets]"
+puts $summary "nets with a non-default rule $rule_nets"
+puts $summary "other nets rerouted [llength $rerouted]"
 puts $summary "router markers $markers"
 close $summary
-utl::info FLW 1106 "ECO: $listed nets changed, $rerouted other nets rerouted, $markers router markers"
+
+# The list of touched objects feeds the picture of the region.
+set touched [open $reports/eco_objects.txt w]
+foreach name [dict keys $eco_insts] { puts $touched "cell $name" }
+foreach name [dict keys $eco_nets] { puts $touched "net $name" }
+foreach name $rerouted { puts $touched "rerouted $name" }
+close $touched
+utl::info FLW 1106 "ECO: [dict size $eco_nets] nets changed, [llength $rerouted] other nets rerouted, $markers router markers"
+if {$markers} {
+    utl::error FLW 1110 "ECO: the router left $markers markers"
+}
 
 # FILL
 filler_placement $::env(FILL_CELLS)

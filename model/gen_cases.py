@@ -778,7 +778,7 @@ def case_corners(name, seed):
                  [m.Lane(m.TYPE_DISTANCE, edge[0], 1), m.Lane(m.TYPE_DIFFERENCE, 0xFFFF)])
     case.command(m.Header(**more.__dict__), [m.Lane(m.TYPE_DISTANCE, 0, 1), m.Lane(m.TYPE_DIFFERENCE, 0)])
 
-    # a disabled lane ties with a saturated one and wins
+    # a saturated lane ties with a disabled one and wins
     case.wait_index("res", case.index("res"))
     case.change_ring([(m.REG_LANE_ENABLE, 0b10)])
     case.command(m.Header(**more.__dict__), [m.Lane(m.TYPE_DISTANCE, 0xFFFF, 1), m.Lane(m.TYPE_DIFFERENCE, 0xFFFF)])
@@ -1142,6 +1142,76 @@ def case_ring(name, seed):
     return case
 
 
+def case_tie_saturated(name, seed):
+    case = Case(name, seed)
+    rng = case.rng
+    # Heavy noise keeps every SATD far above 512, where a rate of 0xFFFF at LAMBDA 0xFFFF saturates.
+    content = Content(rng, noise=40.0)
+    case.timeout(4000, 60000)
+    case.send_mask(0, 0, wedge_mask(5, 0.0, 8))
+    saturating = [
+        [m.Lane(m.TYPE_AVERAGE, 0xFFFF), m.Lane(m.TYPE_DIFFERENCE, 0xFFFF, invert=1)],
+        [m.Lane(m.TYPE_DISTANCE, 0xFFFF, dist_index=2), m.Lane(m.TYPE_WEDGE, 0xFFFF, slot=0)],
+    ]
+
+    # both lanes saturate, so the lower index wins
+    case.change_ring([(m.REG_LAMBDA, 0xFFFF)])
+    windows, source, phases = content.random_block()
+    block = case.new_block(windows, source)
+    case.send_block(block)
+    for p, lanes in enumerate(saturating):
+        case.command(encoder_header(int(p == 0), p, phases), lanes)
+
+    # lane 0 disabled, so the saturated lane 1 wins
+    case.wait_index("res", case.index("res"))
+    case.change_ring([(m.REG_LANE_ENABLE, 0b10)])
+    windows, source, phases = content.random_block()
+    block = case.new_block(windows, source)
+    case.send_block(block, order=(1, 0))
+    for p, lanes in enumerate(saturating):
+        case.command(encoder_header(int(p == 0), p + 2, phases), lanes)
+
+    # lane 1 disabled, so the saturated lane 0 wins
+    case.wait_index("res", case.index("res"))
+    case.change_ring([(m.REG_LANE_ENABLE, 0b01)])
+    case.command(encoder_header(0, 4, phases), saturating[0])
+    case.wait_index("res", case.index("res"))
+    case.wait_ns(RING_SETTLE_NS)
+    case.next_phase()
+    case.ring_read(m.REG_PASS_COUNT, expect=case.pass_count())
+    case.end()
+    return case
+
+
+def case_tie_forced(name, seed):
+    case = Case(name, seed)
+    rng = case.rng
+    content = Content(rng)
+    case.timeout(4000, 60000)
+    load_codebook(case, wedge_codebook()[:4], 2)
+
+    # every lane forced, so lane 0 wins
+    case.change_ring([(m.REG_LANE_ENABLE, 0)])
+    windows, source, phases = content.random_block()
+    block = case.new_block(windows, source)
+    case.send_block(block)
+    for p in range(2):
+        case.command(encoder_header(int(p == 0), p, phases), encoder_lanes(rng, p, 2))
+
+    # both lanes back, with normal costs
+    case.wait_index("res", case.index("res"))
+    case.change_ring([(m.REG_LANE_ENABLE, 0b11)])
+    case.command(encoder_header(0, 2, phases), encoder_lanes(rng, 2, 2))
+    case.command(encoder_header(0, 3, phases), [m.Lane(m.TYPE_AVERAGE, 4000), m.Lane(m.TYPE_DIFFERENCE, 100)])
+    case.wait_index("res", case.index("res"))
+    case.wait_ns(RING_SETTLE_NS)
+    case.next_phase()
+    case.ring_read(m.REG_PASS_COUNT, expect=case.pass_count())
+    case.ring_read(m.REG_LANE_ENABLE)
+    case.end()
+    return case
+
+
 CASES = {
     "workload": lambda: case_throughput("workload", 101, 12, 3, FIGURE_PASS_CYCLES),
     "single": lambda: case_throughput("single", 102, 28, 1, FIGURE_PASS_CYCLES_SINGLE),
@@ -1157,6 +1227,8 @@ CASES = {
     "core_reset": lambda: case_core_reset("core_reset", 105),
     "ring_reset": lambda: case_ring_reset("ring_reset", 106),
     "ring": lambda: case_ring("ring", 107),
+    "tie_saturated": lambda: case_tie_saturated("tie_saturated", 108),
+    "tie_forced": lambda: case_tie_forced("tie_forced", 109),
 }
 
 

@@ -250,7 +250,7 @@ def evaluate_pass(windows, source, header, lanes, masks, lam, lane_enable):
         satds.append(value)
         costs.append(cost(value, lam, lane.rate))
         forced.append(0)
-    winner = min(range(len(lanes)), key=lambda k: (costs[k], k))
+    winner = min(range(len(lanes)), key=lambda k: (costs[k], forced[k], k))
     return PassResult(header.tag, costs, forced, winner, satds)
 
 

@@ -74,8 +74,9 @@ module ifs_result #(
   end
 
   // WINNER
-  // Lane k wins if its cost is below every lower lane's and not above any
-  // higher lane's.
+  // Lane k wins if it beats every lower lane and loses to no higher lane.
+  // A forced lane always reports 0xFFFFFFFF, so no unforced lane costs more
+  // than a forced one and the forced flag alone settles a tie between them.
   logic [LANES-1:0] wins;
   logic [1:0]       winner_next;
   logic [1:0]       winner;
@@ -85,9 +86,9 @@ module ifs_result #(
     for (int lane = 0; lane < LANES; lane++) begin
       wins[lane] = 1'b1;
       for (int other = 0; other < LANES; other++) begin
-        if (other < lane && !(result_cost[lane] < result_cost[other]))
+        if (other < lane && !(result_cost[lane] < result_cost[other] || (result_forced[other] && !result_forced[lane])))
           wins[lane] = 1'b0;
-        if (other > lane && result_cost[lane] > result_cost[other])
+        if (other > lane && (result_cost[lane] > result_cost[other] || (result_forced[lane] && !result_forced[other])))
           wins[lane] = 1'b0;
       end
       if (wins[lane])
@@ -183,6 +184,8 @@ module ifs_result #(
       assert (!(cost_valid[0] && pending));
       assert (!(tag_valid && !capture && tag_tail - tag_head == 2'd2));
       assert (!(capture && tag_tail == tag_head));
+      for (int lane = 0; lane < LANES; lane++)
+        assert (!(busy && result_forced[lane] && result_cost[lane] != 32'hFFFFFFFF));
     end
   end
 

@@ -54,8 +54,6 @@ function_lane() {
     step model make model-test
     step cases make cases-check
     step function make function NUM_CORES=$function_cores
-    step eco-function make eco-function NUM_CORES=$function_cores FUNCTION_CHECKS=lock,design,bench
-    step eco-bench-release make eco-bench-release
     step mutant-proofs make -j2 mutant-proofs
 }
 

@@ -79,8 +79,19 @@ class CaseFiles(unittest.TestCase):
                 self.assertEqual(field["cost"], m.COST_MAX)
         self.assertEqual(len({f["tag"] for f in fields}), 1)
         self.assertEqual(len({f["winner"] for f in fields}), 1)
-        costs = [f["cost"] for f in fields]
-        self.assertEqual(fields[0]["winner"], costs.index(min(costs)))
+        ranks = [(f["cost"], f["forced"], lane) for lane, f in enumerate(fields)]
+        self.assertEqual(fields[0]["winner"], min(ranks)[2])
+
+    def test_tie_cases_reach_every_saturated_tie(self):
+        ties = set()
+        for name in ("tie_saturated", "tie_forced"):
+            _, streams = read_case(CASES / f"{name}.hex")
+            for result in groups(streams[g.STREAM["res"]], m.LANES):
+                fields = [m.parse_result_beat(e["payload"] & ((1 << 64) - 1)) for e in result]
+                if all(f["cost"] == m.COST_MAX for f in fields):
+                    ties.add((name, tuple(f["forced"] for f in fields), fields[0]["winner"]))
+        self.assertEqual(ties, {("tie_saturated", (0, 0), 0), ("tie_saturated", (1, 0), 1),
+                                ("tie_saturated", (0, 1), 0), ("tie_forced", (1, 1), 0)})
 
     def test_commands_have_the_model_lanes(self):
         case = g.Case("lanes", 1)

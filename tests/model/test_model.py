@@ -111,13 +111,13 @@ class Cost(unittest.TestCase):
 
 
 class Pass(unittest.TestCase):
-    def flat_pass(self, lanes, lane_enable=None):
+    def flat_pass(self, lanes, lane_enable=None, lam=64):
         window = [[400] * 23 for _ in range(23)]
         source = [[410] * 16 for _ in range(16)]
         masks = [{0: [[32] * 16 for _ in range(16)]}, {0: [[0] * 16 for _ in range(16)]}]
         if lane_enable is None:
             lane_enable = m.reset_lane_enable(len(lanes))
-        return m.evaluate_pass([window, window], source, m.Header(tag=0x5A), lanes, masks, 64, lane_enable)
+        return m.evaluate_pass([window, window], source, m.Header(tag=0x5A), lanes, masks, lam, lane_enable)
 
     def test_tie_goes_to_lowest_lane(self):
         # every blend is 400, residual 10 everywhere: SATD = 16 x 16 x 10 = 2,560
@@ -141,6 +141,30 @@ class Pass(unittest.TestCase):
         result = self.flat_pass(lanes, lane_enable=0)
         self.assertEqual(result.costs, [0xFFFFFFFF] * m.LANES)
         self.assertEqual(result.winner, 0)
+
+    def test_saturated_tie_goes_to_the_unforced_lane(self):
+        # SATD 2,560 at LAMBDA and rate 0xFFFF saturates every enabled lane
+        lanes = [m.Lane(m.TYPE_AVERAGE, 0xFFFF) for _ in range(m.LANES)]
+        result = self.flat_pass(lanes, lam=0xFFFF)
+        self.assertEqual(result.costs, [0xFFFFFFFF] * m.LANES)
+        self.assertEqual(result.forced, [0] * m.LANES)
+        self.assertEqual(result.winner, 0)
+        result = self.flat_pass(lanes, lane_enable=m.reset_lane_enable() & ~1, lam=0xFFFF)
+        self.assertEqual(result.costs, [0xFFFFFFFF] * m.LANES)
+        self.assertEqual(result.forced, [1] + [0] * (m.LANES - 1))
+        self.assertEqual(result.winner, 1)
+        result = self.flat_pass(lanes, lane_enable=1, lam=0xFFFF)
+        self.assertEqual(result.forced, [0] + [1] * (m.LANES - 1))
+        self.assertEqual(result.winner, 0)
+        result = self.flat_pass(lanes, lane_enable=0, lam=0xFFFF)
+        self.assertEqual(result.forced, [1] * m.LANES)
+        self.assertEqual(result.winner, 0)
+
+    def test_saturated_tie_at_three_lanes(self):
+        lanes = [m.Lane(m.TYPE_AVERAGE, 0xFFFF) for _ in range(3)]
+        self.assertEqual(self.flat_pass(lanes, lane_enable=0b100, lam=0xFFFF).winner, 2)
+        self.assertEqual(self.flat_pass(lanes, lane_enable=0b110, lam=0xFFFF).winner, 1)
+        self.assertEqual(self.flat_pass(lanes, lane_enable=0b101, lam=0xFFFF).winner, 0)
 
     def test_third_wedge_lane(self):
         # needs three lanes, which the bench at two lanes cannot build

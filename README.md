@@ -9,11 +9,13 @@ winning lane, bit-exact to the reference model in `model/`. It is
 implemented flat in ASAP7 at 833 ps (1.2 GHz) with seven SRAM macros on a
 3:2 die of 168.48 x 112.32 um, with 54,710 placed cells (run 15).
 
-Release 1.1 is the current release: release 1.0 with ECO 1, which lets a
-lane without `FORCED` win a cost tie over a forced lane. ECO 1 is a patch in
-`eco/` and a script on release 1.0's final database that adds two gates.
-Release 1.0 stays buildable, and `make signoff` rebuilds it, applies the ECO
-and signs off both.
+Release 1.1 is the current signed-off release: release 1.0 with ECO 1, which
+lets a lane without `FORCED` win a cost tie over a forced lane. ECO 1 is now
+part of the sources, so the RTL, model, cases and interface specification on
+this branch are release 1.1's. Release 1.2, which gates each macro clock pin
+to its own accesses to bring the workload's power to at most 58 mW, is in
+progress and not signed off. Releases 1.0 and 1.1 are rebuilt from their own
+commits (Releases, below).
 
 ![Run 13 placed, which run 14 rebuilt exactly: cells by unit, the seven macros with their pin edges, and the ports by interface](runs/images/floorplan.png)
 
@@ -25,8 +27,9 @@ clean clone beside the locked limits, with an empty `HOME`. It rebuilt
 release 1.0 (run 14, commit 4ffd709) with the same database checksums, ran
 ECO 1 on it, and signed off both, and it wrote `runs/signoff.csv`. Bench,
 coverage and mutant figures come from the function checks of the same
-sign-off runs. The RTL is frozen at commit 4027944, and release 1.1's RTL is
-that RTL with the patch of ECO 1. The run table in `runs/` lists every run.
+sign-off runs. Release 1.0's RTL was frozen at commit 4027944, and release
+1.1's RTL is that RTL with the patch of ECO 1, which this branch now holds as
+source. The run table in `runs/` lists every run.
 
 | Target | Specification | Release 1.1 (run 15) | Release 1.0 (run 14) | State |
 |---|---|---|---|---|
@@ -67,16 +70,15 @@ Closed:
   designed `scan_en` tree, placement, clock tree, global and detailed routing,
   an ECO stage, fill and GDS (`flow/`), and the hand-off views with their
   timing reports and read-back check (`make views`, `make check-views`).
-- ECO 1 (`eco/`): the patch to the RTL, model, cases and interface
-  specification with two bench runs of its own, the netlist change on release
-  1.0's final database, its incremental route, its views and its sign-off
-  configuration with a frozen table. CI applies the patch and runs lock,
-  design and bench on that configuration, and shows the new case failing on
-  release 1.0's result unit (`make ci`, 11 steps, 772 s on all 15 threads
-  in a clean clone of 4862b83).
-- Sign-off: run 15 gives SIGNOFF PASS on both configurations from one `make
-  signoff` in a clean clone, every own check passes on both final databases,
-  and nothing is pending.
+- ECO 1 merged into the sources: the winner rule in the RTL, model, case
+  generator, cases (`tie_saturated`, `tie_forced`, and `corners` pass 46),
+  model tests, `design.json` with twelve runs and the interface
+  specification. The patch, its copy, the netlist script and the ECO's
+  configuration are gone. The flow's ECO stage keeps the incremental path
+  that release 1.1 signed off, as its only rerouting code.
+- Sign-off of release 1.1: run 15 gave SIGNOFF PASS on both configurations
+  from one `make signoff` of c4e7253 in a clean clone, every own check
+  passed on both final databases, and nothing was pending.
 
 Open and weak points:
 
@@ -90,12 +92,12 @@ Open and weak points:
   estimate at every corner.
 - The ECO's first detailed-routing pass covers the whole die, so the
   incremental route of two gates still took about 30 min on 8 threads.
-- The M7 reservation, the utilization and the pin sides are checked by the
+- The M7 reservation, the utilization and the pin sides were checked by the
   floorplan check on release 1.0's placed database only. The frozen check
-  holds the ECO's placement, pins and outline to release 1.0's.
-- The table of cases in `tests/cases/README.rst`, a locked file, does not
-  parse as reStructuredText (the `sustained_3` row runs into the column
-  margin). The copy that the patch of ECO 1 writes has the table fixed.
+  held the ECO's placement, pins and outline to release 1.0's.
+- Release 1.2 is not built yet. This branch's `make signoff` builds the
+  merged RTL from synthesis on, so it no longer reproduces release 1.0's or
+  1.1's database.
 
 The block is flat, so no timing across levels of hierarchy applies. The
 checks that `signoff` does not make are the project's own scripts: the
@@ -106,7 +108,15 @@ the read-back of the hand-off views (`scripts/handoff.mk`). Each is seen to
 fail on a planted fault by its self-test (the run records Own checks, Flow
 checks seen to fail, and Hand-off views and their read-back).
 
-## Release 1.1
+## Releases
+
+| Release | Commit | Run | Rebuild from a clean clone | Views |
+|---|---|---|---|---|
+| 1.1 | c4e7253 | 15 | `git checkout c4e7253 && make signoff NUM_CORES=8` | `build/eco1/views` |
+| 1.0 | 4ffd709 | 14 | `git checkout 4ffd709 && make signoff NUM_CORES=8` (c4e7253 rebuilds the same database first) | `build/views` |
+
+Each rebuild needs the locked limits beside the clone, as `signoff lock`
+expects, and runs about three hours on 8 threads.
 
 Release 1.1 is the database of ECO 1 from run 15, built from commit
 c4e7253. `make signoff` there gave SIGNOFF PASS on release 1.0's
@@ -114,34 +124,26 @@ configuration and on the ECO's, and every own check passed on both final
 databases. `signoff run --release` on the ECO's configuration, in the same
 clean clone, gave `SIGNOFF PASS siquijor_ifs-eco1: 30 passed; not
 applicable: antenna, rebuilt, levels, faults`, with the frozen check against
-release 1.0 and a record check of 19 figures among the passes. The database, the hand-off views in
-`build/eco1/views`, the record in `runs/signoff.csv` and the figures above
-all come from that one commit and run. The change, the cells and nets it
-touched, the tool's lines and the figures before and after are in the run
-record ECO 1 and release 1.1. The integration notes (Release 1.1) say what
-changed for the chip team: function only, with the pins and the abstract
-unchanged.
-
-## Release 1.0
+release 1.0 and a record check of 19 figures among the passes. The
+database, the hand-off views, the record in `runs/signoff.csv` and the
+figures above all come from that one commit and run. The change, the cells
+and nets it touched, the tool's lines and the figures before and after are
+in the run record ECO 1 and release 1.1. The integration notes (Release 1.1)
+say what changed for the chip team: function only, with the pins and the
+abstract unchanged.
 
 Release 1.0 is the database of run 14, built from commit 4ffd709.
 `signoff run --release` on it, in the same clean clone, gave
 `SIGNOFF PASS siquijor_ifs: 29 passed; not applicable: frozen, antenna,
 rebuilt, levels, faults`, and its record check found the figures equal to
-`runs/signoff.csv`. No item is pending. The checks that did not apply say
-why: the kit has no antenna rules, the configuration freezes nothing and
-lists no rebuilt view or planted fault, and no macro is a hardened block.
-The hand-off views and reports of the release were written from the same
-database by the views script of commit a4a7910, which reads the SPEF before
-the SDC so that the boundary SDC's reference pins are chosen on extracted
-arrivals (hand-off record, Reference pins). `make eco` at b288e9e, with the
-incremental path of the ECO stage changed, rebuilt the release's routed
-database with the same checksum. The open and weak points above stand, and
-none of them fails a check.
+`runs/signoff.csv`. The hand-off views and reports of the release were
+written from the same database by the views script of commit a4a7910, which
+reads the SPEF before the SDC so that the boundary SDC's reference pins are
+chosen on extracted arrivals (hand-off record, Reference pins).
 
 ## RTL freeze
 
-The RTL is frozen at commit 4027944, the last change being the two-stage
+Release 1.0's RTL was frozen at commit 4027944, the last change being the two-stage
 vertical sum of the filter pipe, made for the setup miss of run 6. The
 outline is fixed with it. The 3:2 applies to the die, which the LEF abstract
 hands to chip integration: 168.48 x 112.32 um (18,923.7 um2), with the core
@@ -150,7 +152,9 @@ frozen outline had made the core 3:2 instead, which left the die at
 168.102 x 112.860 um, and was moved for that reason (implementation plan,
 Floorplan, and the closure record, Outline). The specification's limits hold the die area and the
 sign-off configuration each side. A later RTL change needs a reason from a
-report, a review or a failing test.
+report, a review or a failing test. ECO 1 changed the result unit's winner
+rule, and release 1.2 changes the SRAM wrappers. Release 1.2's RTL freeze is
+declared here once the gating passes the bench.
 
 ## Using it
 
@@ -162,10 +166,8 @@ SymbiYosys with Yices, KLayout and Python 3.
 | Command | What it does |
 |---|---|
 | `make ci` | The landing checks: model tests, generated cases, `signoff run --only lock,design,bench,mutants,coverage`, the mutant proofs, the flow through placement, `signoff run --early` on the placed database, the floorplan and scan check, the scan shift, four-state and SLVT checks, and a self-test of each own check |
-| `make signoff` | Release 1.0's flow to GDS with its ECO stage and views, ECO 1 on its final database with its own views, `signoff run` on both final layouts, and every own check on both; `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` |
-| `make eco-source`, `make eco-synth`, `make eco-route`, `make eco-final`, `make eco-views` | ECO 1: the patched copy in `build/eco1`, its synthesis (the reference netlist), the change and its incremental route on release 1.0's final database, fill and GDS, and the views into `build/eco1/views` |
-| `make eco-function`, `make eco-bench-release`, `make eco-own-checks`, `make eco-groups` | The function checks on the ECO's configuration, the new case failing on release 1.0's result unit, the own checks on the ECO's final database, and slack by group before and after the ECO |
-| `make route-pictures`, `make eco-picture` | Pictures of the routed M5 and M6 wires and of M7 with its reserved tracks, and of the ECO's region with its cells, changed nets and rerouted nets |
+| `make signoff` | The flow to GDS with its ECO stage, the hand-off views, `signoff run` on the final layout and every own check on the final database; `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` |
+| `make route-pictures` | Pictures of the routed M5 and M6 wires and of M7 with its reserved tracks |
 | `make place`, `make global-route`, `make route`, `make eco`, `make final` | The flow up to a stage, into `build/flow`; `make eco` applies the changes listed in `flow/eco_changes.tcl` to the routed database |
 | `make views`, `make check-views`, `make handoff` | GDS, LEF abstract with the reserved M7 tracks open, Liberty at WC and BC, scan-inserted netlist, SPEF, SDC for both modes and timing reports into `build/views`, and the read-back of the abstract and Liberty with a small top |
 | `make function` | `signoff run --only lock,design,bench,mutants,coverage` |
@@ -190,8 +192,7 @@ inputs changes.
 | `tests/` | Generated cases, model tests, unit tests and formal checks |
 | `constraints/` | SDC for the `func` and `shift` modes |
 | `flow/` | Flow settings, hooks and the ECO stage |
-| `eco/` | ECO 1: the patch, the netlist change and its make targets |
 | `scripts/` | The project's own checks, the hand-off views and reports |
-| `signoff/` | Sign-off configurations of release 1.0 and ECO 1, their shared settings, and the specification's locked limits |
+| `signoff/` | The sign-off configuration and the specification's locked limits |
 | `doc/` | Specification, plan, review and integration notes |
 | `runs/` | Run table, run records and the recorded sign-off figures |
