@@ -31,6 +31,7 @@ module ifs_broadcast #(
   input  logic [LANES-1:0][15:0] pass_lane_rate,
 
   // SOURCE SRAM
+  output logic                   source_read_request,   // held by a stall
   output logic                   source_read,
   output logic [7:0]             source_address,
   input  logic [31:0]            source_data,
@@ -40,6 +41,7 @@ module ifs_broadcast #(
   output logic                   source_wait_next,
 
   // MASK SRAMS
+  output logic [1:0]             mask_read_request,
   output logic [1:0]             mask_read,
   output logic [7:0]             mask_address [2],
   input  logic [63:0]            mask_data [2],
@@ -149,11 +151,13 @@ module ifs_broadcast #(
   end
 
   // SRAM READS
-  assign source_read = a_valid && a_phase != 2'd2 && !stall;
+  assign source_read_request = a_valid && a_phase != 2'd2;
+  assign source_read = source_read_request && !stall;
   assign source_address = {read_half, a_word};
 
   for (genvar macro = 0; macro < 2; macro++) begin : gen_mask_read
-    assign mask_read[macro] = a_valid && a_mask_pair == 2'd0 && read_mask_use[macro] && !stall;
+    assign mask_read_request[macro] = a_valid && a_mask_pair == 2'd0 && read_mask_use[macro];
+    assign mask_read[macro] = mask_read_request[macro] && !stall;
     assign mask_address[macro] = {read_mask_slot[macro], a_mask_word};
     assign mask_release[macro] = mask_read[macro] && a_mask_word == 5'd31;
   end

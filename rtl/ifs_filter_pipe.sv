@@ -16,6 +16,7 @@ module ifs_filter_pipe (
   input  logic [1:0]  filter_x,
   input  logic [1:0]  filter_y,
 
+  output logic [1:0]  bank_read_request,    // issued read, held by a stall
   output logic [1:0]  bank_read,
   output logic [6:0]  bank_address [2],
   input  logic [63:0] bank_data [2],
@@ -84,7 +85,8 @@ module ifs_filter_pipe (
     issue_address[1] <= {slot_buffer, slot_row, slot_half || (slot_strip == 2'd3)};
   end
 
-  assign bank_read = (issue_valid && !stall) ? issue_read : 2'b00;
+  assign bank_read_request = issue_valid ? issue_read : 2'b00;
+  assign bank_read = stall ? 2'b00 : bank_read_request;
   assign bank_address[0] = issue_address[0];
   assign bank_address[1] = issue_address[1];
 

@@ -14,6 +14,7 @@ module ifs_mask_loader (
   input  logic            claim_pending,    // a command is being accepted now
   input  logic [1:0]      release_valid,    // last mask read of a pass
   input  logic [1:0][2:0] release_slot,
+  output logic [1:0]      write_pending,    // a queued beat waits for macro m
   output logic [1:0]      write,
   output logic [7:0]      write_address,
   output logic [63:0]     write_data,
@@ -69,6 +70,7 @@ module ifs_mask_loader (
   assign head_dest = entry_dest[head];
   assign write_now = entries != 0 && !read_busy[head_dest[3]];
   assign write = write_now ? (head_dest[3] ? 2'b10 : 2'b01) : 2'b00;
+  assign write_pending = entries != 0 ? (head_dest[3] ? 2'b10 : 2'b01) : 2'b00;
   assign write_address = {head_dest[2:0], beat_index};
   assign write_data = entry_data[head];
 

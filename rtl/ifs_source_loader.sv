@@ -10,6 +10,7 @@ module ifs_source_loader (
   input  logic            read_busy,       // the lanes read the SRAM in this cycle
   input  logic            release_valid,
   input  logic            release_half,
+  output logic            write_pending,   // a queued word waits for the SRAM
   output logic            write,
   output logic [7:0]      write_address,
   output logic [31:0]     write_data,
@@ -63,6 +64,7 @@ module ifs_source_loader (
   // Bits 29:0 of a beat hold samples 6b to 6b + 2 and bits 61:32 the next
   // three, so each 32-bit half of the beat is one SRAM word as it stands.
   assign write = entries != 0 && !read_busy && !complete[write_half];
+  assign write_pending = entries != 0;
   assign write_address = {write_half, count[write_half]};
   assign write_data = word_select ? entry_data[head][63:32] : entry_data[head][31:0];
 

@@ -10,6 +10,7 @@ module ifs_window_loader (
   input  logic            ref_tuser,
   input  logic            read_valid,      // a window read by the filter pipes
   input  logic            read_buffer,
+  output logic [1:0]      write_pending,   // a beat waits for reference r
   output logic [1:0]      write,           // both banks of a reference
   output logic [6:0]      write_address,
   output logic [63:0]     write_data [2],  // bank 0 and bank 1 words
@@ -68,6 +69,7 @@ module ifs_window_loader (
   assign buffer_select = write_buffer[window_reference];
   assign write_now = beat_valid && !full[{window_reference, buffer_select}];
   assign write = write_now ? (window_reference ? 2'b10 : 2'b01) : 2'b00;
+  assign write_pending = beat_valid ? (window_reference ? 2'b10 : 2'b01) : 2'b00;
   assign write_address = {buffer_select, beat_index};
   assign write_data[0] = {4'b0, beat_data[59:0]};
   assign write_data[1] = {4'b0, beat_data[119:60]};

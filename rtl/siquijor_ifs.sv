@@ -205,12 +205,15 @@ module siquijor_ifs #(
   // REFERENCE BANKS
   // Reference r has two banks that pipe r reads. The loader writes both banks
   // of a reference in one cycle.
+  logic [1:0]  bank_write_pending;
   logic [1:0]  bank_write;
   logic [6:0]  bank_write_address;
   logic [63:0] bank_write_data [2];
+  logic [1:0]  pipe0_read_request;
   logic [1:0]  pipe0_read;
   logic [6:0]  pipe0_address [2];
   logic [63:0] pipe0_data [2];
+  logic [1:0]  pipe1_read_request;
   logic [1:0]  pipe1_read;
   logic [6:0]  pipe1_address [2];
   logic [63:0] pipe1_data [2];
@@ -226,6 +229,7 @@ module siquijor_ifs #(
     .ref_tuser     (ref_tuser),
     .read_valid    (pipe0_read != 2'b00),
     .read_buffer   (pipe0_read[0] ? pipe0_address[0][6] : pipe0_address[1][6]),
+    .write_pending (bank_write_pending),
     .write         (bank_write),
     .write_address (bank_write_address),
     .write_data    (bank_write_data),
@@ -236,9 +240,12 @@ module siquijor_ifs #(
     ifs_sram_regfile u_ref0 (
       .clk           (clk),
       .reset         (reset),
+      .test_enable   (scan_en),
+      .read_request  (pipe0_read_request[bank]),
       .read          (pipe0_read[bank]),
       .read_address  (pipe0_address[bank]),
       .read_data     (pipe0_data[bank]),
+      .write_request (bank_write_pending[0]),
       .write         (bank_write[0]),
       .write_address (bank_write_address),
       .write_data    (bank_write_data[bank])
@@ -247,9 +254,12 @@ module siquijor_ifs #(
     ifs_sram_regfile u_ref1 (
       .clk           (clk),
       .reset         (reset),
+      .test_enable   (scan_en),
+      .read_request  (pipe1_read_request[bank]),
       .read          (pipe1_read[bank]),
       .read_address  (pipe1_address[bank]),
       .read_data     (pipe1_data[bank]),
+      .write_request (bank_write_pending[1]),
       .write         (bank_write[1]),
       .write_address (bank_write_address),
       .write_data    (bank_write_data[bank])
@@ -267,72 +277,78 @@ module siquijor_ifs #(
   logic [15:0] pipe1_pred [2];
 
   ifs_filter_pipe u_pipe0 (
-    .clk          (clk),
-    .reset        (reset),
-    .scan_en      (scan_en),
-    .stall        (stall[0]),
-    .slot_valid   (slot_valid),
-    .slot_first   (slot_first),
-    .slot_buffer  (slot_buffer),
-    .slot_strip   (slot_strip),
-    .slot_row     (slot_row),
-    .slot_half    (slot_half),
-    .phase_x      (phase_x[0]),
-    .phase_y      (phase_y[0]),
-    .filter_x     (filter_x),
-    .filter_y     (filter_y),
-    .bank_read    (pipe0_read),
-    .bank_address (pipe0_address),
-    .bank_data    (pipe0_data),
-    .out_valid    (pipe_valid),
-    .out_first    (pipe_first),
-    .out_last     (pipe_last),
-    .out_strip    (pipe_strip),
-    .out_row      (pipe_row),
-    .out_half     (pipe_half),
-    .out_pred     (pipe0_pred)
+    .clk               (clk),
+    .reset             (reset),
+    .scan_en           (scan_en),
+    .stall             (stall[0]),
+    .slot_valid        (slot_valid),
+    .slot_first        (slot_first),
+    .slot_buffer       (slot_buffer),
+    .slot_strip        (slot_strip),
+    .slot_row          (slot_row),
+    .slot_half         (slot_half),
+    .phase_x           (phase_x[0]),
+    .phase_y           (phase_y[0]),
+    .filter_x          (filter_x),
+    .filter_y          (filter_y),
+    .bank_read_request (pipe0_read_request),
+    .bank_read         (pipe0_read),
+    .bank_address      (pipe0_address),
+    .bank_data         (pipe0_data),
+    .out_valid         (pipe_valid),
+    .out_first         (pipe_first),
+    .out_last          (pipe_last),
+    .out_strip         (pipe_strip),
+    .out_row           (pipe_row),
+    .out_half          (pipe_half),
+    .out_pred          (pipe0_pred)
   );
 
   // Pipe 1 runs in lockstep with pipe 0, whose token drives the broadcast.
   ifs_filter_pipe u_pipe1 (
-    .clk          (clk),
-    .reset        (reset),
-    .scan_en      (scan_en),
-    .stall        (stall[1]),
-    .slot_valid   (slot_valid),
-    .slot_first   (slot_first),
-    .slot_buffer  (slot_buffer),
-    .slot_strip   (slot_strip),
-    .slot_row     (slot_row),
-    .slot_half    (slot_half),
-    .phase_x      (phase_x[1]),
-    .phase_y      (phase_y[1]),
-    .filter_x     (filter_x),
-    .filter_y     (filter_y),
-    .bank_read    (pipe1_read),
-    .bank_address (pipe1_address),
-    .bank_data    (pipe1_data),
-    .out_valid    (),
-    .out_first    (),
-    .out_last     (),
-    .out_strip    (),
-    .out_row      (),
-    .out_half     (),
-    .out_pred     (pipe1_pred)
+    .clk               (clk),
+    .reset             (reset),
+    .scan_en           (scan_en),
+    .stall             (stall[1]),
+    .slot_valid        (slot_valid),
+    .slot_first        (slot_first),
+    .slot_buffer       (slot_buffer),
+    .slot_strip        (slot_strip),
+    .slot_row          (slot_row),
+    .slot_half         (slot_half),
+    .phase_x           (phase_x[1]),
+    .phase_y           (phase_y[1]),
+    .filter_x          (filter_x),
+    .filter_y          (filter_y),
+    .bank_read_request (pipe1_read_request),
+    .bank_read         (pipe1_read),
+    .bank_address      (pipe1_address),
+    .bank_data         (pipe1_data),
+    .out_valid         (),
+    .out_first         (),
+    .out_last          (),
+    .out_strip         (),
+    .out_row           (),
+    .out_half          (),
+    .out_pred          (pipe1_pred)
   );
 
   // SOURCE AND MASKS
+  logic        source_read_request;
   logic        source_read;
   logic [7:0]  source_read_address;
   logic [31:0] source_read_data;
+  logic        source_write_pending;
   logic        source_write;
   logic [7:0]  source_write_address;
   logic [31:0] source_write_data;
   logic        source_release;
   logic        source_release_half;
+  logic [1:0]  mask_read_request;
   logic [1:0]  mask_read;
   logic [7:0]  mask_read_address [2];
   logic [63:0] mask_read_data [2];
+  logic [1:0]  mask_write_pending;
   logic [1:0]  mask_write;
   logic [7:0]  mask_write_address;
   logic [63:0] mask_write_data;
@@ -350,6 +366,7 @@ module siquijor_ifs #(
     .read_busy     (source_read),
     .release_valid (source_release),
     .release_half  (source_release_half),
+    .write_pending (source_write_pending),
     .write         (source_write),
     .write_address (source_write_address),
     .write_data    (source_write_data),
@@ -360,9 +377,12 @@ module siquijor_ifs #(
   ifs_sram_source u_source_ram (
     .clk           (clk),
     .reset         (reset),
+    .test_enable   (scan_en),
+    .read_request  (source_read_request),
     .read          (source_read),
     .read_address  (source_read_address),
     .read_data     (source_read_data),
+    .write_request (source_write_pending),
     .write         (source_write),
     .write_address (source_write_address),
     .write_data    (source_write_data)
@@ -383,6 +403,7 @@ module siquijor_ifs #(
     .claim_pending (mask_claim_pending),
     .release_valid (mask_release),
     .release_slot  (mask_release_slot),
+    .write_pending (mask_write_pending),
     .write         (mask_write),
     .write_address (mask_write_address),
     .write_data    (mask_write_data),
@@ -393,9 +414,12 @@ module siquijor_ifs #(
     ifs_sram_mask u_mask_ram (
       .clk           (clk),
       .reset         (reset),
+      .test_enable   (scan_en),
+      .read_request  (mask_read_request[macro]),
       .read          (mask_read[macro]),
       .read_address  (mask_read_address[macro]),
       .read_data     (mask_read_data[macro]),
+      .write_request (mask_write_pending[macro]),
       .write         (mask_write[macro]),
       .write_address (mask_write_address),
       .write_data    (mask_write_data)
@@ -447,6 +471,7 @@ module siquijor_ifs #(
     .pass_lane_mask_select (pass_lane_mask_select),
     .pass_lane_forced      (pass_lane_forced),
     .pass_lane_rate        (pass_lane_rate),
+    .source_read_request   (source_read_request),
     .source_read           (source_read),
     .source_address        (source_read_address),
     .source_data           (source_read_data),
@@ -454,6 +479,7 @@ module siquijor_ifs #(
     .source_release        (source_release),
     .source_release_half   (source_release_half),
     .source_wait_next      (source_wait_next),
+    .mask_read_request     (mask_read_request),
     .mask_read             (mask_read),
     .mask_address          (mask_read_address),
     .mask_data             (mask_read_data),
