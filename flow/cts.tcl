@@ -11,26 +11,31 @@ ifs_lift_density_zones
 # and above, where it is about 19.
 set_wire_rc -clock -layer M5
 
-# MACRO CLOCK PINS
-# The tree builder would give the SRAMs a tree of their own, clocked well
-# ahead of the registers. Their clock pins are taken off here and hung on the
-# register tree in post_cts.tcl.
+# MACRO CLOCK GATES
+# Each macro clock pin is driven by its own gate in the SRAM wrapper. The
+# tree builder would balance those gates with the register gates, behind
+# which the 25 fF pin arrives late, so their clock inputs are taken off here
+# and hung one level higher in post_cts.tcl.
 set block [ord::get_db_block]
-set ::ifs_macro_clock_pins {}
+set ::ifs_macro_gates {}
 foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} continue
     foreach iterm [$inst getITerms] {
         if {[[$iterm getMTerm] getSigType] ne "CLOCK"} continue
-        set pin_name [[$iterm getMTerm] getName]
+        set pin_name [$inst getName]/[[$iterm getMTerm] getName]
         set net [$iterm getNet]
-        if {$net eq "NULL"} {
-            utl::error FLW 1001 "[$inst getName]/$pin_name is on no net before the clock tree"
+        if {$net eq "NULL" || [$net getFirstOutput] eq "NULL"} {
+            utl::error FLW 1001 "$pin_name has no driver before the clock tree"
         }
-        lappend ::ifs_macro_clock_pins [list [$inst getName] $pin_name [$net getName]]
-        $iterm disconnect
+        set gate [[$net getFirstOutput] getInst]
+        if {![string match ICG* [[$gate getMaster] getName]] || [llength [$net getITerms]] != 2} {
+            utl::error FLW 1004 "$pin_name is not driven by a clock gate of its own"
+        }
+        lappend ::ifs_macro_gates [$gate getName]
+        [$gate findITerm CLK] disconnect
     }
 }
-if {[llength $::ifs_macro_clock_pins] != 11} {
-    utl::error FLW 1002 "expected 11 macro clock pins, found [llength $::ifs_macro_clock_pins]"
+if {[llength $::ifs_macro_gates] != 11} {
+    utl::error FLW 1002 "expected 11 macro clock gates, found [llength $::ifs_macro_gates]"
 }
-utl::info FLW 1003 "took [llength $::ifs_macro_clock_pins] macro clock pins off the clock net for the tree"
+utl::info FLW 1003 "took [llength $::ifs_macro_gates] macro clock gates off the clock net for the tree"

@@ -24,8 +24,8 @@ proc ifs_mean_arrival {pins} {
     return [expr {$count ? $total / $count : ""}]
 }
 
-# Register clock pins below a net, through tree buffers, down to the next
-# gate.
+# Register and macro clock pins below a net, through tree buffers, down to
+# the next gate.
 proc ifs_clock_sinks {net} {
     set sinks {}
     set pending [list $net]
@@ -40,7 +40,7 @@ proc ifs_clock_sinks {net} {
                 foreach output [$inst getITerms] {
                     if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { lappend pending [$output getNet] }
                 }
-            } elseif {![string match ICG* $master] && ![[$inst getMaster] isBlock]} {
+            } elseif {![string match ICG* $master]} {
                 lappend sinks [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
             }
         }
@@ -113,10 +113,6 @@ proc ifs_balance_gates {root_net delay_cell rounds} {
     return $added
 }
 
-set_propagated_clock [all_clocks]
-estimate_parasitics -placement
-ifs_balance_gates [[[ord::get_db_block] findBTerm clk] getNet] BUFx2_ASAP7_75t_L 8
-
 # REGISTER TREE
 # Walk the tree of clk from its port through buffers and inverters. Clock
 # gates end the walk, so every net found lies ahead of any gate. A leaf net
@@ -148,12 +144,12 @@ if {![llength $leaf_nets]} {
     utl::error FLW 1021 "found no leaf net on the tree of clk"
 }
 
-# MACRO CLOCK PINS
-# Each macro gets a clock buffer of its own at its clock pin, driven from the
-# net one level above the leaf net whose driver is nearest. Its two 25 fF pins
-# then load neither a leaf net nor a long wire, and the macro is clocked with
-# the registers around it. None of these nets lies behind a gate, because a
-# stalled write clock would stop the write that ends the stall.
+# MACRO CLOCK GATES
+# Each macro gate is driven from the net one level above the leaf net whose
+# driver is nearest to it, so that its 25 fF pin is clocked with the
+# registers around it despite the gate's delay. None of these nets lies
+# behind a register gate, because a stalled write clock would stop the write
+# that ends the stall.
 proc ifs_pin_centre {iterm} {
     set box [$iterm getBBox]
     return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
@@ -166,18 +162,10 @@ foreach net $leaf_nets {
     if {$input eq "NULL" || [$input getNet] eq "NULL"} continue
     lappend drivers [list [$input getNet] {*}[ifs_pin_centre $driver]]
 }
-set macro_pins {}
-foreach entry $::ifs_macro_clock_pins {
-    lassign $entry inst_name pin_name old_net
-    dict lappend macro_pins $inst_name $pin_name
-}
-set buffer_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
-set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
-set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
 set hung 0
-dict for {inst_name pin_names} $macro_pins {
-    set inst [$block findInst $inst_name]
-    lassign [ifs_pin_centre [$inst findITerm [lindex $pin_names 0]]] pin_x pin_y
+foreach gate_name $::ifs_macro_gates {
+    set clock_pin [[$block findInst $gate_name] findITerm CLK]
+    lassign [ifs_pin_centre $clock_pin] pin_x pin_y
     set best ""
     set best_distance 0
     foreach candidate $drivers {
@@ -188,22 +176,19 @@ dict for {inst_name pin_names} $macro_pins {
             set best_distance $distance
         }
     }
-    set buffer [odb::dbInst_create $block $buffer_master macro_clock_$hung]
-    $buffer setLocation [expr {$pin_x - $pin_x % $site_width}] [expr {$pin_y - $pin_y % $row_height}]
-    $buffer setPlacementStatus PLACED
-    set clock_net [odb::dbNet_create $block macro_clock_net_$hung]
-    $clock_net setSigType CLOCK
-    [$buffer findITerm A] connect $best
-    [$buffer findITerm Y] connect $clock_net
-    foreach pin_name $pin_names {
-        [$inst findITerm $pin_name] connect $clock_net
-        incr hung
-    }
-    utl::info FLW 1022 "$inst_name clocked from [$best getName] through its own buffer"
+    $clock_pin connect $best
+    incr hung
+    utl::info FLW 1022 "$gate_name clocked from [$best getName], [format %.1f [ord::dbu_to_microns $best_distance]] um away"
 }
-if {$hung != [llength $::ifs_macro_clock_pins]} {
-    utl::error FLW 1023 "hung $hung of [llength $::ifs_macro_clock_pins] macro clock pins"
+if {$hung != 11} {
+    utl::error FLW 1023 "hung $hung of 11 macro clock gates"
 }
+
+# The macro gates are balanced with the register gates: a gate clocked late
+# moves up one more level, and one clocked early gets a delay buffer.
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+ifs_balance_gates [[$block findBTerm clk] getNet] BUFx2_ASAP7_75t_L 8
 
 global_connect
 estimate_parasitics -placement

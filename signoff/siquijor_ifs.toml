@@ -131,6 +131,35 @@ figure = "die_height_um"
 min = 112.319
 max = 112.321
 
+# POWER TARGET
+# Release 1.2 gates each macro clock pin to its own accesses. The workload's
+# power at the typical corner must come to at most 58 mW. The macros', the
+# clock network's and the leakage share are recorded beside it.
+[[goal]]
+figure = "power_mw"
+max = 58.0
+
+[[goal]]
+figure = "macro_power_mw"
+
+[[goal]]
+figure = "clock_power_mw"
+
+[[goal]]
+figure = "leakage_power_mw"
+
+# PLANTED FAULTS
+# Each gate fault makes a wrapper clock its macro with the enable high while
+# the gate is off, which the wrapper's assertion and the data checks of the
+# stall runs catch.
+[[fault]]
+patch = "tests/faults/write_gate_on_stream_beat.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/read_gate_from_next_slot.patch"
+fails = "bench"
+
 # POWER
 # The chip's grid lands on each M9 strap where it crosses the M8 strap of its
 # own net nearest to the bump rows at 6.16, 56.16 and 106.16 um, which lie
