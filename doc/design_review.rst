@@ -206,8 +206,8 @@ it is covered by bench runs of its own.
        case had this pass and expected 0, because the model applied the same
        rule.
      - moderate
-     - ECO 1, now part of the sources. Among lanes of equal cost a lane without ``FORCED``
-       wins over a forced lane, then the lowest index wins. A forced lane
+     - ECO 1, now part of the sources. Among lanes of equal cost a lane
+       without ``FORCED`` wins over a forced lane, then the lowest index wins. A forced lane
        always costs 0xFFFFFFFF, so for two lanes the next winner becomes
        (cost 1 < cost 0) or (lane 0 forced and lane 1 not). On the final
        database an AND4 and an OR2 in front of the winner register make the
@@ -215,3 +215,77 @@ it is covered by bench runs of its own.
      - ``tie_saturated`` (fails on release 1.0's RTL), ``tie_forced``,
        ``corners`` pass 46, on the patched RTL and on both netlists of the
        ECO's sign-off
+
+Release 1.2: macro clock gating
+-------------------------------
+
+The change was reviewed against the requirements and the whole plan in one
+pass that worked stalls, loads, resets, scan and the power and timing budgets
+through the RTL of release 1.1 and the kit's views. Its rows keep the
+numbers 12 to 16 of that review, which are separate from the rows above.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 9 31 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 12
+     - Write gate enabled by the beat accepted on the stream. The source
+       loader accepts a beat and writes its two words in the next cycles
+       with ``src_tready`` low, so the gate is off for the second word, and
+       words 1, 3 and so on of every block are never stored while the count
+       advances. A mask beat deferred by a lane's read loses its edge the
+       same way.
+     - serious
+     - A write gate is enabled by a word waiting in the loader: the window
+       loader's beat register, the source and mask loaders' queues.
+     - planted fault ``write_gate_on_stream_beat`` (must fail ``bench``),
+       and the wrappers' assertion that no macro enable is high while its
+       gate is off, in every bench run
+   * - 13
+     - Read gate enabled from the next slot, one cycle ahead, without the
+       stall. A ``res_wait`` stall holds a half-0 slot that reads both banks
+       while the slot registers already carry the half-1 slot that reads
+       none. The gate enable loads 0, the stall ends, both banks are read
+       and neither gets an edge. The source fails the same way under
+       ``src_wait``.
+     - serious
+     - A read gate is enabled in the cycle of the access, from the issue
+       registers that the stall holds, without the stall term.
+     - planted fault ``read_gate_from_next_slot`` (must fail ``bench``), the
+       wrappers' assertion, and the stall runs
+   * - 14
+     - An ICGx1 driving a 25 fF macro clock pin gives 357 ps of slew and
+       184 ps of delay at SS (the views are characterized to 227 ps), so the
+       macro is clocked at least 104 ps after its neighbours and about 78 ps
+       of hold is lost at FF on each of 494 macro inputs.
+     - serious
+     - Each macro gate is an ICGx4 and is hung one level above the leaf
+       nets, then balanced with the register gates. The skew check counts
+       the macro clock pins, and FF hold on the macro inputs is judged after
+       the clock tree.
+     - run record Release 1.2 (Macro clocks): slew, delay and skew to the
+       neighbouring registers at SS, and FF hold on the macro inputs, before
+       and after
+   * - 15
+     - With its gate off a behavioural SRAM model keeps its output, so a
+       wrapper that always passes the macro output through is caught only
+       when a stall falls on the capture cycle.
+     - moderate
+     - The gated macro holds its output the same way, so the stall runs are
+       the test. A surviving mutant gets a better test, or is listed.
+     - the sign-off's mutant check: every mutant drawn in the wrappers is
+       caught (run record Release 1.2, Mutants in the wrappers)
+   * - 16
+     - The first power table counted 46 window writes in 184 cycles, which
+       holds only at one pass per sub-block, and its low end gave 64.4 mW
+       against a target of 64 mW.
+     - moderate
+     - Savings are stated at the workload's three passes per sub-block,
+       from the accesses measured on the workload.
+     - implementation plan (Macro clock gating), the sign-off's ``power_mw``
+       goal of at most 58 mW

@@ -130,6 +130,70 @@ before a stall completes into the wrapper and waits there. The 1RW wrappers
 need this, because the loaders write the source and mask macros during a
 stall, and without it a stall would block the writes that end it.
 
+Macro clock gating
+~~~~~~~~~~~~~~~~~~
+
+The macros' Liberty views charge 1.345 pJ on every edge of a clock pin,
+whether the port is used or not. At 1.2 GHz that is 3.23 mW a pin, and the
+eleven pins (a read and a write clock on each reference bank, one clock on
+the source and on each mask macro) drew 35.5 mW of release 1.1's 78.1 mW on
+the workload. From release 1.2 each pin is gated to the cycles in which its
+port has an access.
+
+- Each wrapper holds an ``ifs_clock_gate`` per macro clock pin, with
+  ``scan_en`` on its test enable like every other gate.
+- A read gate is enabled by the pass's read request without the stall term,
+  taken from the registers that hold the access while the pass is stalled:
+  the issue registers of each filter pipe, and stage A of the source and
+  mask reads. A write gate is enabled by a word waiting in the loader: the
+  window loader's beat register, and the source and mask loaders' queues.
+  The beat accepted on the stream is never used, because the source loader
+  writes a beat's two words in later cycles with ``src_tready`` low.
+- The macro's own enable keeps the exact, stall-qualified condition. A
+  stalled cycle then clocks the macro with its enable low, which does
+  nothing, and the read registers of the wrapper hold as before. Each wrapper
+  asserts that the macro's enable is never high while its gate is off.
+- A gated macro keeps its output between edges. The wrapper's read hold does
+  not rely on that, and the stall runs of the bench cover a wrapper that
+  would.
+
+The workload runs three passes of 184 cycles on each sub-block, so each
+window and source block is loaded once in 552 cycles. A pass issues 115 read
+slots to each reference bank (the half-0 slot of every strip row reads both
+banks, and the half-1 slot of strips 1 and 2 reads one) and 86 source reads.
+A window is 46 beats. The table gives each port's accesses in the power
+window of the workload, taken from the duty of the macro enables in release
+1.1's power check (run record Release 1.2, Power before the change), as a
+count per 552 cycles, and the saving if the pin is clocked only then.
+
+==================  ====  =======================  ==========================  =========
+Macro               Pins  Accesses per 552 cycles  Saving per pin (mW)         Saving
+==================  ====  =======================  ==========================  =========
+Reference banks     4     38.8 (write)             3.23 x (1 - 38.8/552)       12.0 mW
+Reference banks     4     343.7 (read)             3.23 x (1 - 343.7/552)      4.9 mW
+Source              1     330.3 (read or write)    3.23 x (1 - 330.3/552)      1.3 mW
+Wedge mask 0        1     47.9 (read)              3.23 x (1 - 47.9/552)       2.9 mW
+Wedge mask 1        1     0                        3.23                        3.2 mW
+==================  ====  =======================  ==========================  =========
+
+Fewer windows arrive in the measured window than one per 552 cycles (38.8
+against 46 beats), and the workload loads its masks before it. The gating
+saves about 24 mW, less the gates' own power and the cycles in which a
+source word waits in the queue for a free cycle, which brings the workload
+to about 55 mW against the target of at most 58 mW. The specification's
+1.5 mW a macro and the views' leakage do not change.
+
+A macro clock pin is 25 fF, far above a flop's. An ICGx1 would drive it with
+357 ps of slew and 184 ps of delay at SS, beyond the 227 ps of slew to which
+the views are characterized, and clock the macro over 100 ps after its
+neighbours, which costs hold on every macro input at FF. Each macro gate is
+therefore an ICGx4 (about 95 ps of slew and 76 ps of delay at SS). The tree
+builder leaves the eleven macro gates out, and after the tree each one is
+hung one level above the leaf net nearest to it, where the BUFx12 that
+drove the pins in release 1.1 was, and balanced with the register gates.
+The skew check counts the macro clock pins, and hold at FF on the macro
+inputs is judged after the clock tree.
+
 Pipeline and stall
 ------------------
 
@@ -161,7 +225,9 @@ the next cycle. We keep it at one cycle and meet timing by structure:
 - The loaders and the result port are never stalled. They use their own
   stream flow control.
 - Macro clock pins are never behind a stall clock gate. A gated write clock
-  would stop the very write that ends ``src_wait``.
+  would stop the very write that ends ``src_wait``. Each macro clock pin has
+  a gate of its own instead, which follows its port's accesses and not the
+  stall (Macro clock gating, above).
 
 The plan first had a third condition, ``win_wait``, for a window row that had
 not arrived. A pass stalled on the next sub-block's window would hold the

@@ -205,3 +205,21 @@ routed on 8 other threads::
 
 A clean clone of 4862b83, with an empty ``HOME`` and all 15 threads, passed
 all eleven steps in 772 s while nothing else ran.
+
+ECO 1 merged
+------------
+
+With ECO 1 in the sources, the two ECO steps went, and CI is back to nine
+steps. A clean clone of 6fa4a2d, with an empty ``HOME`` and all 15 threads,
+passed all nine in 685 s while nothing else ran::
+
+    PASS model (2 s)
+    PASS cases (2 s)
+    PASS function (145 s)
+    PASS mutant-proofs (114 s)
+    PASS place (576 s)
+    PASS floorplan (29 s)
+    PASS early (64 s)
+    PASS own-checks (102 s)
+    PASS check-selftest (16 s)
+    9 passed, 0 failed in 685 s

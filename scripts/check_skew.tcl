@@ -97,4 +97,38 @@ foreach clock {clk ring_clk} {
         puts "PASS $line"
     }
 }
+# MACRO CLOCK PINS AT SS
+# Each macro clock pin with its slew, its arrival, the delay of the gate or
+# buffer that drives it, and the mean arrival of the registers within 30 um
+# of the pin. These lines are a report, not part of the verdict.
+set reach [ord::microns_to_dbu 30.0]
+set register_pins {}
+foreach pin [all_registers -edge_triggered -clock_pins -clock [get_clocks clk]] {
+    set iterm [sta::sta_to_db_pin $pin]
+    if {[[[$iterm getInst] getMaster] isBlock]} continue
+    lassign [$iterm getAvgXY] found x y
+    lappend register_pins [list $pin $x $y]
+}
+foreach pin $macro_pins {
+    set iterm [sta::sta_to_db_pin $pin]
+    lassign [$iterm getAvgXY] found pin_x pin_y
+    set arrival [get_property $pin arrival_max_rise]
+    set slew [get_property $pin slew_max_rise]
+    set driver [[[$iterm getNet] getFirstOutput] getInst]
+    set driver_input [expr {[string match ICG* [[$driver getMaster] getName]] ? "CLK" : "A"}]
+    set driver_arrival [get_property [get_pins "[$driver getName]/$driver_input"] arrival_max_rise]
+    set total 0.0
+    set count 0
+    foreach entry $register_pins {
+        lassign $entry register x y
+        if {abs($x - $pin_x) + abs($y - $pin_y) > $reach} continue
+        set total [expr {$total + [get_property $register arrival_max_rise]}]
+        incr count
+    }
+    set neighbours [expr {$count ? [format "%.1f ps over %d registers" [expr {$total / $count}] $count] : "no register"}]
+    puts [format "  macro clock %-44s slew %6.1f ps  arrival %6.1f ps  %s %s delay %5.1f ps  neighbours %s" \
+        [get_full_name $pin] $slew $arrival [[$driver getMaster] getName] [$driver getName] \
+        [expr {$arrival - $driver_arrival}] $neighbours]
+}
+
 if {$failures} { exit 1 }

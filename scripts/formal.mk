@@ -17,11 +17,11 @@ mutant-proofs: formal-window-loader formal-lane-order formal-lane formal-lane-se
 # mutant of the same module that the proof must reject.
 $(FORMAL_MUTANTS)/window_loader_survivor.sv: rtl/ifs_window_loader.sv tests/formal/mutate.py
 	mkdir -p $(@D)
-	$(FORMAL_MUTATE) $< $@ --line 54 --old 'else if (write_now)' --new 'else'
+	$(FORMAL_MUTATE) $< $@ --line 55 --old 'else if (write_now)' --new 'else'
 
 $(FORMAL_MUTANTS)/window_loader_reachable.sv: rtl/ifs_window_loader.sv tests/formal/mutate.py
 	mkdir -p $(@D)
-	$(FORMAL_MUTATE) $< $@ --line 55 --old "beat_valid <= 1'b0;" --new "beat_valid <= 1'b1;"
+	$(FORMAL_MUTATE) $< $@ --line 56 --old "beat_valid <= 1'b0;" --new "beat_valid <= 1'b1;"
 
 $(FORMAL_MUTANTS)/lane_survivor.sv: rtl/ifs_lane.sv tests/formal/mutate.py
 	mkdir -p $(@D)

@@ -24,11 +24,13 @@ module window_loader_miter (
 
   // DESIGNS
   logic        ref_tready;
+  logic [1:0]  write_pending;
   logic [1:0]  write;
   logic [6:0]  write_address;
   logic [63:0] write_data [2];
   logic [3:0]  full;
   logic        mutant_ref_tready;
+  logic [1:0]  mutant_write_pending;
   logic [1:0]  mutant_write;
   logic [6:0]  mutant_write_address;
   logic [63:0] mutant_write_data [2];
@@ -45,6 +47,7 @@ module window_loader_miter (
     .ref_tuser     (ref_tuser),
     .read_valid    (read_valid),
     .read_buffer   (read_buffer),
+    .write_pending (write_pending),
     .write         (write),
     .write_address (write_address),
     .write_data    (write_data),
@@ -62,6 +65,7 @@ module window_loader_miter (
     .ref_tuser     (ref_tuser),
     .read_valid    (read_valid),
     .read_buffer   (read_buffer),
+    .write_pending (mutant_write_pending),
     .write         (mutant_write),
     .write_address (mutant_write_address),
     .write_data    (mutant_write_data),
@@ -125,6 +129,7 @@ module window_loader_miter (
   logic outputs_match;
 
   assign outputs_match = mutant_ref_tready == ref_tready
+                         && mutant_write_pending == write_pending
                          && mutant_write == write
                          && mutant_write_address == write_address
                          && mutant_write_data[0] == write_data[0]
