@@ -169,3 +169,16 @@ report-groups:
 	mkdir -p $(dir $(GROUPS_REPORT))
 	$(CHECKS_ORFS) RUN_SCRIPT=$(abspath scripts/report_groups.tcl) RUN_LOG_NAME_STEM=report_groups \
 		RESULTS_DIR=$(abspath $(FLOW_RESULTS)) IFS_GROUPS_REPORT=$(abspath $(GROUPS_REPORT))
+
+# POWER BREAKDOWN
+# Power of a sign-off run by kind and by unit, and the macro accesses on its
+# workload.
+POWER_RUN ?= build/signoff/full
+POWER_BUILD = build/power_breakdown/$(notdir $(POWER_RUN))
+
+.PHONY: power-breakdown
+
+power-breakdown:
+	mkdir -p $(POWER_BUILD)
+	openroad -python -exit -no_splash scripts/power_breakdown.py units $(POWER_RUN)/layout/final.odb $(POWER_BUILD)/units.tsv
+	$(PYTHON_EXE) scripts/power_breakdown.py report $(POWER_RUN) $(SIGNOFF_CONFIG) $(POWER_BUILD)/units.tsv $(POWER_BUILD)/breakdown.txt

@@ -61,6 +61,49 @@ def clean(name):
     return name.replace("\\", "")
 
 
+def is_standard_cell(master):
+    return master.isCore() and master.getType() not in ("CORE_WELLTAP", "CORE_SPACER", "CORE_ANTENNACELL")
+
+
+# UNIT ASSIGNMENT
+# Returns the unit of each instance by id, named or reached through the nets
+# (macros too), and the number named.
+def assign_units(block, cells):
+    units = {}
+    for inst in cells:
+        unit = unit_of(clean(inst.getName()))
+        if unit:
+            units[inst.getId()] = unit
+    named = len(units)
+    neighbours = []
+    for net in block.getNets():
+        if net.getSigType() in ("POWER", "GROUND"):
+            continue
+        iterms = net.getITerms()
+        if len(iterms) > FANOUT_LIMIT:
+            continue
+        members = {iterm.getInst().getId() for iterm in iterms}
+        if len(members) > 1:
+            neighbours.append(members)
+
+    # Each round gives an unassigned cell the most common unit among its
+    # assigned neighbours, so a cell takes the unit nearest to it in the netlist.
+    while True:
+        votes = collections.defaultdict(collections.Counter)
+        for members in neighbours:
+            found = [units[member] for member in members if member in units]
+            if not found:
+                continue
+            for member in members:
+                if member not in units:
+                    votes[member].update(found)
+        if not votes:
+            break
+        for member, counter in votes.items():
+            units[member] = min(counter.items(), key=lambda item: (-item[1], item[0]))[0]
+    return units, named
+
+
 # DUMP
 # Runs under openroad -python, which has odb but no KLayout.
 def dump(odb_path, text_path):
@@ -95,46 +138,14 @@ def dump(odb_path, text_path):
             middle = sum(centres) / len(centres)
             side = "west" if middle < (box.xMin() + box.xMax()) / 2 else "east"
             lines.append("macro %s %s %s %s" % (clean(inst.getName()), master.getName(), box_text(box), side))
-        elif master.isCore() and master.getType() not in ("CORE_WELLTAP", "CORE_SPACER", "CORE_ANTENNACELL"):
+        elif is_standard_cell(master):
             cells.append(inst)
     unplaced = [inst.getName() for inst in cells if not inst.isPlaced()]
     if unplaced:
         raise SystemExit("%d cells are not placed, %s the first" % (len(unplaced), unplaced[0]))
 
     # Unit of every cell
-    units = {}
-    for inst in cells:
-        unit = unit_of(clean(inst.getName()))
-        if unit:
-            units[inst.getId()] = unit
-    named = len(units)
-    neighbours = []
-    for net in block.getNets():
-        if net.getSigType() in ("POWER", "GROUND"):
-            continue
-        iterms = net.getITerms()
-        if len(iterms) > FANOUT_LIMIT:
-            continue
-        members = {iterm.getInst().getId() for iterm in iterms}
-        if len(members) > 1:
-            neighbours.append(members)
-
-    # Each round gives an unassigned cell the most common unit among its
-    # assigned neighbours, so a cell takes the unit nearest to it in the netlist.
-    while True:
-        votes = collections.defaultdict(collections.Counter)
-        for members in neighbours:
-            found = [units[member] for member in members if member in units]
-            if not found:
-                continue
-            for member in members:
-                if member not in units:
-                    votes[member].update(found)
-        if not votes:
-            break
-        for member, counter in votes.items():
-            units[member] = min(counter.items(), key=lambda item: (-item[1], item[0]))[0]
-
+    units, named = assign_units(block, cells)
     reached = len(units) - named
     for inst in cells:
         lines.append("cell %s %s" % (units.get(inst.getId(), UNASSIGNED[0]), box_text(inst.getBBox())))
