@@ -17,7 +17,7 @@ Mutant                           Change                                      Bef
 ===============================  ==========================================  ========  ==============================
 ``rtl/ifs_lane.sv:484``          ``!stall`` stuck at 1 in lane 1's even-row  survivor  proved equivalent under the
                                  clock gate enable                                     pair order, in functional mode
-``rtl/ifs_window_loader.sv:53``  ``beat_valid`` cleared in every cycle       survivor  proved equivalent under the
+``rtl/ifs_window_loader.sv:54``  ``beat_valid`` cleared in every cycle       survivor  proved equivalent under the
                                  without a new beat                                    window, sub-block and read
                                                                                        order
 ===============================  ==========================================  ========  ==============================
@@ -84,11 +84,21 @@ Read order of the pipes                 counterexample at step 146
 AXI4-Stream hold of a waiting beat      proved (PDR, 128 s), so it was left out
 ======================================  ===============================================
 
-The loader's own assertions (``rtl/ifs_window_loader.sv`` lines 180 to 182)
+Release 1.2 gave the loader an output ``write_pending``, which enables the
+write clock gates of the banks while a beat waits. The mutant changes it:
+PDR found a beat that waits for a full buffer as the core enters reset
+(step 157), which the original holds and the mutant drops. The banks' macro
+enables are ``write``, so a gate that is on or off in a cycle without a
+write changes no macro state. The comparison therefore requires
+``write_pending`` to match only in cycles in which either side writes, and
+with that PDR proves the mutant equivalent again. The survivor's line moved
+from 53 to 54 in the sign-off's list.
+
+The loader's own assertions (``rtl/ifs_window_loader.sv`` lines 182 to 184)
 are removed from the proof. They are guarded by ``reset`` alone, and PDR fired
-lines 181 and 182 on a beat that the sender offers as it resets the core,
-taken in the cycle before ``reset`` and then discarded (line 181 at step 157,
-line 182 at step 205).
+lines 183 and 184 on a beat that the sender offers as it resets the core,
+taken in the cycle before ``reset`` and then discarded (line 183 at step 157,
+line 184 at step 205).
 No bench run reaches this.
 
 Lane
@@ -143,7 +153,7 @@ Each proof must reject a reachable mutant of the same module.
 ================================  ======================================================
 Reachable mutant                  Result
 ================================  ======================================================
-``rtl/ifs_window_loader.sv:55``   ``beat_valid`` set instead of cleared after a write:
+``rtl/ifs_window_loader.sv:56``   ``beat_valid`` set instead of cleared after a write:
                                   counterexample at step 8, the outputs differ.
 ``rtl/ifs_lane.sv:632``           ``!stall`` stuck at 1 in the enable of the lambda x
                                   rate multiplier's gate: counterexample at step 5, the

@@ -126,10 +126,14 @@ module window_loader_miter (
 
   // OUTPUTS MATCH
   // One property for all outputs, so that the engine proves them jointly.
+  // write_pending only enables the write clock gates of the banks, whose
+  // macro enables are write, so it may differ in a cycle without a write.
   logic outputs_match;
+  logic pending_match;
 
+  assign pending_match = mutant_write_pending == write_pending || (write == 2'b00 && mutant_write == 2'b00);
   assign outputs_match = mutant_ref_tready == ref_tready
-                         && mutant_write_pending == write_pending
+                         && pending_match
                          && mutant_write == write
                          && mutant_write_address == write_address
                          && mutant_write_data[0] == write_data[0]
