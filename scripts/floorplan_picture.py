@@ -151,6 +151,24 @@ def dump(odb_path, text_path):
         lines.append("cell %s %s" % (units.get(inst.getId(), UNASSIGNED[0]), box_text(inst.getBBox())))
     lines.append("cells %d named %d reached %d" % (len(cells), named, reached))
 
+    # Macro clock gates and the pins they drive
+    for inst in block.getInsts():
+        if not inst.getMaster().isBlock():
+            continue
+        for iterm in inst.getITerms():
+            net = iterm.getNet()
+            if iterm.getSigType() != "CLOCK" or net is None:
+                continue
+            for driver in net.getITerms():
+                gate = driver.getInst()
+                if driver.isOutputSignal() and gate.getMaster().getName().startswith("ICG"):
+                    gate_box = gate.getBBox()
+                    pin_box = iterm.getBBox()
+                    lines.append("gate %s %.3f %.3f %.3f %.3f" % (
+                        clean(gate.getName()), scale * (gate_box.xMin() + gate_box.xMax()) / 2,
+                        scale * (gate_box.yMin() + gate_box.yMax()) / 2,
+                        scale * (pin_box.xMin() + pin_box.xMax()) / 2, scale * (pin_box.yMin() + pin_box.yMax()) / 2))
+
     # Ports
     for bterm in block.getBTerms():
         if bterm.getSigType() in ("POWER", "GROUND"):
@@ -165,7 +183,7 @@ def dump(odb_path, text_path):
 
 # READ BACK
 def read(text_path):
-    design = {"macros": [], "cells": [], "pins": []}
+    design = {"macros": [], "cells": [], "pins": [], "gates": []}
     with open(text_path) as source:
         for number, line in enumerate(source, 1):
             fields = line.split()
@@ -181,6 +199,8 @@ def read(text_path):
                     design["cells"].append((fields[1], [float(value) for value in fields[2:]]))
                 elif kind == "cells" and len(fields) == 6:
                     design["counts"] = (int(fields[1]), int(fields[3]), int(fields[5]))
+                elif kind == "gate" and len(fields) == 6:
+                    design["gates"].append((fields[1], [float(value) for value in fields[2:]]))
                 elif kind == "pin" and len(fields) == 6:
                     design["pins"].append((fields[1], [float(value) for value in fields[2:]]))
                 else:
@@ -313,6 +333,13 @@ def draw(text_path, png_path):
         middle = (lx + ux) / 2 + (bar / 2 if side == "west" else -bar / 2)
         upright_text(dark_text, label, middle, (ly + uy) / 2, 10 / scale)
 
+    # Macro clock gates, each joined to its pin
+    gate_marks = layer(0x000000)
+    mark = 3.5 / scale
+    for name, (gate_x, gate_y, pin_x, pin_y) in design["gates"]:
+        gate_marks.insert(kdb.DBox(gate_x - mark, gate_y - mark, gate_x + mark, gate_y + mark))
+        gate_marks.insert(kdb.DPath([kdb.DPoint(gate_x, gate_y), kdb.DPoint(pin_x, pin_y)], 1.2 / scale))
+
     # Ports by interface group
     groups = collections.OrderedDict()
     for name, (lx, ly, ux, uy) in design["pins"]:
@@ -367,6 +394,8 @@ def draw(text_path, png_path):
     total, named, reached = design["counts"]
     entries = [(unit_shapes[key], label, False) for key, label, _ in legend]
     entries.append((macro_fill, "Macro, pin edge", True))
+    if design["gates"]:
+        entries.append((gate_marks, "Macro clock gate", False))
     columns = 4
     rows = (len(entries) + columns - 1) // columns
     column_width = (die_ux - die_lx) / columns
