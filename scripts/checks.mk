@@ -160,15 +160,16 @@ eco-hold-list:
 
 # SLACK BY GROUP
 # Worst setup and hold of the filter pipes, the lanes, the macro inputs and
-# the ports on the final database.
-GROUPS_REPORT = $(CHECKS_BUILD)/groups/groups.rpt
+# the ports on the final database, or on GROUPS_STAGE.
+GROUPS_STAGE ?= 6_final
+GROUPS_REPORT = $(CHECKS_BUILD)/groups/groups_$(GROUPS_STAGE).rpt
 
 .PHONY: report-groups
 
 report-groups:
 	mkdir -p $(dir $(GROUPS_REPORT))
 	$(CHECKS_ORFS) RUN_SCRIPT=$(abspath scripts/report_groups.tcl) RUN_LOG_NAME_STEM=report_groups \
-		RESULTS_DIR=$(abspath $(FLOW_RESULTS)) IFS_GROUPS_REPORT=$(abspath $(GROUPS_REPORT))
+		RESULTS_DIR=$(abspath $(FLOW_RESULTS)) IFS_GROUPS_STAGE=$(GROUPS_STAGE) IFS_GROUPS_REPORT=$(abspath $(GROUPS_REPORT))
 
 # POWER BREAKDOWN
 # Power of a sign-off run by kind and by unit, and the macro accesses on its

@@ -1,12 +1,20 @@
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 6_final.odb 6_final.sdc
-read_spef $::env(RESULTS_DIR)/6_final.spef
+# The final database is timed from its extraction, an earlier stage from
+# placement estimates.
+set stage $::env(IFS_GROUPS_STAGE)
+load_design $stage.odb $stage.sdc
+if {$stage eq "6_final"} {
+    read_spef $::env(RESULTS_DIR)/6_final.spef
+} else {
+    set_wire_rc -clock -layer M5
+    estimate_parasitics -placement
+}
 set_propagated_clock [all_clocks]
 set out [open $::env(IFS_GROUPS_REPORT) w]
 
 # WORST SLACK BY GROUP
-# Setup at WC and hold at BC of the worst endpoint in each group, from the
-# final extraction. Macro paths rest on typical-only views and are estimates.
+# Setup at WC and hold at BC of the worst endpoint in each group. Macro
+# paths rest on typical-only views and are estimates.
 proc worst_of {pins min_max} {
     set worst ""
     set worst_pin ""
