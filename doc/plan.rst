@@ -190,7 +190,10 @@ neighbours, which costs hold on every macro input at FF. Each macro gate is
 therefore an ICGx4 (about 95 ps of slew and 76 ps of delay at SS). The tree
 builder leaves the eleven macro gates out, and after the tree each one is
 hung one level above the leaf net nearest to it, where the BUFx12 that
-drove the pins in release 1.1 was, and balanced with the register gates.
+drove the pins in release 1.1 was. The balancing of the register gates does
+not move them, because its placement estimates misjudge the gate's 25 fF
+load (run record Release 1.2). Each gate is placed in front of its macro's
+clock pin before legalization.
 The skew check counts the macro clock pins, and hold at FF on the macro
 inputs is judged after the clock tree.
 

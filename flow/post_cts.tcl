@@ -113,6 +113,12 @@ proc ifs_balance_gates {root_net delay_cell rounds} {
     return $added
 }
 
+# The macro gates are still off the clock net here, so they are not
+# balanced.
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+ifs_balance_gates [[[ord::get_db_block] findBTerm clk] getNet] BUFx2_ASAP7_75t_L 8
+
 # REGISTER TREE
 # Walk the tree of clk from its port through buffers and inverters. Clock
 # gates end the walk, so every net found lies ahead of any gate. A leaf net
@@ -184,11 +190,20 @@ if {$hung != 11} {
     utl::error FLW 1023 "hung $hung of 11 macro clock gates"
 }
 
-# The macro gates are balanced with the register gates: a gate clocked late
-# moves up one more level, and one clocked early gets a delay buffer.
-set_propagated_clock [all_clocks]
+# The estimated arrival of each macro clock pin against the register tree.
+# The balancing above does not move the macro gates. In run 16 it took them
+# up to four levels higher on estimates, and the routed macro pins then
+# arrived up to 56 ps ahead of their neighbours.
 estimate_parasitics -placement
-ifs_balance_gates [[$block findBTerm clk] getNet] BUFx2_ASAP7_75t_L 8
+set register_tree [ifs_mean_arrival [ifs_clock_sinks [[$block findBTerm clk] getNet]]]
+foreach gate_name $::ifs_macro_gates {
+    set pin_net [[[$block findInst $gate_name] findITerm GCLK] getNet]
+    set arrival [ifs_mean_arrival [ifs_clock_sinks $pin_net]]
+    if {$arrival eq ""} {
+        utl::error FLW 1025 "the macro pin of $gate_name has no clock arrival"
+    }
+    utl::info FLW 1024 "$gate_name drives its macro pin at [format %.1f $arrival] ps against [format %.1f $register_tree] ps"
+}
 
 global_connect
 estimate_parasitics -placement
