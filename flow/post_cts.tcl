@@ -190,19 +190,64 @@ if {$hung != 11} {
     utl::error FLW 1023 "hung $hung of 11 macro clock gates"
 }
 
-# The estimated arrival of each macro clock pin against the register tree.
+# MACRO GATE LEVEL
 # The balancing above does not move the macro gates. In run 16 it took them
 # up to four levels higher on estimates, and the routed macro pins then
-# arrived up to 56 ps ahead of their neighbours.
-estimate_parasitics -placement
-set register_tree [ifs_mean_arrival [ifs_clock_sinks [[$block findBTerm clk] getNet]]]
-foreach gate_name $::ifs_macro_gates {
-    set pin_net [[[$block findInst $gate_name] findITerm GCLK] getNet]
+# arrived up to 56 ps ahead of their neighbours. At the leaf's parent the
+# gate's 70 ps and the wire to it put the pin about 55 ps behind the
+# register tree in run 18. A gate more than 12 ps behind therefore moves up
+# one level at a time, and goes back down if that leaves it further from
+# the register tree than before.
+proc ifs_macro_arrival {gate_name} {
+    set pin_net [[[[ord::get_db_block] findInst $gate_name] findITerm GCLK] getNet]
     set arrival [ifs_mean_arrival [ifs_clock_sinks $pin_net]]
     if {$arrival eq ""} {
         utl::error FLW 1025 "the macro pin of $gate_name has no clock arrival"
     }
-    utl::info FLW 1024 "$gate_name drives its macro pin at [format %.1f $arrival] ps against [format %.1f $register_tree] ps"
+    return $arrival
+}
+
+estimate_parasitics -placement
+set register_tree [ifs_mean_arrival [ifs_clock_sinks [[$block findBTerm clk] getNet]]]
+set settled {}
+for {set round 1} {$round <= 3} {incr round} {
+    set moved {}
+    foreach gate_name $::ifs_macro_gates {
+        if {$gate_name in $settled} continue
+        set arrival [ifs_macro_arrival $gate_name]
+        if {$arrival <= $register_tree + 12.0} {
+            lappend settled $gate_name
+            continue
+        }
+        set clock_pin [[$block findInst $gate_name] findITerm CLK]
+        set net [$clock_pin getNet]
+        set driver [[$net getFirstOutput] getInst]
+        set parent [[$driver findITerm A] getNet]
+        if {![regexp {^BUF} [[$driver getMaster] getName]] || $parent eq "NULL"} {
+            lappend settled $gate_name
+            continue
+        }
+        $clock_pin disconnect
+        $clock_pin connect $parent
+        lappend moved [list $gate_name $net $arrival]
+    }
+    if {![llength $moved]} break
+    estimate_parasitics -placement
+    foreach entry $moved {
+        lassign $entry gate_name net before
+        set after [ifs_macro_arrival $gate_name]
+        if {abs($after - $register_tree) > abs($before - $register_tree)} {
+            set clock_pin [[$block findInst $gate_name] findITerm CLK]
+            $clock_pin disconnect
+            $clock_pin connect $net
+            lappend settled $gate_name
+        }
+    }
+    estimate_parasitics -placement
+    utl::info FLW 1026 "macro gate round $round: [llength $moved] gates tried one level up"
+}
+foreach gate_name $::ifs_macro_gates {
+    utl::info FLW 1024 "$gate_name drives its macro pin at [format %.1f [ifs_macro_arrival $gate_name]] ps against [format %.1f $register_tree] ps"
 }
 
 global_connect
