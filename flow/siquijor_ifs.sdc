@@ -31,3 +31,12 @@ if {$sdc_status} {
 unset_case_analysis [get_ports {scan_en scan_mode}]
 set_input_delay {*}$core_outside -max 0 [get_ports {scan_en scan_mode}]
 set_input_delay {*}$core_outside -min 0 [get_ports {scan_en scan_mode}]
+
+# HIGH-FANOUT NETS
+# Placement drives some select nets of 70 to 121 loads from one BUFx10. The
+# write-data select of the source loader (98 loads in front of the source
+# macro) routed to 320 to 332 ps of slew at SS against Liberty's 320 ps in
+# runs 16, 18 and 19, while every estimate before routing read under 140 ps.
+# Each such net had over 70 ps of setup slack in run 19, so repair splits
+# them at 64 loads. Sign-off reads the mode SDC, which sets no fanout limit.
+set_max_fanout 64 [current_design]
