@@ -223,3 +223,22 @@ passed all nine in 685 s while nothing else ran::
     PASS own-checks (102 s)
     PASS check-selftest (16 s)
     9 passed, 0 failed in 685 s
+
+Release 1.2
+-----------
+
+A clean clone of f0a2dd8 (the macro clock gates, their placement and the
+fanout limit of the flow's SDC), with an empty ``HOME`` and ``NUM_CORES=3``,
+passed all nine steps in 808 s while two sign-off runs used 14 other
+threads::
+
+    PASS model (2 s)
+    PASS cases (2 s)
+    PASS function (486 s)
+    PASS mutant-proofs (89 s)
+    PASS place (677 s)
+    PASS floorplan (18 s)
+    PASS early (87 s)
+    PASS check-selftest (10 s)
+    PASS own-checks (131 s)
+    9 passed, 0 failed in 808 s
