@@ -1,0 +1,209 @@
+Release 1.2: macro clock gating
+===============================
+
+Release 1.2 gates each of the eleven macro clock pins to the cycles in which
+its port has an access, to bring the workload's power at the typical corner
+from 78.1 mW to at most 58 mW. Function, pins, outline and every other
+target stay as in release 1.1. Power is the sign-off's power check on the
+``workload`` run (mode ``func``, typical corner, from ``measure_start_ns``
+to ``measure_end_ns``), broken down by ``make power-breakdown``. Slack is in
+ps, setup at SS (WC) and hold at FF (BC). SRAM figures are estimates, since
+the views are typical only.
+
+Power before the change
+-----------------------
+
+Release 1.1's database (the ECO's power check in the working tree read
+78.117 mW, the figure that run 15 recorded), by kind::
+
+    POWER BY KIND (mW)
+                                      internal switching   leakage     added     total
+    macro clock pins                    35.522     0.000     0.000     0.000    35.522
+    macro other                          0.057     0.108     0.902    10.500    11.568
+    clock network cells                  5.185     3.938     0.006     0.000     9.129
+    registers                            9.374     1.501     0.017     0.000    10.892
+    combinational                        5.742     5.210     0.054     0.000    11.006
+    total                                                                       78.117
+
+The added 10.5 mW is the specification's 1.5 mW a macro, which the sign-off
+adds to each macro's view. Every macro clock pin toggled twice a cycle, at
+1.345 pJ an edge, which is 3.23 mW a pin: 6.46 mW on each reference bank
+and 3.23 mW on the source and on each mask macro, including mask 1, which
+the workload never enables in its window. The cells drew 31.0 mW, of which
+the filter pipes took 5.9 mW each, the lanes 3.1 mW each and the clock
+network 9.1 mW.
+
+The macro enables give each port's accesses in the window, per 552 cycles
+(one sub-block at three passes of 184 cycles):
+
+==================  ======  ============  ============
+Macro               Port    Duty          Per 552
+==================  ======  ============  ============
+Reference banks     read    0.6226        343.7
+Reference banks     write   0.0703        38.8
+Source              both    0.5983        330.3 (257.7 reads, 72.6 writes)
+Wedge mask 0        both    0.0868        47.9 (reads only)
+Wedge mask 1        both    0             0
+==================  ======  ============  ============
+
+These correct the plan's first table in two places: fewer window beats fall
+in the window than one window per 552 cycles (38.8 against 46), and the
+masks are loaded before it. The implementation plan (Macro clock gating) now
+uses these figures.
+
+Cell side. Leakage at the typical corner is 0.08 mW for all 54,710 cells
+(RVT 0.004, LVT 0.025, SLVT 0.049 mW), so a threshold-voltage swap has
+nothing to recover, and none was made. The registers and the clock network
+draw their power in every cycle because the workload runs passes back to
+back with no stall, so the stall gates are open, as they must be. The tree
+builder's 506 dummy loads draw 0.35 mW of their own. They balance the tree,
+and taking them out would change the skew that release 1.1 signed off, so
+they stay. No cell-side change was made.
+
+The change
+----------
+
+Each SRAM wrapper holds an ``ifs_clock_gate`` (an ICGx4 through a new
+``DRIVE`` parameter) per macro clock pin, with ``scan_en`` on its test
+enable. A read gate is enabled by the held read request of the pass, without
+the stall: each filter pipe's issue registers for the reference banks, and
+stage A of the broadcast for the source and the masks. A write gate is
+enabled by a word waiting in the loader: the window loader's beat register
+for its reference, and the queue heads of the source and mask loaders. The
+macro enables keep the exact condition. Each wrapper asserts that its
+macro's enable is never high while the gate is off. No file was added. The
+bench passed all twelve runs on the first try (commit 2903a7e), which is
+the RTL freeze of release 1.2.
+
+Planted faults
+--------------
+
+Both faults are patches marked as deliberate test bugs, under ``[[fault]]``
+in the sign-off configuration, and each must make ``bench`` fail. Run
+directly (``tests/run_bench.sh`` on a patched copy):
+
+- ``write_gate_on_stream_beat`` (review row 12): the source gate follows
+  the beat accepted on the stream. Every run fails at the wrapper's
+  assertion (``rtl/ifs_sram_source.sv:67``), eight of them at 70 ns, at the
+  first source write, one cycle after its beat was taken. With the
+  wrapper's assertions taken out, eleven of the twelve runs still fail on
+  data, ``workload`` at result beat 0 (379.431 ns). ``tie_saturated`` then
+  passes, because its costs saturate whatever the source words are.
+- ``read_gate_from_next_slot`` (review row 13): the bank read gates are
+  loaded from the next slot on the free-running clock. Only the three runs
+  with stalls fail, which is the hazard: ``stalls`` seed 1 at the regfile
+  assertion (``rtl/ifs_sram_regfile.sv:74``, ``gen_bank[1].u_ref1``) at 220
+  ns, seed 2 at 1486 ns and ``sustained`` at 2339 ns. Without the
+  assertions the same three fail on data: seed 1 at result beat 0 (337.781
+  ns), seed 2 at beat 8 (1524.806 ns) and ``sustained`` at beat 18
+  (2919.248 ns).
+
+The sign-off's ``faults`` check passed on both in run 16.
+
+Mutants in the wrappers
+-----------------------
+
+The sign-off's default mutant draw on the release 1.2 RTL put five mutants in
+the SRAM wrappers, and the bench caught each:
+
+======  =======  =====================================================================  ==================
+Number  Draw     Mutant                                                                 Caught by
+======  =======  =====================================================================  ==================
+9       all      ``gen_mask[0].u_mask_ram.read_last`` inverted                          ``tie_forced``
+13      all      ``gen_bank[0].u_ref0.read_address[5]`` inverted at the macro pin       ``tie_forced``
+16      all      ``u_source_ram.read_hold[29]`` stuck at 1                              ``tie_forced``
+90      control  ``~read`` stuck at 0 in ``write & ~read`` of the source wrapper        ``tie_forced``
+105     control  ``gen_mask[1].u_mask_ram.write`` inverted in ``read || write``         ``core_reset``
+======  =======  =====================================================================  ==================
+
+No mutant fell on a gate enable, so no extra bench was needed. The check
+reports 106 control mutants set aside by rule and redrawn, each changing
+only a RAM's idle pins, unused reads, the order of words or scan mode. The
+two survivors are the ones of release 1.0 (mutant record). The window
+loader's proof needed one change, since its mutant now also changes the new
+``write_pending`` output in cycles without a write.
+
+Runs
+----
+
+Four runs led to the release database. Each is the whole flow on the full
+design, and the first three failed or were stopped.
+
+Run 16 (working tree of 42d5d5e) left the macro gates where global
+placement put them and balanced them with the register gates. Placement
+pulled the bank write gates toward the window loader, up to 60 um from their
+pins, which gave 137 to 153 ps of slew at two write clocks in the tree's
+estimate. The balancing then read the gates as late and moved them up to
+four levels, onto the nets under the tree's root. Routed, the macro pins
+arrived 25 to 56 ps ahead of their neighbours, and the loaded upper nets
+spread the port registers. The sign-off failed three checks, with power at
+53.7 mW::
+
+    FAIL  electrical   9 of 13 items passed, 144 s
+            fail slew/func/SS: 14 pins over; worst _80034_/B 0.3245 ns (at most 0.32), _80035_/A2 0.3245 ns (at most 0.32)
+    FAIL  clocks       15 of 16 items passed, 427 s
+            fail port_skew/func/SS/clk: 0.051896 ns (at most 0.04165), u_source_ram.read_hold[5]$_DFF_P_/CLK at 0.371, mean 0.3191; 217 of 526 port registers over
+    FAIL  record       18 of 19 items passed, 0 s
+            fail power_mw: 53.694, recorded as 78.117 (within 1.56)
+
+and the skew check read ``FAIL clock_skew clk: 82.0 ps over 6187 clock pins
+(192.9 to 274.9 ps, limit 80 ps)``. The slew failure is one net of 99 pins
+in the source loader (``net5083``, the select of the write-data multiplexer,
+driven by a BUFx10 from placement). Its estimate at global routing was
+137 ps at the same pin, so the repair there, which aims 20% under the limit,
+did not see it. ``record`` fails on the new power by design, and
+``--record`` renews it. Setup was +1.2 ps at SS, on ``mask_tdest[3]`` into
+the mask loader's ready register, and hold +10.2 ps at FF.
+
+Two fixes followed. ``flow/pre_detail_place.tcl`` places each macro gate
+5 um in front of its macro's clock pin before legalization, so the long net
+is the enable, which has over 500 ps of slack. ``flow/post_cts.tcl`` balances
+the register gates while the macro gates are still off the tree, and then
+hangs each macro gate on the net one level above its nearest leaf.
+
+Run 17, a clean clone of d7a58ef with the first fix only, was stopped in
+detailed routing once run 16 had shown the balancing at fault.
+
+Run 18, a clean clone of 163efd0 with both fixes, routed with no marker. Its
+tree estimate already put the macro pins 48 to 64 ps behind the register
+tree, and routed they were 40 to 50 ps behind their neighbours
+(``FAIL clock_skew clk: 83.5 ps over 6187 clock pins (216.6 to 300.2 ps,
+limit 80 ps)``). The ICGx4 at the pin takes 71 ps, against 50 ps for the
+BUFx12 of release 1.1, and the gate's clock input now sits 23 to 27 um from
+the leaf's parent net, since the bank pins are at the top of the die, away
+from any leaf.
+
+Apart from the skew, run 18 failed only ``electrical``: the source loader's
+write-data select again, now 104 loads on one BUFx10, at 320.2 ps against
+320 at SS (2 pins) and 325.8 ps at FF (12 pins). Power was 53.75 mW, setup
++15.1 ps and hold +6.5 ps at FF.
+
+``flow/post_cts.tcl`` therefore moves a macro gate that is estimated more
+than 12 ps behind the register tree one level up at a time, and back if
+that leaves it further away. Run 19 is a clean clone of 1e69c2b with this
+rule. Its tree estimate put the macro pins 19 ps ahead to 43 ps behind, and
+routed they arrived 17 ps ahead to 22 ps behind their neighbours. The skew
+check passed (``PASS clock_skew clk: 58.2 ps over 6187 clock pins (216.6 to
+274.9 ps, limit 80 ps)``), and the sign-off failed ``electrical`` alone::
+
+    FAIL  electrical   7 of 13 items passed, 169 s
+            fail slew/func/SS: 38 pins over; worst _79996_/B 0.3318 ns (at most 0.32), _79997_/A2 0.3318 ns (at most 0.32)
+            fail slew/func/TT: 13 pins over; worst _79996_/B 0.327 ns (at most 0.32), _79997_/A2 0.327 ns (at most 0.32)
+            fail slew/func/FF: 40 pins over; worst _79996_/B 0.339 ns (at most 0.32), _79997_/A2 0.339 ns (at most 0.32)
+    SIGNOFF FAIL siquijor_ifs (not signed off): 28 passed; failed: electrical; not applicable: frozen, antenna, rebuilt, levels, record
+
+The failing pins are the same structure in all three runs: the 98-load
+select ``net5083`` (BUFx10 ``place5088``) inside a 14 x 10 um patch in front
+of the source macro's pin edge, where the routed slew was 2.4 times the
+placement estimate (137 ps at ``_80034_/B`` in run 16). Fifteen nets had
+more than 64 loads in run 19, each driven by one placement buffer, and each
+had at least 72 ps of setup slack. The flow's SDC now limits fanout to 64,
+so that repair splits them before routing. The mode SDCs that sign-off
+reads are unchanged.
+
+Run 20, a clean clone of f0a2dd8 with this limit, split every such net at
+placement (no net above 64 loads at global routing) and was in detailed
+routing when the machine was replaced, which ended the run and emptied the
+build cache. It has no result. Run 21 is a clean clone of dfa7c50, whose
+flow and design equal f0a2dd8's (the commit between them only adds a CI
+record).
