@@ -153,8 +153,9 @@ frozen outline had made the core 3:2 instead, which left the die at
 Floorplan, and the closure record, Outline). The specification's limits hold the die area and the
 sign-off configuration each side. A later RTL change needs a reason from a
 report, a review or a failing test. ECO 1 changed the result unit's winner
-rule, and release 1.2 changes the SRAM wrappers. Release 1.2's RTL freeze is
-declared here once the gating passes the bench.
+rule, and release 1.2 changes the SRAM wrappers. Release 1.2's RTL is frozen
+at commit 2903a7e, the macro clock gating, which passed all twelve bench
+runs on its first run. No RTL file has changed since.
 
 ## Using it
 
@@ -172,7 +173,9 @@ SymbiYosys with Yices, KLayout and Python 3.
 | `make views`, `make check-views`, `make handoff` | GDS, LEF abstract with the reserved M7 tracks open, Liberty at WC and BC, scan-inserted netlist, SPEF, SDC for both modes and timing reports into `build/views`, and the read-back of the abstract and Liberty with a small top |
 | `make function` | `signoff run --only lock,design,bench,mutants,coverage` |
 | `make report-slew SLEW_STAGE=place\|grt\|final` | The 20 worst slew margins at SS and the `scan_en` leaves at a stage |
-| `make report-groups`, `make eco-hold-list` | Worst setup and hold by unit group, and a list of delay cells for weak hold endpoints, on the final database |
+| `make report-groups`, `make eco-hold-list` | Worst setup and hold by unit group (`GROUPS_STAGE=4_cts` for the clock tree stage), and a list of delay cells for weak hold endpoints, on the final database |
+| `make power-breakdown POWER_RUN=build/signoff/full` | The power of a sign-off run by kind, by unit, by macro and by threshold voltage, and the accesses of each macro port on the workload |
+| `make check-skew`, `make check-ir`, `make check-slvt` | The own clock skew (with the macro clock pins), static IR drop and SLVT share checks on the final database |
 | `make -j2 mutant-proofs` | The formal proofs of the two surviving mutants, each with a self-test on a reachable mutant |
 | `make floorplan-picture` | The picture above, from the placed database |
 | `bash tests/run_bench.sh` | The bench on its own, under Verilator |
