@@ -264,10 +264,12 @@ numbers 12 to 16 of that review, which are separate from the rows above.
        macro is clocked at least 104 ps after its neighbours and about 78 ps
        of hold is lost at FF on each of 494 macro inputs.
      - serious
-     - Each macro gate is an ICGx4 and is hung one level above the leaf
-       nets, then balanced with the register gates. The skew check counts
-       the macro clock pins, and FF hold on the macro inputs is judged after
-       the clock tree.
+     - Each macro gate is an ICGx4, placed in front of its pin and hung one
+       level above the nearest leaf net, or higher while the flow estimates
+       its pin more than 12 ps behind the register tree; the balancing of
+       the register gates leaves it alone. The skew check counts the macro
+       clock pins, and FF hold on the macro inputs is judged after the clock
+       tree.
      - run record Release 1.2 (Macro clocks): slew, delay and skew to the
        neighbouring registers at SS, and FF hold on the macro inputs, before
        and after

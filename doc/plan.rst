@@ -188,12 +188,17 @@ A macro clock pin is 25 fF, far above a flop's. An ICGx1 would drive it with
 the views are characterized, and clock the macro over 100 ps after its
 neighbours, which costs hold on every macro input at FF. Each macro gate is
 therefore an ICGx4 (about 95 ps of slew and 76 ps of delay at SS). The tree
-builder leaves the eleven macro gates out, and after the tree each one is
-hung one level above the leaf net nearest to it, where the BUFx12 that
-drove the pins in release 1.1 was. The balancing of the register gates does
-not move them, because its placement estimates misjudge the gate's 25 fF
-load (run record Release 1.2). Each gate is placed in front of its macro's
-clock pin before legalization.
+builder leaves the eleven macro gates out. After the tree, and after the
+register gates are balanced, each one is hung on the net one level above the
+leaf net nearest to it, where the BUFx12 that drove the pins in release 1.1
+was. The ICGx4 takes about 20 ps more than that buffer, and its clock input
+lies 23 to 27 um from that net, so a gate whose pin the flow estimates more
+than 12 ps behind the register tree moves up one level at a time, and back
+if that leaves it further away. The balancing of the register gates does
+not move the macro gates, because its placement estimates misjudge their
+25 fF load (run record Release 1.2, Runs). Each gate is placed 5 um in front
+of its macro's clock pin before legalization, so that the long net is the
+enable, not the gated clock.
 The skew check counts the macro clock pins, and hold at FF on the macro
 inputs is judged after the clock tree.
 
