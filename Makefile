@@ -51,7 +51,7 @@ signoff: final views
 release-own-checks:
 	status=0; \
 	$(MAKE) --no-print-directory check-floorplan || status=1; \
-	$(MAKE) --no-print-directory own-checks SCAN_ODB=$(FINAL_ODB) SLVT_ODB=$(FINAL_ODB) || status=1; \
+	$(MAKE) --no-print-directory own-checks SCAN_ODB=$(FINAL_ODB) SLVT_ODB=$(FINAL_ODB) PINS_ODB=$(FINAL_ODB) || status=1; \
 	$(MAKE) --no-print-directory check-skew SKEW_ODB=$(FINAL_ODB) || status=1; \
 	$(MAKE) --no-print-directory check-ir check-ir-selftest IR_ODB=$(FINAL_ODB) || status=1; \
 	$(MAKE) --no-print-directory check-views check-views-selftest || status=1; \

@@ -37,12 +37,12 @@ SYNTH_INPUTS = $(RTL_FILES) $(FLOW_SOURCE)/synth.tcl \
 FLOORPLAN_INPUTS = $(FLOW_SOURCE)/post_floorplan.tcl $(FLOW_SOURCE)/scan_swap.tcl \
 	$(FLOW_SOURCE)/m7_reserve.tcl $(FLOW_SOURCE)/macro_place.tcl $(FLOW_SOURCE)/pdn.tcl \
 	$(FLOW_SOURCE)/post_pdn.tcl $(FLOW_SOURCE)/flow_checks.tcl
-PLACE_INPUTS = $(FLOW_SOURCE)/scan_stitch.tcl $(FLOW_SOURCE)/scan_enable_tree.tcl $(FLOW_SOURCE)/pins.tcl $(FLOW_SOURCE)/density_zones.tcl \
+PLACE_INPUTS = $(FLOW_SOURCE)/scan_stitch.tcl $(FLOW_SOURCE)/scan_enable_tree.tcl $(FLOW_SOURCE)/pins.tcl $(FLOW_SOURCE)/pin_placement.tcl $(FLOW_SOURCE)/density_zones.tcl \
 	$(FLOW_SOURCE)/pre_detail_place.tcl \
 	$(FLOW_SOURCE)/report_place.tcl
 CHECK_INPUTS = scripts/check_floorplan.tcl
 
-.PHONY: synth floorplan place check-floorplan check-selftest synth-hier flow-clean FORCE
+.PHONY: synth floorplan place check-floorplan check-selftest synth-hier pin-file flow-clean FORCE
 
 synth: $(SYNTH_ODB)
 floorplan: $(FLOORPLAN_ODB)
@@ -101,6 +101,13 @@ check-selftest: $(PLACED_ODB)
 # Cells per unit come from a hierarchical synthesis in a variant of its own.
 synth-hier:
 	$(ORFS) FLOW_VARIANT=hier SYNTH_HIERARCHICAL=1 do-yosys-canonicalize do-yosys
+
+# The fixed pin file, from a placed database: make pin-file PIN_ODB=... and
+# PIN_SOURCE, a line that says which commit and run the database comes from.
+pin-file:
+	test -n "$(PIN_ODB)" -a -n "$(PIN_SOURCE)"
+	IFS_PIN_ODB=$(abspath $(PIN_ODB)) IFS_PIN_FILE=$(abspath $(FLOW_SOURCE))/pin_placement.tcl \
+		IFS_PIN_SOURCE="$(PIN_SOURCE)" openroad -exit -no_splash -no_init -threads 1 scripts/write_pin_file.tcl
 
 flow-clean:
 	rm -rf $(FLOW_BUILD)/results $(FLOW_BUILD)/logs $(FLOW_BUILD)/objects $(FLOW_BUILD)/reports $(FLOW_BUILD)/stamps

@@ -15,7 +15,8 @@ CHECKS_LOGS = $(CHECKS_BUILD)/orfs/logs/asap7/siquijor_ifs/$(FLOW_VARIANT)
 .PHONY: own-checks scan-shift scan-shift-selftest four-state four-state-selftest \
 	check-slvt check-slvt-selftest check-skew check-skew-selftest
 
-own-checks: scan-shift scan-shift-selftest four-state four-state-selftest check-slvt check-slvt-selftest
+own-checks: scan-shift scan-shift-selftest four-state four-state-selftest check-slvt check-slvt-selftest \
+	check-pins check-pins-selftest
 
 # SCAN SHIFT
 scan-shift:
@@ -77,6 +78,29 @@ check-skew-selftest:
 		IFS_SKEW_ODB=$(abspath $(SKEW_ODB)) IFS_SKEW_LIMIT=1
 	grep -q '^FAIL clock_skew clk: ' $(CHECKS_LOGS)/check_skew_selftest.log
 	@echo "skew check fails at a limit of 1 ps"
+
+# FIXED PINS
+# The pins of a database against flow/pin_placement.tcl, line for line. The
+# self-test moves one pin by one unit in a copy of the file, which must fail.
+PINS_ODB ?= $(FLOW_RESULTS)/3_place.odb
+PINS_BUILD = $(CHECKS_BUILD)/pins
+PIN_WRITE = openroad -exit -no_splash -no_init -threads 1 scripts/write_pin_file.tcl
+
+.PHONY: check-pins check-pins-selftest
+
+check-pins:
+	mkdir -p $(PINS_BUILD)
+	IFS_PIN_ODB=$(abspath $(PINS_ODB)) IFS_PIN_FILE=$(abspath $(PINS_BUILD))/pins.tcl \
+		IFS_PIN_SOURCE="$(PINS_ODB)" $(PIN_WRITE) > $(PINS_BUILD)/write.log 2>&1 || { cat $(PINS_BUILD)/write.log; exit 1; }
+	$(PYTHON_EXE) scripts/compare_pin_files.py flow/pin_placement.tcl $(PINS_BUILD)/pins.tcl
+
+check-pins-selftest:
+	mkdir -p $(PINS_BUILD)
+	awk '!done && /^ifs_fixed_pin/ { $$4 = $$4 + 1; $$6 = $$6 + 1; done = 1 } { print }' \
+		flow/pin_placement.tcl > $(PINS_BUILD)/moved.tcl
+	! $(PYTHON_EXE) scripts/compare_pin_files.py $(PINS_BUILD)/moved.tcl flow/pin_placement.tcl > $(PINS_BUILD)/selftest.log
+	grep -q '^FAIL fixed_pins: 1 pins differ' $(PINS_BUILD)/selftest.log
+	@echo "pin check fails on a pin moved by one unit"
 
 # IR DROP
 # The macros count at the specification's 1.5 mW each, in place of the power
