@@ -207,3 +207,65 @@ routing when the machine was replaced, which ended the run and emptied the
 build cache. It has no result. Run 21 is a clean clone of dfa7c50, whose
 flow and design equal f0a2dd8's (the commit between them only adds a CI
 record).
+
+Run 21
+~~~~~~
+
+Run 21 is one uninterrupted ``make signoff NUM_CORES=12
+SIGNOFF_FLAGS=--record`` of dfa7c50 in a clean clone beside the locked
+limits, with an empty ``HOME``. It took 149 min (10:13 to 12:42). Global
+routing had no overflow and read -13.9 ps of setup after its repair;
+detailed routing left 0 markers. The sign-off passed::
+
+    PASS  electrical   13 of 13 items passed, 220 s
+    PASS  clocks       16 of 16 items passed, 739 s
+    PASS  goals        10 of 10 items passed, 0 s
+            note: macro_power_mw = 22.69, with no bound
+            note: clock_power_mw = 8.8778, with no bound
+            note: leakage_power_mw = 0.98852, with no bound
+    PASS  faults       2 of 2 items passed, 62 s
+    SIGNOFF PASS siquijor_ifs: 29 passed; not applicable: frozen, antenna, rebuilt, levels, record
+
+with ``power_mw`` at 53.514 mW (goal at most 58), setup +9.3 ps at SS, hold
++6.2 ps at FF and +20.4 ps at SS, the worst pin slew 268.9 ps at SS, port
+skew 25.5 ps and IR drop 2.42% on VDD and 2.10% on VSS. Every own check
+passed on the final database: the floorplan and scan check, scan shift on
+all four chains, four states, SLVT 9.8% of 54,654 cells, clock skew
+(``PASS clock_skew clk: 77.6 ps over 6187 clock pins (195.2 to 272.8 ps,
+limit 80 ps)``), IR drop at 1.5 mW a macro (2.03% VDD, 1.80% VSS) and the
+read-back of the views, each with its self-test failing as it must.
+``signoff run signoff/siquijor_ifs.toml --release`` in the same clone gave
+``SIGNOFF PASS siquijor_ifs: 30 passed; not applicable: frozen, antenna,
+rebuilt, levels``, with the record check of 19 figures against the
+clone's new ``runs/signoff.csv``.
+
+Run 21 is nevertheless not the release. Its abstract differs from release
+1.1's: the flow placed the pins with ``place_pins`` inside each group's
+region after global placement, and the new placement moved 370 of the 450
+signal pins along their edges (``cmd_data[0]`` from y = 53.964 to 53.100
+um, for one). The sign-off does not compare pins between releases, and the
+plan requires them unchanged.
+
+Pins fixed
+~~~~~~~~~~
+
+Release 1.0's pins came from the flow of commit c4e7253, which rebuilds
+release 1.0's databases with run 14's checksums. That flow was run again
+through pin placement at 3 and at 8 threads, and both gave a
+``3_2_place_iop.odb`` whose checksum begins ``8c8a680cf4c0``.
+``make pin-file`` wrote each signal pin's layer and box in database units
+from it into ``flow/pin_placement.tcl`` (generated, with its generator
+``scripts/write_pin_file.tcl``). ``flow/pins.tcl`` now places every pin from
+that file, checks that each lies in its group's region, and leaves
+``place_pins`` nothing to place. Tried on run 21's database before global
+placement, it put all 450 pins on release 1.0's boxes and stopped with
+``FLW-0965`` on a copy of the file without two pins and with ``FLW-0968``
+on a copy with ``clk`` moved 5 um out of its region.
+
+``make check-pins`` writes the pins of a database in the same form and
+compares them with the file. On run 21's final database it failed as it
+should (``FAIL fixed_pins: 370 pins differ``), on release 1.0's pin
+placement it passed, and its self-test, a pin moved by one database unit,
+fails. It runs in CI on the placed database and in ``make signoff`` on the
+final one. Run 22, a clean clone of 1f87c09, is the flow of run 21 with the
+fixed pins.

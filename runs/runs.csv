@@ -16,3 +16,9 @@ Run,Commit,Stage reached,WNS (ps),TNS (ps),Hold WNS (ps),GR overflow,DRC,Cell ar
 14,4ffd709 (clean clone; flow 9cde7bd and ECO list 6a84988 unchanged),GDS after the ECO,8.6,0.0,7.2,0,0,7361,56.4%,closure.rst
 15,c4e7253 (clean clone; release 1.0 rebuilt with run 14's checksums),GDS after the ECO,8.6,0.0,7.2,0,0,7361,56.4%,eco1.rst
 15 ECO 1,c4e7253 (ECO 1 on run 15's release 1.0 database),GDS after ECO 1,9.5,0.0,7.2,incremental route only,0,7361,56.4%,eco1.rst
+16,working tree of 42d5d5e (release 1.2 gating),GDS (sign-off failed electrical and clocks; own skew 82.0),1.2,0.0,10.2,0,sign-off drc passed,not kept,not kept,release12.rst
+17,d7a58ef (clean clone),detailed route (stopped),not taken,not taken,not taken,not kept,not routed,not kept,not kept,release12.rst
+18,163efd0 (clean clone),GDS (sign-off failed electrical; own skew 83.5),15.1,0.0,6.5,0,0,not kept,not kept,release12.rst
+19,1e69c2b (clean clone),GDS (sign-off failed electrical),8.0,0.0,7.5,0,0,not kept,not kept,release12.rst
+20,f0a2dd8 (clean clone),detailed route (ended by the machine's replacement),not taken,not taken,not taken,0,not routed,not kept,not kept,release12.rst
+21,dfa7c50 (clean clone),GDS (SIGNOFF PASS; pins moved from release 1.1's),9.3,0.0,6.2,0,0,7354,56.3%,release12.rst
