@@ -34,7 +34,15 @@ unset_timing_derate
 
 set routed [expr {[[[$block findBTerm clk] getNet] getWire] ne "NULL"}]
 if {$routed} {
+    # extract_parasitics keeps its result in the database, and timing sees it
+    # only once it is read back as SPEF. Without that the routed wires were
+    # not timed at all (runs 9 to 21 read skew without them).
     extract_parasitics -ext_model_file $::env(RCX_RULES)
+    set spef $::env(IFS_SKEW_SPEF)
+    file mkdir [file dirname $spef]
+    write_spef $spef
+    read_spef $spef
+    puts "routed: parasitics extracted and read back from $spef"
 } else {
     source $::env(PLATFORM_DIR)/setRC.tcl
     set_wire_rc -clock -layer M5

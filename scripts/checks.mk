@@ -71,11 +71,13 @@ check-slvt-selftest:
 # CLOCK SKEW
 check-skew:
 	$(CHECKS_ORFS) RUN_SCRIPT=$(abspath scripts/check_skew.tcl) RUN_LOG_NAME_STEM=check_skew \
-		IFS_SKEW_ODB=$(abspath $(SKEW_ODB)) IFS_SKEW_LIMIT=$(SKEW_LIMIT)
+		IFS_SKEW_ODB=$(abspath $(SKEW_ODB)) IFS_SKEW_LIMIT=$(SKEW_LIMIT) \
+		IFS_SKEW_SPEF=$(abspath $(CHECKS_BUILD))/skew/check_skew.spef
 
 check-skew-selftest:
 	! $(CHECKS_ORFS) RUN_SCRIPT=$(abspath scripts/check_skew.tcl) RUN_LOG_NAME_STEM=check_skew_selftest \
-		IFS_SKEW_ODB=$(abspath $(SKEW_ODB)) IFS_SKEW_LIMIT=1
+		IFS_SKEW_ODB=$(abspath $(SKEW_ODB)) IFS_SKEW_LIMIT=1 \
+		IFS_SKEW_SPEF=$(abspath $(CHECKS_BUILD))/skew/check_skew_selftest.spef
 	grep -q '^FAIL clock_skew clk: ' $(CHECKS_LOGS)/check_skew_selftest.log
 	@echo "skew check fails at a limit of 1 ps"
 
