@@ -269,3 +269,57 @@ placement it passed, and its self-test, a pin moved by one database unit,
 fails. It runs in CI on the placed database and in ``make signoff`` on the
 final one. Run 22, a clean clone of 1f87c09, is the flow of run 21 with the
 fixed pins.
+
+The own skew check left out the routed wires
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Run 21's skew lines gave four macro pins the same arrival to 0.1 ps (242.2
+ps) and every macro pin the same slew (71.2 ps), although their gates hang
+on different nets. Timed with the flow's ``6_final.spef`` in OpenSTA, the
+same pins read 308.8 to 370.9 ps. ``scripts/check_skew.tcl`` ran
+``extract_parasitics`` on a routed database, which keeps the extraction in
+the database, and timed without reading it back, so its routed figures since
+run 9 carried no wire delay at all (the placement estimates of earlier
+stages were not affected). The script now writes the extraction as SPEF and
+reads it back (commit f37e9ee). On run 21's final database::
+
+    routed: parasitics extracted and read back from .../check_skew.spef
+     clk early 281.4 ps gen_lane[1].u_lane.cost[15]$_SDFF_PP1_/CLK
+     clk late 370.9 ps gen_bank[1].u_ref0.u_macro/rclk
+     clk late 335.9 ps gen_bank[1].u_ref1.u_macro/wclk
+    FAIL clock_skew clk: 89.5 ps over 6187 clock pins (281.4 to 370.9 ps, limit 80 ps)
+    PASS clock_skew ring_clk: 2.9 ps over 93 clock pins (73.9 to 76.8 ps, limit 80 ps)
+
+So run 21 misses the 80 ps target by 9.5 ps, and every skew figure of the
+records before this commit (release 1.0 and 1.1's 56.8 ps among them) was
+taken without the wires. Release 1.1's database was not rebuilt here, so
+its skew with the wires is not known. The sign-off's own ``clock_skew_ns``
+figure, which has no limit, read 45.7 ps on run 21.
+
+One pin makes the miss. Without ``gen_bank[1].u_ref0.u_macro/rclk`` the
+spread is 54.5 ps. Its gate is clocked from ``clknet_4_13__leaf_clk_regs``,
+the parent of a leaf 26.8 um away, and arrives there at 289.4 ps, while
+the level rule moved the four write gates up to level 1
+(``clknet_1_0_0`` and ``clknet_1_1_0``, 214 ps at the gate) on estimates
+that read each pin later than the registers. With the wires, the macro
+pins arrive at (ps):
+
+===============================  =====  ========  ==========
+Macro clock pin                  Slew   Arrival   Neighbours
+===============================  =====  ========  ==========
+gen_bank[0].u_ref0 wclk          80.6   295.6     315.9
+gen_bank[0].u_ref0 rclk          80.6   329.2     315.9
+gen_bank[0].u_ref1 wclk          78.8   292.1     301.9
+gen_bank[0].u_ref1 rclk          77.6   328.0     301.8
+gen_bank[1].u_ref0 wclk          79.0   297.3     316.6
+gen_bank[1].u_ref0 rclk          77.8   370.9     316.8
+gen_bank[1].u_ref1 wclk          79.0   335.9     296.3
+gen_bank[1].u_ref1 rclk          78.7   335.7     295.7
+gen_mask[0] clk                  78.6   316.0     310.6
+gen_mask[1] clk                  79.0   308.8     303.6
+u_source_ram clk                 78.4   318.2     317.6
+===============================  =====  ========  ==========
+
+Each pin is driven by its ICGx4 with 72 to 83 ps of delay at SS and 78 to
+81 ps of slew, within the 227 ps to which the views are characterised.
+"Neighbours" is the mean arrival of the registers within 30 um.
