@@ -183,6 +183,26 @@ source word waits in the queue for a free cycle, which brings the workload
 to about 55 mW against the target of at most 58 mW. The specification's
 1.5 mW a macro and the views' leakage do not change.
 
+Measured on run 21 (the sign-off's power check on the workload, broken down
+by ``make power-breakdown``), each gated pin toggles exactly with its
+port's enable (2 x 0.6226 edges a cycle on a bank read clock, for one), and
+the eleven pins draw 11.17 mW against 35.52 mW in release 1.1:
+
+==================  ====  ===================  ==================  =========
+Macro               Pins  Release 1.1 (mW)     Run 21 (mW)         Saved
+==================  ====  ===================  ==================  =========
+Reference banks     4     12.92 (write)        0.91 (write)        12.0 mW
+Reference banks     4     12.92 (read)         8.04 (read)         4.9 mW
+Source              1     3.23                 1.93                1.3 mW
+Wedge mask 0        1     3.23                 0.28                2.9 mW
+Wedge mask 1        1     3.23                 0                   3.2 mW
+==================  ====  ===================  ==================  =========
+
+The cells moved by less than 0.3 mW (the clock network from 9.13 to 8.88
+mW with the eleven gates in place of the pin buffers), and the block draws
+53.51 mW on the workload against 78.12 mW, 24.6 mW less, within the 58 mW
+target (run record Release 1.2).
+
 A macro clock pin is 25 fF, far above a flop's. An ICGx1 would drive it with
 357 ps of slew and 184 ps of delay at SS, beyond the 227 ps of slew to which
 the views are characterized, and clock the macro over 100 ps after its
