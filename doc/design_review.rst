@@ -243,9 +243,10 @@ numbers 12 to 16 of that review, which are separate from the rows above.
      - serious
      - A write gate is enabled by a word waiting in the loader: the window
        loader's beat register, the source and mask loaders' queues.
-     - planted fault ``write_gate_on_stream_beat`` (must fail ``bench``),
-       and the wrappers' assertion that no macro enable is high while its
-       gate is off, in every bench run
+     - planted fault ``write_gate_on_stream_beat`` (must fail ``bench``;
+       caught by the ``workload`` run at the source wrapper's assertion in
+       runs 21 and 22; the faults check also passed in runs 16, 18 and 19), and the wrappers' assertion that no macro enable is
+       high while its gate is off, in every bench run
    * - 13
      - Read gate enabled from the next slot, one cycle ahead, without the
        stall. A ``res_wait`` stall holds a half-0 slot that reads both banks
@@ -256,8 +257,9 @@ numbers 12 to 16 of that review, which are separate from the rows above.
      - serious
      - A read gate is enabled in the cycle of the access, from the issue
        registers that the stall holds, without the stall term.
-     - planted fault ``read_gate_from_next_slot`` (must fail ``bench``), the
-       wrappers' assertion, and the stall runs
+     - planted fault ``read_gate_from_next_slot`` (must fail ``bench``;
+       caught by ``stalls`` seed 1 at a regfile wrapper's assertion in runs
+       21 and 22), the wrappers' assertion, and the stall runs
    * - 14
      - An ICGx1 driving a 25 fF macro clock pin gives 357 ps of slew and
        184 ps of delay at SS (the views are characterized to 227 ps), so the
@@ -270,9 +272,11 @@ numbers 12 to 16 of that review, which are separate from the rows above.
        the register gates leaves it alone. The skew check counts the macro
        clock pins, and FF hold on the macro inputs is judged after the clock
        tree.
-     - run record Release 1.2 (Macro clocks): slew, delay and skew to the
-       neighbouring registers at SS, and FF hold on the macro inputs, before
-       and after
+     - run record Release 1.2 (Macro clocks; Setup and hold by group):
+       slew, delay and skew to the neighbouring registers at SS before and
+       after (run 22: 77.6 to 80.9 ps of slew, 15.9 ps ahead to 22.2 ps
+       behind), and FF hold on the macro inputs after the tree (14.8 ps) and
+       routed (6.3 ps by the group report, 8.8 ps by the sign-off)
    * - 15
      - With its gate off a behavioural SRAM model keeps its output, so a
        wrapper that always passes the macro output through is caught only
@@ -290,4 +294,4 @@ numbers 12 to 16 of that review, which are separate from the rows above.
      - Savings are stated at the workload's three passes per sub-block,
        from the accesses measured on the workload.
      - implementation plan (Macro clock gating), the sign-off's ``power_mw``
-       goal of at most 58 mW
+       goal of at most 58 mW (53.63 mW in run 22)

@@ -9,13 +9,13 @@ needs to place, route, power and time one instance. The port behaviour is
 specified in the interface specification and the floorplan is derived in
 the implementation plan (Floorplan).
 
-The current views are those of release 1.1, written by run 15 from the
-database of ECO 1. ECO 1 changes one rule of the result unit and nothing at
-the block's boundary (see Release 1.1 below). Run 15 first rebuilt release
-1.0's database (run 14), which rebuilt run 13 (the first full run on the die
-below) exactly from a clean clone. A figure that names run 13 or run 14 holds
-for release 1.1 too unless the section on release 1.1 gives another. Every
-figure names the run that made it or comes from the constraints.
+The current views are those of release 1.2, written by run 22. Release 1.2
+gates the macro clocks for power and keeps the boundary of release 1.1 (see
+Release 1.2 below), which in turn is release 1.0 with ECO 1, a change of one
+rule of the result unit (see Release 1.1). A figure that names run 13, 14 or
+15 describes the earlier releases and holds for release 1.2 only where the
+section on release 1.2 says so. Every figure names the run that made it or
+comes from the constraints.
 
 Outline and pins
 ----------------
@@ -106,8 +106,11 @@ and drives a buffered tree inside the block. The Liberty views carry the
 tree's insertion delay as ``min_clock_tree_path`` and ``max_clock_tree_path``
 arcs on ``clk`` and ``ring_clk``, which the chip's clock tree can balance
 against. The specification holds the skew inside the block within 80 ps,
-and run 13 reads 56.8 ps on ``clk`` and 0.6 ps on ``ring_clk`` by ``make
-check-skew`` (40.0 ps by the sign-off).
+counting the macro clock pins. Release 1.2 (run 22) reads 58.6 ps on
+``clk`` and 3.9 ps on ``ring_clk`` by ``make check-skew`` with the routed
+wires (52.7 ps by the sign-off). The 56.8 ps and 0.6 ps that run 13 read
+for releases 1.0 and 1.1 were taken without the wires, a fault of the check
+at the time, and were not measured again.
 
 Resets
 ------
@@ -333,10 +336,73 @@ What changed for the chip team:
   frozen check against release 1.0, and every own check (scan shift, four
   states, SLVT share, clock skew, IR drop and the read-back of the views).
 
+Release 1.2
+-----------
+
+Release 1.2 is release 1.1 with each of the eleven macro clock pins gated to
+the cycles in which its port has an access, for power. Function, ports,
+protocol, the register ring, throughput, the scan chains and the outline
+are those of release 1.1.
+
+What changed for the chip team:
+
+- Power. The block draws 53.63 mW on the workload at the typical corner
+  (run 22), against 78.1 mW in release 1.1. The table gives each macro's
+  share for the chip's power plan, taken from the sign-off's power check on
+  the workload (mode func, typical corner, measured window of the bench),
+  with the specification's 1.5 mW a macro included.
+- Pins and abstract. Every pin is placed from release 1.0's pin placement
+  (``flow/pin_placement.tcl``), and the SIZE and all 452 PIN sections of the
+  LEF abstract equal those of a LEF written from release 1.0's placed pins
+  (``scripts/compare_lef_pins.py``; release 1.1's issued LEF was not at hand, and release 1.1 had kept release 1.0's LEF byte for byte). The obstructions are the
+  whole-layer blocks and the M7 strips of the reserved tracks, which follow
+  from the floorplan alone. The power pins on M9 are unchanged.
+- Re-issued: the GDS, the scan-inserted netlist, the SPEF, the Liberty views
+  at WC and BC and the SDC files. Unlike release 1.1, every cell was placed
+  and routed again, so the netlist and SPEF of release 1.1 must not be used
+  with release 1.2. The mean clock arrivals that the SDC files use as
+  reference are ``clk`` at WC 315.8 ps late and 275.3 ps early, and at BC 182.0 and 156.7 ps (release 1.1: 317.6 and 272.4, 180.5 and 156.0 ps), so the port budgets in the boundary SDC move with them.
+- Clock. Each macro clock pin is driven by its own ICGx4 gate inside the
+  block, with ``scan_en`` on its test enable, so in shift mode every macro
+  clock runs. A gated macro keeps its outputs between accesses.
+- Timing. Setup at SS is +17.5 ps and hold at FF +8.8 ps (run 22).
+  The worst hold at FF now ends at a wedge mask's write data input, whose
+  gated clock arrives a few ps after the registers that drive it; as before,
+  paths into and out of the macros rest on typical-only views.
+
+=====================================  ===============  ===============  ==========
+Macro (per instance)                   Clock pins, 1.1  Clock pins, 1.2  Total, 1.2
+=====================================  ===============  ===============  ==========
+Reference bank ``gen_bank[0].u_ref0``  6.46 mW          2.24 mW          3.89 mW
+Reference bank ``gen_bank[0].u_ref1``  6.46 mW          2.24 mW          3.89 mW
+Reference bank ``gen_bank[1].u_ref0``  6.46 mW          2.24 mW          3.91 mW
+Reference bank ``gen_bank[1].u_ref1``  6.46 mW          2.24 mW          3.89 mW
+Source ``u_source_ram``                3.23 mW          1.93 mW          3.57 mW
+Wedge mask ``gen_mask[0]``             3.23 mW          0.28 mW          1.91 mW
+Wedge mask ``gen_mask[1]``             3.23 mW          0                1.63 mW
+All seven macros                       35.52 mW         11.17 mW         22.69 mW
+Cells (clock network 8.91 mW)          --               --               30.94 mW
+Block                                  --               --               53.63 mW
+=====================================  ===============  ===============  ==========
+
+Each total holds the clock pins, the data pins and the rest of the views' internal power (under 0.05 mW), the views'
+leakage of 0.129 mW and the specification's 1.5 mW. Wedge mask 1 is never
+enabled in the workload's window, so its clock does not run there; a
+workload that uses both masks draws about 0.3 mW more at mask 0's rate of use, and at most 3.2 mW more. The power grid and
+its landing points are unchanged; the sign-off reads 2.23% of static drop on
+VDD and 2.07% on VSS (run 22).
+
 Sign-off
 --------
 
-Release 1.1 is signed off. Run 15, one ``make signoff`` of commit c4e7253
+Release 1.2 is signed off. Run 22, one ``make signoff`` of commit 1f87c09
+from a clean clone, gave SIGNOFF PASS (29 checks passed) with ``power_mw``
+at 53.63 mW and both planted faults of the gating caught, and every own
+check passed on its final database. ``signoff run --release`` in the same
+clone: ``SIGNOFF PASS siquijor_ifs: 30 passed; not applicable: frozen, antenna, rebuilt, levels``, with the record check of 19 figures. The clock skew with the routed wires (58.6 ps) was
+measured on the same database by the own check of commit f37e9ee.
+
+Release 1.1 was signed off. Run 15, one ``make signoff`` of commit c4e7253
 from a clean clone, rebuilt release 1.0 and gave SIGNOFF PASS on it (28
 checks passed), applied ECO 1 and gave SIGNOFF PASS on the ECO's
 configuration (29 passed, the frozen check among them), and every own check
@@ -348,11 +414,13 @@ from a clean clone, with SIGNOFF PASS and no pending item, and
 ``signoff run --release`` on the same database gave SIGNOFF PASS with 29
 checks passed.
 
-Setup at SS is +9.5 ps in release 1.1 (+8.6 ps in release 1.0) and hold at
-FF +7.2 ps in both. The thinnest margins are in
-lane 1 (setup) and on register paths into lane 1 (hold), so a chip that times
-the block by its Liberty views should keep the margins given above. The worst
-pin slew at SS is 245.2 ps against Liberty's 320 ps. Two points stand outside
+Setup at SS is +17.5 ps in release 1.2, +9.5 ps in release 1.1 and +8.6
+ps in release 1.0, and hold at FF +8.8 ps in release 1.2 and +7.2 ps in
+both earlier releases. In release 1.2 the thinnest setup margin is in
+filter pipe 1 and the thinnest hold margin on the wedge mask's write data
+inputs, so a chip that times the block by its Liberty views should keep the
+margins given above. The worst pin slew at SS is 239.7 ps in release 1.2
+(245.2 ps before) against Liberty's 320 ps. Two points stand outside
 the sign-off:
 
 - SRAM timing at both corners is an estimate, as above.

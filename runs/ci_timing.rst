@@ -242,3 +242,21 @@ threads::
     PASS check-selftest (10 s)
     PASS own-checks (131 s)
     9 passed, 0 failed in 808 s
+
+A clean clone of eb87467 (the fixed pins, the pin check in ``own-checks``
+and the skew check with the routed wires), with an empty ``HOME`` and
+``NUM_CORES=3``, passed all nine steps in 1013 s while run 22 (12 threads)
+and an ECO trial (3 threads) shared the 15 cores. ``own-checks`` now
+includes ``PASS fixed_pins: 450 pins on the same layer and box`` on the
+placed database and the pin check's self-test::
+
+    PASS model (2 s)
+    PASS cases (2 s)
+    PASS function (498 s)
+    PASS mutant-proofs (107 s)
+    PASS place (752 s)
+    PASS floorplan (46 s)
+    PASS own-checks (237 s)
+    PASS early (201 s)
+    PASS check-selftest (14 s)
+    9 passed, 0 failed in 1013 s

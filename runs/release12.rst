@@ -323,3 +323,166 @@ u_source_ram clk                 78.4   318.2     317.6
 Each pin is driven by its ICGx4 with 72 to 83 ps of delay at SS and 78 to
 81 ps of slew, within the 227 ps to which the views are characterised.
 "Neighbours" is the mean arrival of the registers within 30 um.
+
+Run 22: the release
+-------------------
+
+Run 22 is one uninterrupted ``make signoff NUM_CORES=12
+SIGNOFF_FLAGS=--record`` of 1f87c09 in a clean clone beside the locked
+limits, with an empty ``HOME``: run 21's flow with the pins fixed. The
+placement put all 450 pins on release 1.0's boxes::
+
+    [INFO FLW-0966] 450 pins fixed from flow/pin_placement.tcl
+    [INFO FLW-0969] 450 fixed pins lie in their regions
+
+Placement read +23.5 ps of setup (run 21: +18.2), global routing had no
+overflow, and detailed routing left 0 markers. The sign-off::
+
+    PASS  goals        10 of 10 items passed, 0 s
+    PASS  faults       2 of 2 items passed, 41 s
+    SIGNOFF PASS siquijor_ifs: 29 passed; not applicable: frozen, antenna, rebuilt, levels, record
+
+The faults check reports ``write_gate_on_stream_beat`` caught by
+``bench:run/test=workload`` at the source wrapper's assertion
+(``ifs_sram_source.sv:67``) and ``read_gate_from_next_slot`` caught by
+``bench:run/test=stalls,seed=1`` at the regfile wrapper's assertion
+(``ifs_sram_regfile.sv:74``, ``gen_bank[1].u_ref1``). Every own check
+passed on the final database, among them ``PASS fixed_pins: 450 pins on the
+same layer and box``, ``PASS slvt_share: 9.7% of 55010 cells``, IR drop at
+1.5 mW a macro of 1.85% on VDD and 1.75% on VSS, and the skew check of
+1f87c09 (``PASS clock_skew clk: 51.2 ps``, without the wires). The skew
+check of f37e9ee on the same database, with the wires::
+
+    PASS clock_skew clk: 58.6 ps over 6187 clock pins (280.4 to 339.0 ps, limit 80 ps)
+    PASS clock_skew ring_clk: 3.9 ps over 93 clock pins (82.3 to 86.3 ps, limit 80 ps)
+
+``scripts/compare_lef_pins.py`` found the SIZE and all 452 PIN sections of
+run 22's ``siquijor_ifs.lef`` equal to a LEF that ``write_abstract_lef``
+wrote from release 1.0's pin placement (the ``3_2_place_iop.odb`` of
+c4e7253 at 8 threads), and the OBS sections equal to run 21's. The same
+script failed on run 21's LEF against that reference (``FAIL lef_pins: pins
+whose section differs: 370``).
+
+Figures before and after
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.1 is run 15 (power from the ECO's check of the same database,
+above), release 1.2 is run 22. Run 21 is given where it was read.
+
+==============================  ==============  ==============  ==============
+Figure                          Release 1.1     Run 21          Run 22
+==============================  ==============  ==============  ==============
+Power on the workload (mW)      78.117          53.514          53.628
+Macro clock pins (mW)           35.522          11.165          11.165
+Macros, other (mW)              11.568          11.525          11.528
+Clock network cells (mW)        9.129           8.878           8.905
+Registers (mW)                  10.892          10.888          10.872
+Combinational (mW)              11.006          11.059          11.158
+Leakage (mW)                    0.98            0.989           0.989
+Setup at SS (ps)                +9.5            +9.3            +17.5
+Hold at FF / SS (ps)            +7.2 / +26.0    +6.2 / +20.4    +8.8 / +23.4
+Worst pin slew at SS (ps)       245.2           268.9           239.7
+Port register skew (ps)         18.8            25.5            28.3
+Clock slew at TT (ps)           27.0            28.3            38.9
+Clock skew, own (ps)            56.8 (no wire)  89.5            58.6
+IR drop, sign-off VDD/VSS (%)   2.38 / 2.24     2.42 / 2.10     2.23 / 2.07
+IR drop, own VDD/VSS (%)        1.42 / 1.46     2.03 / 1.80     1.85 / 1.75
+Placed cells                    54,710          54,654          55,010
+SLVT share                      8.3%            9.8%            9.7%
+Cell area (um2)                 7,360.8         7,354.2         7,381.4
+==============================  ==============  ==============  ==============
+
+Release 1.1's leakage is the breakdown's 0.902 mW of the macros with
+0.077 mW of cells. The power by macro is in the integration notes (Release
+1.2); each gated pin toggles exactly at its port's enable duty (macro
+accesses of the breakdown, equal in runs 21 and 22 to those before the
+change). The own IR check rose from 1.4% to 1.8% to 2.0% because it takes
+the cells' power from the sign-off's per-instance report, in which the
+cells near the worst point draw more than in release 1.1 with the new
+placement; it was not analysed further.
+
+Setup and hold by group
+~~~~~~~~~~~~~~~~~~~~~~~
+
+``make report-groups`` on the final databases, setup at WC and hold at BC
+from the final extraction (which reads hold lower than the sign-off), and
+with ``GROUPS_STAGE=4_cts`` after the clock tree on placement estimates with
+the flow's clock wire setting. Release 1.1's final figures are run 15's
+(run record ECO 1 and release 1.1). Its clock-tree stage is release 1.0's
+flow rebuilt from c4e7253 at 3 threads for this record (its databases
+through pin placement have the checksums of the 8-thread build; later
+stages were not compared).
+
+========================  ===========  ===========  ===========  ===========  ===========  ===========
+Group                     Setup, 1.1   Setup, 1.2   Hold, 1.1    Hold, 1.2    Hold, 1.1    Hold, 1.2
+                          final        final        final        final        tree         tree
+========================  ===========  ===========  ===========  ===========  ===========  ===========
+filter pipe 0             14.8         20.5         10.7         11.8         15.0         12.9
+filter pipe 1             12.3         17.5         10.4         12.1         14.2         13.2
+lane 0                    18.7         22.7         9.6          9.2          14.9         13.5
+lane 1                    9.5          20.2         6.0          8.6          14.9         5.6
+result unit               28.2         93.8         13.4         13.1         15.1         15.3
+winner register           141.7        179.8        15.7         18.6         17.2         17.8
+macro inputs (estimate)   257.2        192.8        6.9          6.3          13.2         14.8
+output ports              189.6        169.3        38.8         37.4         40.2         40.5
+input ports               130.1        91.0         6.4          11.8         15.8         15.1
+========================  ===========  ===========  ===========  ===========  ===========  ===========
+
+FF hold on the macro inputs (row 14 of the plan review) was 13.2 ps after
+the tree in release 1.0's flow and 14.8 ps in run 22, and 6.9 against 6.3
+ps on the final databases, on a wedge mask's write data both times
+(``gen_mask[0].u_mask_ram.u_macro/wd_in[7]`` in run 22). The sign-off's
+worst FF hold of run 22, 8.8 ps, is on the same pin. Release 1.2's result
+unit and winner register have more setup because the ECO's OR2 of release
+1.1 became part of synthesis.
+
+Macro clocks
+~~~~~~~~~~~~
+
+Each macro clock pin at SS, from ``make check-skew``: slew, arrival, the
+delay of its driver, and the mean arrival of the registers within 30 um.
+Before the change each pin was driven by a BUFx12 on a leaf net; that is
+release 1.0's flow rebuilt from c4e7253, after the clock tree, on placement
+estimates, since its routed database was not rebuilt. After the change:
+run 22 after the tree on the same estimates, and routed with the wires.
+
+==================  =====================  =====================  =====================
+Pin                 Before, tree           Run 22, tree           Run 22, routed
+                    slew/delay/skew (ps)   slew/delay/skew (ps)   slew/delay/skew (ps)
+==================  =====================  =====================  =====================
+bank0 ref0 wclk     49.9 / 59.9 / +25.1    81.6 / 92.0 / +2.7     80.9 / 88.0 / -0.4
+bank0 ref0 rclk     50.0 / 60.0 / +25.5    82.4 / 82.2 / +19.3    80.9 / 78.3 / +14.5
+bank0 ref1 wclk     49.7 / 56.6 / +24.8    81.1 / 87.4 / -11.9    79.6 / 83.0 / -15.9
+bank0 ref1 rclk     49.8 / 56.7 / +24.8    79.5 / 76.0 / +13.9    77.6 / 73.4 / +8.7
+bank1 ref0 wclk     49.3 / 59.4 / +32.8    80.6 / 90.1 / -9.6     79.9 / 85.7 / -14.0
+bank1 ref0 rclk     49.4 / 59.5 / +32.9    79.3 / 83.1 / +27.0    77.9 / 80.2 / +21.3
+bank1 ref1 wclk     49.3 / 59.0 / +33.9    81.1 / 89.0 / +0.1     79.2 / 84.1 / -9.6
+bank1 ref1 rclk     49.3 / 59.1 / +34.7    81.4 / 80.4 / +31.0    78.6 / 76.6 / +19.1
+mask 0 clk          28.5 / 45.1 / +7.7     81.5 / 75.5 / +10.6    78.8 / 74.7 / +12.3
+mask 1 clk          28.3 / 45.7 / +9.4     79.9 / 79.4 / +27.0    79.1 / 76.8 / +22.2
+source clk          28.3 / 44.9 / +7.4     82.3 / 75.5 / -3.0     79.3 / 73.0 / -4.7
+==================  =====================  =====================  =====================
+
+"Skew" is the pin's arrival less its neighbours' mean. Release 1.1's routed
+pins were not measured with the wires. In run 22 every gate's slew is within
+the 227 ps to which the views are characterised, and the pins lie 15.9 ps
+ahead to 22.2 ps behind their neighbours. Before the change the pins were
+estimated 7 to 35 ps behind their neighbours with half the slew; the ICGx4
+adds 15 to 30 ps of delay over the BUFx12, which the level rule takes back by
+hanging the write gates higher. The whole tree read 51.2 ps of skew before
+the change and 70.5 ps in run 22 on the same estimates after the tree
+(``PASS clock_skew clk: 70.5 ps over 6187 clock pins (310.2 to 380.8 ps)``).
+
+The picture of run 22's placement marks the eleven gates, each in front of
+its macro's clock pin:
+
+.. image:: images/release12_placed.png
+   :alt: Run 22 placed, with the macro clock gates in black
+
+``signoff run signoff/siquijor_ifs.toml --release`` in run 22's clone, on
+the same database, gave::
+
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS siquijor_ifs: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+
+Release 1.2 is run 22's database, commit 1f87c09.

@@ -22,3 +22,4 @@ Run,Commit,Stage reached,WNS (ps),TNS (ps),Hold WNS (ps),GR overflow,DRC,Cell ar
 19,1e69c2b (clean clone),GDS (sign-off failed electrical),8.0,0.0,7.5,0,0,not kept,not kept,release12.rst
 20,f0a2dd8 (clean clone),detailed route (ended by the machine's replacement),not taken,not taken,not taken,0,not routed,not kept,not kept,release12.rst
 21,dfa7c50 (clean clone),GDS (SIGNOFF PASS; pins moved from release 1.1's),9.3,0.0,6.2,0,0,7354,56.3%,release12.rst
+22,1f87c09 (clean clone; pins fixed at release 1.0's),GDS (SIGNOFF PASS; release 1.2),17.5,0.0,8.8,0,0,7381,56.5%,release12.rst

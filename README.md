@@ -7,53 +7,57 @@ per pass (average, distance weights, a stored wedge mask or difference
 weighting), and returns one SATD-based rate-distortion cost per lane and the
 winning lane, bit-exact to the reference model in `model/`. It is
 implemented flat in ASAP7 at 833 ps (1.2 GHz) with seven SRAM macros on a
-3:2 die of 168.48 x 112.32 um, with 54,710 placed cells (run 15).
+3:2 die of 168.48 x 112.32 um, with 55,010 placed cells (run 22).
 
-Release 1.1 is the current signed-off release: release 1.0 with ECO 1, which
-lets a lane without `FORCED` win a cost tie over a forced lane. ECO 1 is now
-part of the sources, so the RTL, model, cases and interface specification on
-this branch are release 1.1's. Release 1.2, which gates each macro clock pin
-to its own accesses to bring the workload's power to at most 58 mW, is in
-progress and not signed off. Releases 1.0 and 1.1 are rebuilt from their own
-commits (Releases, below).
+Release 1.2 is the current signed-off release: release 1.1 with each of the
+eleven macro clock pins gated to the cycles in which its port has an access,
+which brings the workload's power at the typical corner from 78.1 mW to
+53.6 mW. Function, pins and outline are those of release 1.1; the
+abstract's pins equal a LEF written from release 1.0's pin placement, which
+release 1.1 kept.
+Releases 1.0 and 1.1 are rebuilt from their own commits (Releases, below).
 
-![Run 13 placed, which run 14 rebuilt exactly: cells by unit, the seven macros with their pin edges, and the ports by interface](runs/images/floorplan.png)
+![Run 22 placed: cells by unit, the seven macros with their pin edges and the eleven macro clock gates (black squares), and the ports by interface](runs/images/release12_placed.png)
 
 ## Targets and results
 
-The run named in each column made its figures. Run 15 is one uninterrupted
-`make signoff NUM_CORES=8 SIGNOFF_FLAGS=--record` of commit c4e7253 in a
-clean clone beside the locked limits, with an empty `HOME`. It rebuilt
-release 1.0 (run 14, commit 4ffd709) with the same database checksums, ran
-ECO 1 on it, and signed off both, and it wrote `runs/signoff.csv`. Bench,
-coverage and mutant figures come from the function checks of the same
-sign-off runs. Release 1.0's RTL was frozen at commit 4027944, and release
-1.1's RTL is that RTL with the patch of ECO 1, which this branch now holds as
-source. The run table in `runs/` lists every run.
+The run named in each column made its figures. Run 22 is one uninterrupted
+`make signoff NUM_CORES=12 SIGNOFF_FLAGS=--record` of commit 1f87c09 in a
+clean clone beside the locked limits, with an empty `HOME`, and it wrote
+`runs/signoff.csv`. Its clock skew with the routed wires comes from the own
+skew check of commit f37e9ee, run on run 22's final database after the
+sign-off: the check of 1f87c09, which `make signoff` ran, timed the routed
+database without its wires (51.2 ps, PASS), a fault found while reading run
+21 (run record Release 1.2). Bench, coverage and mutant figures come from
+the function checks of the same sign-off runs. Run 15 (commit c4e7253)
+signed off release 1.1 and rebuilt release 1.0 (run 14, commit 4ffd709).
+Release 1.2's RTL was frozen at 2903a7e. The run table in `runs/` lists
+every run.
 
-| Target | Specification | Release 1.1 (run 15) | Release 1.0 (run 14) | State |
-|---|---|---|---|---|
-| Bit-exact results under random stalls | every beat equals the model | 12 of 12 bench runs pass, with the two tie runs of ECO 1, also on the resynthesized and final netlists | 10 of 10 bench runs pass, among them the sustained run of 36 passes with random stalls on every stream at once, also on both netlists | met |
-| Throughput, three passes per sub-block | `pass_cycles` at most 184 | 184.00 (intervals between pass ends) | 184.00 | met |
-| Throughput, one pass per sub-block | `pass_cycles_single` at most 184 | 184.00 | 184.00 | met |
-| Coverage | 90% lines and branches | 99.6% lines, 99.2% branches | 99.6%, 99.2% | met |
-| Mutants | 85% of 30, 70% of 20 in control | 93.3%, 100%, with the same two survivors, proved equivalent under stated input rules | 93.3%, 100% | met |
-| Core clock at SS | setup slack not negative at 833 ps | +9.5 ps | +8.6 ps (-5.2 ps in run 13 before release 1.0's ECO) | met |
-| Hold at SS and FF | not negative | +26.0 ps at SS, +7.2 ps at FF | +25.9 ps, +7.2 ps | met |
-| Clock skew | within 80 ps | clk 56.8 ps, ring_clk 0.6 ps (39.5 ps by the sign-off) | 56.8 ps, 0.6 ps (39.9 ps) | met |
-| Port register skew and clock slew | within 41.65 ps of the mean, at most 60 ps at TT | 18.8 ps, 27.0 ps | 18.7 ps, 27.0 ps | met |
-| Slew at every pin | Liberty's limit (320 ps) | every pin within it; worst pin 245.2 ps at SS | the same | met |
-| Routing | no overflow, no marker | 0 router markers after the ECO's incremental route, DRC and LVS pass | 0 overflow, 0 markers, DRC and LVS pass | met |
-| Scan chains | every chain shifts | 4 chains (2,058, 2,058, 2,058 and 91 flops), no mismatch | the same | met |
-| No unknown control output after reset | four-state simulation | none in 1,200 cycles, on the patched RTL | none in 1,200 cycles | met |
-| Utilization | 52% at placement | release 1.0's placement, which the frozen check holds | 52.2% (56.4% after the clock tree and repair) | met |
-| Outline | 3:2 rectangle | unchanged (frozen check) | die 168.48 x 112.32 um (3:2 to one site), core 166.32 x 110.16 um | met, frozen |
-| Cells | about 50,000 placed | 54,710 | 46,351 at placement, 54,708 after the clock tree and repair | met |
-| SLVT share | at most 28% of cells | 8.3% of 54,710 cells | 8.3% of 54,708 | met |
-| M7 reservation | one track in three free | unchanged, since the ECO adds no blockage (not checked again on its database) | 877 of 2,633 tracks blocked | met |
-| Static IR drop | at most 3% per rail with 1.5 mW per macro | by the sign-off 2.38% VDD and 2.24% VSS, counting 8.1 mW per reference bank; 1.42% and 1.46% by `make check-ir` at 1.5 mW per macro | the same | met |
-| ECO size | at most 1,100 nets rerouted, no more cells than the change needs | 349 nets rerouted, 2 cells added, none removed, resized or moved | all 54,978 signal nets rerouted from the guides | met |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS with the frozen check; every own check passes; `--release` gives SIGNOFF PASS | SIGNOFF PASS; `--release` gave SIGNOFF PASS with 29 | met |
+| Target | Specification | Release 1.2 (run 22) | Release 1.1 (run 15) | Release 1.0 (run 14) | State |
+|---|---|---|---|---|---|
+| Bit-exact results under random stalls | every beat equals the model | 12 of 12 bench runs pass, also on the resynthesized and final netlists | 12 of 12, with the two tie runs of ECO 1 | 10 of 10 | met |
+| Throughput, three and one passes per sub-block | `pass_cycles` and `pass_cycles_single` at most 184 | 184.00, 184.00 | 184.00, 184.00 | 184.00, 184.00 | met |
+| Power on the workload, typical corner | `power_mw` at most 58 (release 1.2's goal) | 53.63 mW: macros 22.69 (clock pins 11.17), clock network 8.91, leakage 0.99 | 78.12 mW (clock pins 35.52) | 78.12 mW | met |
+| Coverage | 90% lines and branches | 99.6% lines, 99.2% branches | 99.6%, 99.2% | 99.6%, 99.2% | met |
+| Mutants | 85% of 30, 70% of 20 in control | 93.3%, 100%, the same two survivors, proved equivalent under stated input rules | 93.3%, 100% | 93.3%, 100% | met |
+| Planted faults of the gating | each fails `bench` | both caught: `write_gate_on_stream_beat` by `workload`, `read_gate_from_next_slot` by `stalls` seed 1 | none planted | none planted | met |
+| Core clock at SS | setup slack not negative at 833 ps | +17.5 ps | +9.5 ps | +8.6 ps | met |
+| Hold at SS and FF | not negative | +23.4 ps at SS, +8.8 ps at FF | +26.0 ps, +7.2 ps | +25.9 ps, +7.2 ps | met |
+| Clock skew, macro clock pins counted | within 80 ps | clk 58.6 ps and ring_clk 3.9 ps with the wires (52.7 ps by the sign-off) | 56.8 ps and 0.6 ps without the wires (39.5 ps by the sign-off); with them not measured | 56.8 ps, 0.6 ps without the wires (39.9 ps) | met in 1.2; 1.1 and 1.0 not measured with the wires |
+| Port register skew and clock slew | within 41.65 ps of the mean, at most 60 ps at TT | 28.3 ps, 38.9 ps | 18.8 ps, 27.0 ps | 18.7 ps, 27.0 ps | met |
+| Slew at every pin | Liberty's limit (320 ps) | every pin within it; worst 239.7 ps at SS | worst 245.2 ps | the same | met |
+| Routing | no overflow, no marker | 0 overflow, 0 markers, DRC and LVS pass | 0 markers after the ECO's incremental route | 0 overflow, 0 markers | met |
+| Scan chains | every chain shifts | 4 chains (2,058, 2,058, 2,058 and 91 flops), no mismatch | the same | the same | met |
+| No unknown control output after reset | four-state simulation | none in 1,200 cycles | none | none | met |
+| Utilization | 52% at placement | 52.2% (56.5% after the clock tree and repair) | release 1.0's placement | 52.2% (56.4%) | met |
+| Outline and pins | 3:2 rectangle; pins as release 1.1 | die 168.48 x 112.32 um; all 450 pins on release 1.0's boxes (`make check-pins`), LEF PIN sections equal | unchanged (frozen check) | die 168.48 x 112.32 um, core 166.32 x 110.16 um | met |
+| Cells | about 50,000 placed | 55,010 (46,320 at placement) | 54,710 | 54,708 | met |
+| SLVT share | at most 28% of cells | 9.7% of 55,010 | 8.3% of 54,710 | 8.3% of 54,708 | met |
+| M7 reservation | one track in three free | 877 of 2,633 tracks blocked | unchanged | 877 of 2,633 | met |
+| Static IR drop | at most 3% per rail with 1.5 mW per macro | by the sign-off 2.23% VDD and 2.07% VSS; 1.85% and 1.75% by `make check-ir` | 2.38%, 2.24%; 1.42%, 1.46% | the same | met |
+| ECO size | at most 1,100 nets rerouted | no ECO (the flow's ECO stage ran with an empty list) | 349 nets, 2 cells added | all 54,978 nets from the guides | met |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS (29 passed); every own check passes; `--release`: `SIGNOFF PASS siquijor_ifs: 30 passed; not applicable: frozen, antenna, rebuilt, levels`, with the record check of 19 figures against `runs/signoff.csv` | SIGNOFF PASS with the frozen check; `--release` PASS | SIGNOFF PASS; `--release` PASS | met |
 
 ## Closed and open
 
@@ -76,28 +80,45 @@ Closed:
   specification. The patch, its copy, the netlist script and the ECO's
   configuration are gone. The flow's ECO stage keeps the incremental path
   that release 1.1 signed off, as its only rerouting code.
-- Sign-off of release 1.1: run 15 gave SIGNOFF PASS on both configurations
-  from one `make signoff` of c4e7253 in a clean clone, every own check
-  passed on both final databases, and nothing was pending.
+- Release 1.2, macro clock gating: an `ifs_clock_gate` (ICGx4) for each
+  macro clock pin in its wrapper, enabled from the held read request or a
+  word waiting in the loader, with an assertion in each wrapper that no
+  macro enable is high while its gate is off; the two planted faults of the
+  plan review's rows 12 and 13, both caught by the bench; the macro gates
+  placed in front of their pins and hung above the leaf nets after the tree;
+  a fanout limit of 64 in the flow's SDC; every pin fixed at release 1.0's
+  place (`flow/pin_placement.tcl`, `make check-pins`); the power breakdown
+  (`make power-breakdown`).
+- Sign-off of release 1.2: run 22 gave SIGNOFF PASS from one `make signoff`
+  of 1f87c09 in a clean clone, with `power_mw` at 53.63 mW and both planted
+  faults caught, and every own check passed on its final database.
+  `signoff run --release` in the same clone: `SIGNOFF PASS siquijor_ifs: 30 passed; not applicable: frozen, antenna, rebuilt, levels`, with the record check of 19 figures against `runs/signoff.csv`.
+- Sign-off of release 1.1 (run 15) and release 1.0 (run 14), from their own
+  commits.
 
 Open and weak points:
 
-- Setup in lane 1 (+9.5 ps) and hold at FF (+7.2 ps) are met with less than
-  the 15 ps that the flow aims at.
+- The own skew check timed routed databases without their wires until
+  commit f37e9ee. Release 1.2's 58.6 ps is measured with them; the 56.8 ps
+  of releases 1.0 and 1.1 was not, and those databases were not rebuilt to
+  measure it. Run 21 (same flow without fixed pins) read 89.5 ps with the
+  wires, so the macro gate level rule, which works on placement estimates,
+  can leave one macro read clock about 50 ps behind its neighbours. Run 22
+  came out within the target; the next placement change may not.
+- Hold at FF is +8.8 ps, on a wedge mask's write data input, whose gated
+  clock arrives after the registers that drive it; the own group report
+  reads 6.3 ps there. Both are under the 15 ps that the flow aims at, and
+  macro timing rests on typical-only views with 10% derates.
 - The static IR figures rest on the chip's grid landing on the M8/M9
-  crossings that the integration notes list. The sign-off's solver joins a
-  point between two crossings to its strap through one end only, which read
-  4.20% on VSS with the earlier points on the bump rows.
-- SRAM timing rests on typical-only views with 10% derates and is an
-  estimate at every corner.
-- The ECO's first detailed-routing pass covers the whole die, so the
-  incremental route of two gates still took about 30 min on 8 threads.
-- The M7 reservation, the utilization and the pin sides were checked by the
-  floorplan check on release 1.0's placed database only. The frozen check
-  held the ECO's placement, pins and outline to release 1.0's.
-- Release 1.2 is not built yet. This branch's `make signoff` builds the
-  merged RTL from synthesis on, so it no longer reproduces release 1.0's or
-  1.1's database.
+  crossings that the integration notes list.
+- The LEF of release 1.2 was compared with a LEF written from release 1.0's
+  placed pins, not with release 1.1's issued LEF, whose database was not on
+  the machine.
+- No cell-side power recovery was made: leakage at the typical corner is
+  0.09 mW, and the registers and clock network draw their power because the
+  workload never stalls (run record Release 1.2).
+- The ECO stage's first detailed-routing pass covers the whole die, so an
+  incremental route of a few nets takes 30 min or more.
 
 The block is flat, so no timing across levels of hierarchy applies. The
 checks that `signoff` does not make are the project's own scripts: the
@@ -112,11 +133,26 @@ checks seen to fail, and Hand-off views and their read-back).
 
 | Release | Commit | Run | Rebuild from a clean clone | Views |
 |---|---|---|---|---|
+| 1.2 | 1f87c09 | 22 | `git checkout 1f87c09 && make signoff NUM_CORES=12` | `build/views` |
 | 1.1 | c4e7253 | 15 | `git checkout c4e7253 && make signoff NUM_CORES=8` | `build/eco1/views` |
 | 1.0 | 4ffd709 | 14 | `git checkout 4ffd709 && make signoff NUM_CORES=8` (c4e7253 rebuilds the same database first) | `build/views` |
 
 Each rebuild needs the locked limits beside the clone, as `signoff lock`
-expects, and runs about three hours on 8 threads.
+expects. Release 1.2's took 106 min on 12 threads (96 to the end of the
+sign-off, the rest in the own checks), and releases 1.0 and 1.1 about three
+hours on 8 threads. The flows
+repeat exactly at the same thread count.
+
+Release 1.2 is the database of run 22, built from commit 1f87c09. `make
+signoff` there gave `SIGNOFF PASS siquijor_ifs: 29 passed; not applicable:
+frozen, antenna, rebuilt, levels, record`, with `power_mw` at 53.63 mW
+against the goal of at most 58 and both planted faults caught, and every own
+check passed on its final database. `signoff run --release` in the same
+clone: `SIGNOFF PASS siquijor_ifs: 30 passed; not applicable: frozen, antenna, rebuilt, levels`, with the record check of 19 figures against `runs/signoff.csv`. The own skew check of commit f37e9ee, which times the
+routed wires, read 58.6 ps on the same database. The change, the runs that
+led to it (16 to 22, four of them failed or stopped) and the figures before
+and after are in the run record Release 1.2; the integration notes (Release
+1.2) say what changed for the chip team.
 
 Release 1.1 is the database of ECO 1 from run 15, built from commit
 c4e7253. `make signoff` there gave SIGNOFF PASS on release 1.0's
