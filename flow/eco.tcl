@@ -9,12 +9,14 @@ set reports $::env(REPORTS_DIR)
 #   eco_size INSTANCE MASTER            another drive or Vt of the same function
 #   eco_buffer NET MASTER {LOAD_PINS}   a buffer in front of some loads of a net
 #   eco_hold LOAD_PIN MASTER            a delay cell in front of one load pin
+#   eco_clock GATE NET                  a clock gate's CLK pin onto another clock net
 # The list is read first and applied once the incremental routing round is
 # open.
 set eco_list {}
 proc eco_size {name master} { lappend ::eco_list [list size $name $master] }
 proc eco_buffer {net master loads} { lappend ::eco_list [list buffer $net $master $loads] }
 proc eco_hold {pin master} { lappend ::eco_list [list hold $pin $master] }
+proc eco_clock {gate net} { lappend ::eco_list [list clock $gate $net] }
 source $::env(IFS_FLOW_DIR)/eco_changes.tcl
 
 # An empty list passes the routed database on unchanged.
@@ -139,6 +141,24 @@ foreach change $eco_list {
             set buffer [insert_buffer -buffer_cell $master_name -load_pins [list [eco_pin $pin_name]] \
                 -buffer_name eco_hold_$index -net_name eco_hold_net_$index]
             eco_mark_inst [sta::sta_to_db_inst $buffer]
+        }
+        clock {
+            # The gate does not move: its old and its new clock net are
+            # rerouted, and both keep their non-default rule.
+            lassign $change kind gate_name net_name
+            set clock_pin [[eco_inst $gate_name] findITerm CLK]
+            set new_net [$block findNet $net_name]
+            if {$clock_pin eq "NULL" || $new_net eq "NULL" || [$clock_pin getNet] eq "NULL"} {
+                utl::error FLW 1110 "ECO: no clock pin on $gate_name, or no net $net_name"
+            }
+            set old_net [$clock_pin getNet]
+            if {[$old_net getSigType] ne "CLOCK" || [$new_net getSigType] ne "CLOCK"} {
+                utl::error FLW 1111 "ECO: [$old_net getName] and $net_name must both be clock nets"
+            }
+            $clock_pin disconnect
+            $clock_pin connect $new_net
+            dict set eco_nets [$old_net getName] 1
+            dict set eco_nets $net_name 1
         }
     }
     incr index

@@ -486,3 +486,33 @@ the same database, gave::
     SIGNOFF PASS siquijor_ifs: 30 passed; not applicable: frozen, antenna, rebuilt, levels
 
 Release 1.2 is run 22's database, commit 1f87c09.
+
+ECO trial on run 21: a macro clock gate moved up
+------------------------------------------------
+
+Run 21 missed the skew target on one pin, ``gen_bank[1].u_ref0``'s read
+clock, whose gate hung on a leaf's parent net. The flow's ECO stage gained
+a change ``eco_clock GATE NET``, which puts a clock gate's CLK pin on
+another clock net and reroutes both nets on its incremental path. In a copy
+of run 21's clone, with one line in ``flow/eco_changes.tcl``::
+
+    eco_clock {gen_bank\[1\].u_ref0.u_read_gate.gen_strong.u_icg} clknet_1_1_0_clk_regs
+
+(the level-1 net that clocks the same bank's write gate, which stands next
+to it), ``make final`` on 3 threads reran only the ECO and final stages::
+
+    [INFO FLW-1105] ECO: applied 1 changes on 2 nets
+    [INFO FLW-1109] ECO: 0 neighbouring nets, 148 nets with a non-default rule, 150 nets rerouted in all
+    [INFO FLW-1106] ECO: 2 nets changed, 113 other nets rerouted, 0 router markers
+
+and the skew check with the wires then read::
+
+    PASS clock_skew clk: 58.4 ps over 6187 clock pins (281.3 to 339.7 ps, limit 80 ps)
+
+with that pin at 303.7 ps against 370.9 before (its neighbours at 313.7
+ps). The trial took 75 min, most of it in the router's passes over the
+whole die. Its database was not signed off, and its setup and hold were not
+read. The change list is empty again on the mainline, since instance and
+net names hold only for the netlist that a list was written against; the
+trial is the scripted repair for a later run whose skew misses on one
+macro pin.
