@@ -510,7 +510,7 @@ and the skew check with the wires then read::
     PASS clock_skew clk: 58.4 ps over 6187 clock pins (281.3 to 339.7 ps, limit 80 ps)
 
 with that pin at 303.7 ps against 370.9 before (its neighbours at 313.7
-ps). The trial took 75 min, most of it in the router's passes over the
+ps). The ECO stage took 93 min on 3 threads, most of it in the router's passes over the
 whole die. Its database was not signed off, and its setup and hold were not
 read. The change list is empty again on the mainline, since instance and
 net names hold only for the netlist that a list was written against; the

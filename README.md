@@ -104,7 +104,10 @@ Open and weak points:
   measure it. Run 21 (same flow without fixed pins) read 89.5 ps with the
   wires, so the macro gate level rule, which works on placement estimates,
   can leave one macro read clock about 50 ps behind its neighbours. Run 22
-  came out within the target; the next placement change may not.
+  came out within the target; the next placement change may not. The ECO
+  stage's `eco_clock` change is the scripted repair: on a copy of run 21 it
+  moved that gate up and read 58.4 ps with 0 router markers, but that
+  database was not signed off.
 - Hold at FF is +8.8 ps, on a wedge mask's write data input, whose gated
   clock arrives after the registers that drive it; the own group report
   reads 6.3 ps there. Both are under the 15 ps that the flow aims at, and
