@@ -121,18 +121,28 @@ module ifs_mask_loader (
   // in the next cycle. Its destination is seen while it waits with ready
   // low, and AXI4-Stream keeps it unchanged until it is taken. While no slot
   // is blocked, any beat may come. The blocked set is taken wide to keep the
-  // path short: a last beat at the queue head counts as written, and a
-  // release in this cycle as not yet done.
+  // path short: a last beat that has been taken counts as written, whether
+  // it is taken in this cycle or waits in either queue entry, and a release
+  // in this cycle counts as not yet done.
+  logic [1:0]  entry_valid;
+  logic [15:0] last_queued;
   logic [15:0] loading_done;
   logic [15:0] blocked;
   logic        space;
   logic        all_free;
   logic        admit;
 
+  assign entry_valid[0] = entries == 2'd2 || (entries == 2'd1 && !head);
+  assign entry_valid[1] = entries == 2'd2 || (entries == 2'd1 && head);
+
   always_comb begin
-    loading_done = '0;
-    if (entries != 0 && entry_last[head])
-      loading_done[head_dest] = 1'b1;
+    last_queued = '0;
+    for (int entry = 0; entry < 2; entry++)
+      if (entry_valid[entry] && entry_last[entry])
+        last_queued[entry_dest[entry]] = 1'b1;
+    loading_done = last_queued;
+    if (push && mask_tlast)
+      loading_done[mask_tdest] = 1'b1;
     for (int slot = 0; slot < 16; slot++)
       blocked[slot] = (loaded[slot] || loading_done[slot]) && (users[slot] != 0 || claim_hit[slot]);
   end
@@ -159,7 +169,7 @@ module ifs_mask_loader (
   // CHECKS
   always_ff @(posedge clk) begin
     if (!reset) begin
-      assert (!(push && expect_first && loaded[mask_tdest] && users[mask_tdest] != 0));
+      assert (!(push && expect_first && (loaded[mask_tdest] || last_queued[mask_tdest]) && users[mask_tdest] != 0));
       for (int slot = 0; slot < 16; slot++) begin
         assert (!(claim_hit[slot] && users[slot] == 2'd3));
         assert (!(release_valid[slot / 8] && release_slot[slot / 8] == 3'(slot % 8) && users[slot] == 2'd0));
