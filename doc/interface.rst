@@ -122,14 +122,24 @@ allowed, and the costs of a pass that uses one are undefined.
 
 Each slot has a loaded state. A slot is empty after a core reset. The first
 beat of a mask makes its slot not loaded, and the last beat makes it loaded.
-While any accepted command still uses a slot that is loaded, a beat of a new
-mask for that slot is not accepted (``mask_tready`` stays low) until the last
-mask read of the last such pass has been issued. A beat for an empty slot, or
-for a slot in the middle of loading, is never held back. So a command accepted
-before the first beat of a reload uses the old mask, and one accepted after it
-waits for the new mask to complete. Masks must be sent in an order that does
-not contradict the commands: a mask that the oldest waiting pass needs must
-not be queued behind a reload of a slot that a later accepted command uses.
+A command is accepted with its last lane beat, and from then on it uses every
+slot that its wedge lanes read, until its pass has issued its last mask read.
+While any accepted command uses a slot that is loaded, a beat of a new mask
+for that slot is held (``mask_tready`` stays low) until the last mask read of
+the last such pass has been issued. So a command accepted before the first
+beat of a reload uses the old mask. A command accepted after it, or on the
+same edge, waits for the new mask to complete.
+
+``mask_tready`` is registered, so a beat can wait a few cycles even when it is
+not held. A beat that is not held is accepted at most three cycles after the
+first rising edge of ``clk`` at which it is offered. A held beat is accepted
+at most four cycles after the edge at which the last mask read that held it
+is issued.
+
+Masks must be sent in an order that the commands allow: a mask that an
+accepted command needs must not be queued behind a reload of a slot that an
+accepted command still uses, that same command included. The block would hold
+the reload, and the command would wait for the mask behind it.
 
 Commands
 --------
@@ -171,7 +181,8 @@ lane index) reads its slot in mask macro 0 and the second reads mask macro 1.
 A third or later wedge lane in one command is not evaluated: its cost is
 reported as 0xFFFFFFFF with ``FORCED`` set, its slot is not waited for, and
 ``FLAGS.WEDGE3`` is set. A wedge lane that ``LANE_ENABLE`` disables keeps its
-place in this order, and its slot is not waited for.
+place in this order, and its slot is not waited for. The command still uses
+that slot, so a reload of it is held as for an enabled lane.
 
 A header beat that arrives before the lane beats of the previous header are
 complete starts a new command, and the incomplete one is dropped. A lane beat
@@ -371,17 +382,17 @@ cell. The chains and their lengths are listed with the scan-inserted netlist.
 Requests that meet
 ------------------
 
-====================================================  =====================================================================
-Case                                                  Outcome
-====================================================  =====================================================================
-Mask beat for a slot that an accepted pass uses       Held until that pass has issued its last mask read
-Mask beat for a slot that is empty or loading         Accepted; waiting passes start once the mask is complete
-Command accepted during a reload of its slot          Waits for the new mask
-Third wedge lane in one command                       Forced cost, ``FLAGS.WEDGE3`` set
-Window for a buffer still in use                      Held (``ref_tready`` low) until the sub-block that uses it ends
-Source block for a half still in use                  Held (``src_tready`` low) until the last source read of that half
-Ring write during a pass                              The pass keeps its values; later passes use the new one (see above)
-Command before its windows, source or masks           Waits; the order is free
-Two references' windows                               Either order
-Result port blocked                                   The pipeline stalls once a second result is complete
-====================================================  =====================================================================
+=======================================================================================  ===================================================================
+Case                                                                                     Outcome
+=======================================================================================  ===================================================================
+Mask beat for a slot that an accepted pass uses                                          Held until that pass has issued its last mask read
+Mask beat for a slot that is not loaded, or that no accepted command uses                Accepted; waiting passes start once the mask is complete
+Command accepted during a reload of its slot, or on the edge of the reload's first beat  Waits for the new mask
+Third wedge lane in one command                                                          Forced cost, ``FLAGS.WEDGE3`` set
+Window for a buffer still in use                                                         Held (``ref_tready`` low) until the sub-block that uses it ends
+Source block for a half still in use                                                     Held (``src_tready`` low) until the last source read of that half
+Ring write during a pass                                                                 The pass keeps its values; later passes use the new one (see above)
+Command before its windows, source or masks                                              Waits; the order is free
+Two references' windows                                                                  Either order
+Result port blocked                                                                      The pipeline stalls once a second result is complete
+=======================================================================================  ===================================================================
