@@ -95,7 +95,10 @@ beat of a window. ``ref_tlast`` is high on beat 45 only.
 The windows of a sub-block may arrive in either reference order, and the
 windows of the next sub-block may arrive as soon as ``ref_tready`` allows. The
 block holds ``ref_tready`` low while the buffer that the next window would
-fill is still in use.
+fill is still in use. A window of the sub-block after next must not be sent
+before both windows of the next sub-block. It would wait for a buffer that
+only the start of the next sub-block frees, and hold back the window that
+this start needs.
 
 Source stream
 -------------
@@ -197,14 +200,25 @@ Pass start
 
 ``cmd_ready`` is low while one accepted command is waiting to start, so the
 block holds at most one waiting command besides the passes in flight. A
-command starts as a pass when the previous pass has issued its last window
-read and all of the following hold:
+command starts as a pass in the first cycle in which the block is not stalled
+(see below), the previous pass has issued its last window read, and all of
+the following hold:
 
 - for ``NEW_BLOCK``: the next window of both references has been stored in
   full, and at least the first 22 words (the first strip plus two samples) of
   the next source block have been stored;
 - every wedge slot that it reads is loaded;
 - the ring values have arrived after a core reset (see below).
+
+A condition that a transfer completes holds at most 13 cycles after the
+cycle of that transfer: three after the command's last lane beat, two after
+the last beat of a window, three after the last beat of a mask and 13 after
+beat 10 of the source block, which completes its first 22 words. Source words
+take longest because they are written only in cycles that the lanes' source
+reads leave free. A pass whose last condition is completed by a transfer in
+cycle t therefore starts in cycle t + 13 at the latest, unless a stall or the
+previous pass holds it back, and then in the first cycle free of both.
+``cmd_ready`` rises in the cycle after the start.
 
 A pass without ``NEW_BLOCK`` uses the windows and source block of the current
 sub-block. Within a pass, the block stalls (holds every pipeline register)
@@ -213,8 +227,8 @@ finished result cannot be handed to the result port because an earlier one is
 still waiting there.
 
 Commands may be sent before their windows, source block or masks. The order
-between those streams and the command port is free, subject to the mask order
-rule above.
+between those streams and the command port is free, subject to the window
+order rule (Reference stream) and the mask order rule (Mask stream).
 
 Prediction
 ----------
