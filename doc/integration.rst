@@ -137,8 +137,13 @@ chip it comes down to this:
   windows, source block and masks. The ring keeps its registers.
 - Ring reset alone. ``ring_out_valid`` is low from the second ``ring_clk``
   edge after ``ring_rst_n`` falls, and words that arrive during the reset are
-  dropped. The node takes words again from the sixth rising edge of
-  ``ring_clk`` after the release, and the first word it takes is a command
+  dropped. The two synchronizer flops and the two plain flops release the
+  node at the fourth rising edge of ``ring_clk`` after ``ring_rst_n`` rises,
+  or at the fifth when the first flop misses the first edge, which can happen
+  when the release falls close to it. Words up to the fourth edge are
+  therefore dropped, a word at the fifth may be taken or dropped, and words
+  are taken from the sixth. The previous node must send nothing before the
+  sixth edge, and the first word that it sends then is taken as a command
   word, so a packet cut by the reset must be sent again whole. The registers
   return to their reset values, which reach the core for passes that start
   100 ns or more after the release. The core keeps running.

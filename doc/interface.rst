@@ -62,6 +62,12 @@ valid and ready are both high. The block never lowers ``res_valid`` or changes
 rule that a beat, once offered with valid high, stays on the port until it is
 taken. Valid may stay low for any number of cycles between beats.
 
+``clk`` may be stopped while the block is idle, that is when every accepted
+command has returned its last result beat. The register ring keeps working.
+Ring words pass, and a value written while ``clk`` is stopped is used by
+passes that start 100 ns or more after ``clk`` runs again. ``PASS_COUNT`` and
+``FLAGS`` read the last values that the core sent before ``clk`` stopped.
+
 Operation
 ---------
 
@@ -348,7 +354,11 @@ Resets
 ------
 
 Each reset is asserted asynchronously and released synchronously inside the
-block. Each domain can be reset alone.
+block. Each domain can be reset alone. A low pulse on ``rst_n`` or
+``ring_rst_n`` shorter than two cycles of its clock resets its domain with the
+same outcome as a pulse of two cycles, as long as it is wide enough to clear
+the flip-flops of the reset synchronizer (the cell library's minimum pulse
+width on their reset pin).
 
 Core reset (``rst_n`` low):
 
@@ -373,8 +383,11 @@ Ring reset (``ring_rst_n`` low):
 
 - ``ring_out_valid`` is low from the second ``ring_clk`` edge after
   ``ring_rst_n`` falls until ring words flow again. Words that arrive while the
-  ring logic is in reset are dropped. The node takes words again from the
-  sixth rising edge of ``ring_clk`` after ``ring_rst_n`` rises.
+  ring logic is in reset are dropped. Counting the first rising edge of
+  ``ring_clk`` after ``ring_rst_n`` rises as edge 1, a word that arrives at
+  edge 4 or earlier is dropped, a word at edge 5 may be taken or dropped, and
+  words are taken from edge 6. The previous node must send nothing before
+  edge 6.
 - The registers return to their reset values, and the node sends the reset
   values of ``LAMBDA`` and ``LANE_ENABLE`` to the core once. Passes that start
   100 ns or more after ``ring_rst_n`` rises use them.
