@@ -68,7 +68,9 @@ Ports                                         Clock         Input (ps)  Output (
 The minimum delay of every port is 0 ps, and hold is checked against it. Some port bits
 carry nothing, and the Liberty views have no arc for them:
 ``cmd_data[47:24]``, ``cmd_data[61:56]`` and ``ref_tdata[127:120]`` are not
-read, and ``res_data`` bits 35 to 39, 42 to 47 and 56 to 63 are tied to 0.
+read, and in the block as built, with ``LANES`` = 2, ``res_data`` bits 35 to
+39, 42 to 47 and 56 to 63 are tied to 0. Bit 35 is the upper bit of
+``WINNER``, which carries a value only with more lanes.
 
 The block's own SDC counts the budgets from a register clock pin near the
 mean arrival (``-reference_pin``), which only means something with the
