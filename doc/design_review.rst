@@ -67,10 +67,15 @@ it is covered by bench runs of its own.
        stops the write clock, the word is never written and the stall never
        ends.
      - serious
-     - Macro clock pins hang on ungated branches, and only the wrapper
-       enables stop pass accesses.
-     - ``stalls`` (late source words); own floorplan check of macro clock
-       nets
+     - Each macro clock pin has a clock gate of its own in the SRAM wrapper,
+       enabled while an access of its port waits, stalled or not, so the
+       stall never stops a macro clock (release 1.2, rows 12 and 13 below).
+       The clock tree scripts hang every macro gate on a net of the clock
+       tree ahead of the register gates, and stop with an error when a macro
+       clock pin is not driven by a gate of its own.
+     - ``stalls`` (late source words) and ``sustained`` on the RTL and on
+       both netlists; ``FLW-1004`` of ``flow/cts.tcl`` for a macro clock pin
+       without a gate of its own
    * - 7
      - A 25 um channel between a bank pair leaves about 168 um2 for a pipe's
        read and horizontal stages, which need about 590 um2.
