@@ -335,11 +335,12 @@ class Case:
             self.send_window(block, ref_index, filler)
         self.send_source(block, filler)
 
-    def send_mask(self, macro, slot, mask, split=None):
+    def send_mask(self, macro, slot, mask, split=None, idle=0):
+        """idle: cycles with mask_tvalid low between the previous mask transfer and this mask."""
         base = self.phase
         for k, (data, last, dest) in enumerate(m.mask_beats(mask, macro, slot)):
             self.split_phase(k, split, base)
-            self.add("mask", last | dest << 1, data)
+            self.add("mask", last | dest << 1, data, idle if k == 0 else 0)
         self.phase = base
         self.slots[macro][slot] = mask
         waiting = []

@@ -161,6 +161,7 @@ module siquijor_ifs_tb;
   int gap [STREAMS];
   int burst [STREAMS];        // longest gap, in cycles
   int gap_left [STREAMS];
+  longint last_transfer [STREAMS];  // cycle of the latest transfer
   int res_mode;               // 1: res_ready only after res_valid was seen
   int unsigned random_state [STREAMS];
   int idle_limit;
@@ -319,6 +320,7 @@ module siquijor_ifs_tb;
       gap[s] = 0;
       burst[s] = 1;
       gap_left[s] = 0;
+      last_transfer[s] = 0;
       random_state[s] = 32'h1234_5678 + 32'(s);
       first[s] = 0;
       count[s] = 0;
@@ -357,6 +359,9 @@ module siquijor_ifs_tb;
     if (index[stream] >= count[stream]) return 1'b0;
     entry = stream_entry(stream, index[stream]);
     if (entry_segment(entry) != segment || entry_phase(entry) > phase) return 1'b0;
+    // Idle cycles before an entry are counted here, since a phase change from the control task
+    // would race this driver at the same edge and could not place exactly one idle cycle.
+    if (cycle - last_transfer[stream] < longint'(entry_aux(entry))) return 1'b0;
     if (chance(stream)) return 1'b0;
     chosen = entry;
     return 1'b1;
@@ -479,18 +484,22 @@ module siquijor_ifs_tb;
     if (armed) begin
       if (ref_tvalid && ref_tready) begin
         index[S_REF]++;
+        last_transfer[S_REF] = cycle;
         idle = 0;
       end
       if (src_tvalid && src_tready) begin
         index[S_SRC]++;
+        last_transfer[S_SRC] = cycle;
         idle = 0;
       end
       if (mask_tvalid && mask_tready) begin
         index[S_MASK]++;
+        last_transfer[S_MASK] = cycle;
         idle = 0;
       end
       if (cmd_valid && cmd_ready) begin
         index[S_CMD]++;
+        last_transfer[S_CMD] = cycle;
         idle = 0;
       end
     end
