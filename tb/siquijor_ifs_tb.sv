@@ -4,7 +4,7 @@ module siquijor_ifs_tb;
   timeprecision 1ps;
 
   localparam int LANES = 2;
-  localparam int DEPTH = 16384;
+  localparam int DEPTH = 32768;
   localparam int STREAMS = 7;
   localparam int MAX_ERRORS = 20;
   localparam real DRIVE_NS = 0.1;            // input change after the clock edge
