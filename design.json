@@ -50,7 +50,8 @@
       "+test=ring_reset",
       "+test=ring",
       "+test=tie_saturated",
-      "+test=tie_forced"
+      "+test=tie_forced",
+      "+test=mask_hold"
     ]
   },
   "spec": "doc/interface.rst",

@@ -1213,6 +1213,122 @@ def case_tie_forced(name, seed):
     return case
 
 
+def unrelated_block(content):
+    # Reference 1 comes from another place, so the mask decides which prediction each sample follows.
+    windows, source, phases = content.random_block()
+    other_windows, _, other_phases = content.random_block()
+    return [windows[0], other_windows[1]], source, (phases[0], other_phases[1])
+
+
+def mask_pair(rng):
+    first = wedge_mask(rng.randrange(8), rng.uniform(-3.0, 3.0), rng.choice((6, 10, 14)))
+    return first, [[64 - value for value in row] for row in first]
+
+
+def require_mask_matters(record, macro, slot, other):
+    # a pass that read the other mask must give other results, or the case could pass by chance
+    used = record.masks[macro][slot]
+    expected = m.result_beats(record.result(record.values))
+    record.masks[macro][slot] = other
+    wrong = m.result_beats(record.result(record.values))
+    record.masks[macro][slot] = used
+    if wrong == expected:
+        raise ValueError(f"pass with tag {record.header.tag}: the same results with either mask of "
+                         f"macro {macro} slot {slot}")
+
+
+def case_mask_hold(name, seed, delays):
+    case = Case(name, seed)
+    rng = case.rng
+    content = Content(rng)
+    case.timeout(4000, 70000)
+    pass_index = 0
+
+    def rate():
+        return rng.randrange(100, 900)
+
+    def header(new_block, phases):
+        nonlocal pass_index
+        pass_index += 1
+        return encoder_header(new_block, pass_index, phases)
+
+    # A command waits for its windows while two masks for its empty slot come back to back. The
+    # second mask must wait until the pass has read the first, and a second pass then reads it.
+    def back_to_back(macro, lanes):
+        windows, source, phases = unrelated_block(content)
+        block = case.new_block(windows, source)
+        waiting = case.command(header(1, phases), lanes)
+        case.wait_index("cmd", case.index("cmd"))
+        case.next_phase()
+        first_end = case.index("mask") + m.MASK_BEATS
+        first, second = mask_pair(rng)
+        case.send_mask(macro, 4, first)
+        case.send_mask(macro, 4, second)
+        require_mask_matters(waiting, macro, 4, second)
+        case.wait_cycles(300)
+        case.expect_index("mask", first_end)
+        case.next_phase()
+        case.send_block(block)
+        case.wait_index("mask", case.index("mask"))
+        case.next_phase()
+        case.command(header(0, phases), lanes)
+        case.wait_index("res", case.index("res"))
+        case.next_phase()
+
+    # Two masks for slot 4 come a set delay after the second command was taken, while the first
+    # pass runs, so that its mask reads can hold back the write of the first mask's last beats.
+    # Each delay gets its own core reset, which empties slot 4 again, and LANE_ENABLE is written
+    # while the core is in reset.
+    def reload_during_pass(delay, enable, idle, slot_2_mask, first_lanes, second_lanes):
+        case.core_reset_assert()
+        case.next_phase()
+        case.ring_write(m.REG_LANE_ENABLE, enable)
+        case.wait_ring()
+        case.wait_ns(RING_SETTLE_NS)
+        case.core_reset_release()
+        if slot_2_mask:
+            case.send_mask(0, 2, wedge_mask(rng.randrange(8), 0.0, 8))
+        windows, source, phases = unrelated_block(content)
+        block = case.new_block(windows, source)
+        case.send_block(block)
+        case.command(header(1, phases), first_lanes)
+        waiting = case.command(header(0, phases), second_lanes)
+        case.wait_index("cmd", case.index("cmd"))
+        case.wait_cycles(delay)
+        case.next_phase()
+        first_end = case.index("mask") + m.MASK_BEATS
+        first, second = mask_pair(rng)
+        case.send_mask(0, 4, first)
+        case.send_mask(0, 4, second, idle=idle)
+        require_mask_matters(waiting, 0, 4, second)
+        case.wait_index("mask", first_end)
+        case.wait_cycles(20)
+        case.expect_index("mask", first_end)
+        case.wait_index("mask", case.index("mask"))
+        case.wait_index("res", case.index("res"))
+
+    back_to_back(0, [m.Lane(m.TYPE_DIFFERENCE, rate()), m.Lane(m.TYPE_WEDGE, rate(), slot=4)])
+
+    # With lane 0 disabled its wedge slot is empty and not waited for, so lane 1 reads mask macro 1.
+    case.change_ring([(m.REG_LANE_ENABLE, 0b10)])
+    back_to_back(1, [m.Lane(m.TYPE_WEDGE, rate(), slot=7), m.Lane(m.TYPE_WEDGE, rate(), slot=4)])
+
+    # Masks back to back while the running pass holds slot 2, then one cycle apart while the
+    # running pass holds no slot, because its wedge lane 0 is disabled.
+    for delay in delays:
+        reload_during_pass(delay, 0b11, 0, True,
+                           [m.Lane(m.TYPE_WEDGE, rate(), slot=2), m.Lane(m.TYPE_DIFFERENCE, rate())],
+                           [m.Lane(m.TYPE_WEDGE, rate(), slot=4), m.Lane(m.TYPE_AVERAGE, rate())])
+        reload_during_pass(delay, 0b10, 1, False,
+                           [m.Lane(m.TYPE_WEDGE, rate(), slot=2), m.Lane(m.TYPE_DIFFERENCE, rate())],
+                           [m.Lane(m.TYPE_AVERAGE, rate()), m.Lane(m.TYPE_WEDGE, rate(), slot=4)])
+    case.wait_ns(RING_SETTLE_NS)
+    case.next_phase()
+    case.ring_read(m.REG_PASS_COUNT, expect=case.pass_count())
+    case.end()
+    return case
+
+
 CASES = {
     "workload": lambda: case_throughput("workload", 101, 12, 3, FIGURE_PASS_CYCLES),
     "single": lambda: case_throughput("single", 102, 28, 1, FIGURE_PASS_CYCLES_SINGLE),
@@ -1230,6 +1346,7 @@ CASES = {
     "ring": lambda: case_ring("ring", 107),
     "tie_saturated": lambda: case_tie_saturated("tie_saturated", 108),
     "tie_forced": lambda: case_tie_forced("tie_forced", 109),
+    "mask_hold": lambda: case_mask_hold("mask_hold", 110, range(0, 185, 5)),
 }
 
 
