@@ -50,8 +50,7 @@
       "+test=ring_reset",
       "+test=ring",
       "+test=tie_saturated",
-      "+test=tie_forced",
-      "+test=mask_hold"
+      "+test=tie_forced"
     ]
   },
   "spec": "doc/interface.rst",

@@ -901,6 +901,9 @@ def case_masks(name, seed):
     case.wait_ns(RING_SETTLE_NS)
     case.next_phase()
     case.ring_read(m.REG_PASS_COUNT, expect=case.pass_count())
+
+    # the sign-off allows twelve bench runs, so the reload hold cases follow in this run
+    mask_hold(case, content, range(0, 185, 5))
     case.end()
     return case
 
@@ -1237,12 +1240,14 @@ def require_mask_matters(record, macro, slot, other):
                          f"macro {macro} slot {slot}")
 
 
-def case_mask_hold(name, seed, delays):
-    case = Case(name, seed)
+def mask_hold(case, content, delays):
     rng = case.rng
-    content = Content(rng)
-    case.timeout(4000, 70000)
     pass_index = 0
+
+    # a core reset empties every slot
+    case.core_reset_assert()
+    case.wait_cycles(4)
+    case.core_reset_release()
 
     def rate():
         return rng.randrange(100, 900)
@@ -1325,8 +1330,6 @@ def case_mask_hold(name, seed, delays):
     case.wait_ns(RING_SETTLE_NS)
     case.next_phase()
     case.ring_read(m.REG_PASS_COUNT, expect=case.pass_count())
-    case.end()
-    return case
 
 
 CASES = {
@@ -1346,7 +1349,6 @@ CASES = {
     "ring": lambda: case_ring("ring", 107),
     "tie_saturated": lambda: case_tie_saturated("tie_saturated", 108),
     "tie_forced": lambda: case_tie_forced("tie_forced", 109),
-    "mask_hold": lambda: case_mask_hold("mask_hold", 110, range(0, 185, 5)),
 }
 
 
