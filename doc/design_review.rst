@@ -10,7 +10,8 @@ Row 18 records a change of pipeline depth that the plan leaves to the first
 routed timing. It was checked by the bench and the sign-off, not by a
 separate review. Row 22 is a fault found in release 1.0 and fixed by ECO 1.
 Its case was worked through the result unit, the model and the netlist, and
-it is covered by bench runs of its own.
+it is covered by bench runs of its own. Row 23 is a fault found in release
+1.2 and mended in release 1.3, with bench cases of its own.
 
 .. list-table::
    :header-rows: 1
@@ -220,6 +221,21 @@ it is covered by bench runs of its own.
      - ``tie_saturated`` (fails on release 1.0's RTL), ``tie_forced``,
        ``corners`` pass 46, on the patched RTL and on both netlists of the
        ECO's sign-off
+   * - 23
+     - A reload accepted while a waiting command still needs the slot's
+       previous mask. A command waits on an empty slot, and two masks for
+       the slot follow back to back. The first beat of the second mask is
+       taken on the edge after the last beat of the first, because the
+       slot counts as loaded only once that last beat is written. The same
+       happens when a lane's mask read delays the write of beat 30 and the
+       last beat waits behind it in the loader's queue. The command then
+       reads the second mask.
+     - serious
+     - A last beat that has been taken but not yet written counts its slot
+       as loaded for the hold, whether it is taken in this cycle or waits in
+       either queue entry.
+     - ``masks`` (the reload hold parts at its end fail on release 1.2's
+       RTL), on the RTL and on both netlists
 
 Release 1.2: macro clock gating
 -------------------------------
