@@ -9,13 +9,13 @@ needs to place, route, power and time one instance. The port behaviour is
 specified in the interface specification and the floorplan is derived in
 the implementation plan (Floorplan).
 
-The current views are those of release 1.2, written by run 22. Release 1.2
-gates the macro clocks for power and keeps the boundary of release 1.1 (see
-Release 1.2 below), which in turn is release 1.0 with ECO 1, a change of one
-rule of the result unit (see Release 1.1). A figure that names run 13, 14 or
-15 describes the earlier releases and holds for release 1.2 only where the
-section on release 1.2 says so. Every figure names the run that made it or
-comes from the constraints.
+The current views are those of release 1.3, written by run 26. Release 1.3
+mends the reload hold of the mask loader (see Release 1.3 below). Release
+1.2 gated the macro clocks for power and kept the boundary of release 1.1,
+which in turn is release 1.0 with ECO 1, a change of one rule of the result
+unit. A figure that names run 13, 14, 15 or 22 describes an earlier release
+and holds for release 1.3 only where the sections below say so. Every
+figure names the run that made it or comes from the constraints.
 
 Outline and pins
 ----------------
@@ -108,9 +108,10 @@ and drives a buffered tree inside the block. The Liberty views carry the
 tree's insertion delay as ``min_clock_tree_path`` and ``max_clock_tree_path``
 arcs on ``clk`` and ``ring_clk``, which the chip's clock tree can balance
 against. The specification holds the skew inside the block within 80 ps,
-counting the macro clock pins. Release 1.2 (run 22) reads 58.6 ps on
-``clk`` and 3.9 ps on ``ring_clk`` by ``make check-skew`` with the routed
-wires (52.7 ps by the sign-off). The 56.8 ps and 0.6 ps that run 13 read
+counting the macro clock pins. Release 1.3 (run 26) reads 51.8 ps on
+``clk`` and 2.7 ps on ``ring_clk`` by ``make check-skew`` with the routed
+wires (49.0 ps by the sign-off), and release 1.2 (run 22) read 58.6 ps
+and 3.9 ps (52.7 ps). The 56.8 ps and 0.6 ps that run 13 read
 for releases 1.0 and 1.1 were taken without the wires, a fault of the check
 at the time, and were not measured again.
 
@@ -399,10 +400,49 @@ workload that uses both masks draws about 0.3 mW more at mask 0's rate of use, a
 its landing points are unchanged; the sign-off reads 2.23% of static drop on
 VDD and 2.07% on VSS (run 22).
 
+Release 1.3
+-----------
+
+Release 1.3 is release 1.2 with a mend of the mask loader. A reload of a
+wedge slot could be accepted while a waiting command still needed the
+slot's previous mask, when the reload followed that mask back to back or
+when the previous mask's last beat was still queued behind a write delayed
+by a mask read. The command then read the new mask. The block now holds
+such a reload as the interface specification (Mask stream) requires.
+
+What changed for the chip team:
+
+- Function. A sender that follows the mask order rule sees ``mask_tready``
+  low for a reload of a slot that a waiting command still needs, where
+  release 1.2 could take it. No other port behaviour changes, and the
+  throughput is unchanged.
+- Pins and abstract. Every pin stands on release 1.0's layer and box, as in
+  releases 1.1 and 1.2 (``make check-pins``). The LEF's obstructions follow
+  the floorplan and are unchanged.
+- Re-issued: the GDS, the scan-inserted netlist, the SPEF, the Liberty
+  views at WC and BC and the SDC files. Every cell was placed and routed
+  again, so the netlist and SPEF of release 1.2 must not be used with
+  release 1.3. The mean clock arrivals that the SDC files use as reference are ``clk`` at WC 319.1 ps late and 271.2 ps early, and at BC 180.5 and 156.0 ps (release 1.2: 315.8 and 275.3, 182.0 and 156.7 ps), so the port budgets in the boundary SDC move with them.
+- Clock. One macro read gate (bank 1, reference 1) hangs one level higher
+  in the tree than the flow put it, by the ECO stage, so that its pin
+  arrives with its neighbours. Skew over every clock pin is 51.8 ps with
+  the routed wires (run 26).
+- Timing. Setup at SS is +16.6 ps and hold at FF +9.6 ps (run 26), after
+  27 delay cells in front of the weakest hold pins, most of them macro
+  write data inputs. Paths into and out of the macros rest on typical-only
+  views, as before.
+- Power. The block draws 53.94 mW on the workload at the typical corner (run 26), against
+  53.63 mW in release 1.2. The per-macro figures of release 1.2 above still
+  hold to within 0.1 mW.
+
 Sign-off
 --------
 
-Release 1.2 is signed off. Run 22, one ``make signoff`` of commit 1f87c09
+Release 1.3 is signed off. Run 26, one ``make signoff`` of commit a325d97
+from a clean clone, gave ``SIGNOFF PASS siquijor_ifs: 29 passed; not applicable: frozen, antenna, rebuilt, levels, record`` and every own check passed on its final
+database. ``signoff run --release`` in the same clone: ``SIGNOFF PASS siquijor_ifs: 30 passed; not applicable: frozen, antenna, rebuilt, levels``, with the record check of 19 figures against ``runs/signoff.csv``.
+
+Release 1.2 was signed off. Run 22, one ``make signoff`` of commit 1f87c09
 from a clean clone, gave SIGNOFF PASS (29 checks passed) with ``power_mw``
 at 53.63 mW and both planted faults of the gating caught, and every own
 check passed on its final database. ``signoff run --release`` in the same
@@ -421,13 +461,13 @@ from a clean clone, with SIGNOFF PASS and no pending item, and
 ``signoff run --release`` on the same database gave SIGNOFF PASS with 29
 checks passed.
 
-Setup at SS is +17.5 ps in release 1.2, +9.5 ps in release 1.1 and +8.6
-ps in release 1.0, and hold at FF +8.8 ps in release 1.2 and +7.2 ps in
-both earlier releases. In release 1.2 the thinnest setup margin is in
-filter pipe 1 and the thinnest hold margin on the wedge mask's write data
-inputs, so a chip that times the block by its Liberty views should keep the
-margins given above. The worst pin slew at SS is 239.7 ps in release 1.2
-(245.2 ps before) against Liberty's 320 ps. Two points stand outside
+Setup at SS is +16.6 ps in release 1.3, +17.5 ps in release 1.2, +9.5 ps
+in release 1.1 and +8.6 ps in release 1.0, and hold at FF +9.6 ps in
+release 1.3, +8.8 ps in release 1.2 and +7.2 ps in both earlier releases.
+In release 1.3 the thinnest setup margin is in lane 0 and the thinnest
+hold margin at FF on a scan path from a reference bank's read register into filter pipe 1, with a wedge mask's write data next (7.8 ps by the own group report), so a chip that times the block by its Liberty views
+should keep the margins given above. The worst pin slew at SS is 251.3 ps in
+release 1.3 (239.7 ps in release 1.2) against Liberty's 320 ps. Two points stand outside
 the sign-off:
 
 - SRAM timing at both corners is an estimate, as above.

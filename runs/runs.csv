@@ -23,3 +23,7 @@ Run,Commit,Stage reached,WNS (ps),TNS (ps),Hold WNS (ps),GR overflow,DRC,Cell ar
 20,f0a2dd8 (clean clone),detailed route (ended by the machine's replacement),not taken,not taken,not taken,0,not routed,not kept,not kept,release12.rst
 21,dfa7c50 (clean clone),GDS (SIGNOFF PASS; pins moved from release 1.1's),9.3,0.0,6.2,0,0,7354,56.3%,release12.rst
 22,1f87c09 (clean clone; pins fixed at release 1.0's),GDS (SIGNOFF PASS; release 1.2),17.5,0.0,8.8,0,0,7381,56.5%,release12.rst
+23,dfa29bb (clean clone),detailed route (stopped: the bench cases were ready and change no input of the layout),0.7 (tree),0.0,11.7 (tree),0,not routed,not kept,not kept,release13.rst
+24,c1efcdf (clean clone),GDS (SIGNOFF PASS; own skew check failed at 91.8 ps),17.1,0.0,7.6,0,0,7376.2,56.4%,release13.rst
+25,d4a77eb (clean clone; eco_clock),GDS (SIGNOFF PASS; every own check passed; FF hold 3.3 ps),16.9,0.0,3.3,0,0,7376.2,56.4%,release13.rst
+26,a325d97 (clean clone; eco_clock and 27 delay cells),GDS (SIGNOFF PASS; release 1.3),16.6,0.0,9.6,0,0,7377.7,56.4%,release13.rst

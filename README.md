@@ -7,57 +7,56 @@ per pass (average, distance weights, a stored wedge mask or difference
 weighting), and returns one SATD-based rate-distortion cost per lane and the
 winning lane, bit-exact to the reference model in `model/`. It is
 implemented flat in ASAP7 at 833 ps (1.2 GHz) with seven SRAM macros on a
-3:2 die of 168.48 x 112.32 um, with 55,010 placed cells (run 22).
+3:2 die of 168.48 x 112.32 um, with 54,859 placed cells (run 26).
 
-Release 1.2 is the current signed-off release: release 1.1 with each of the
-eleven macro clock pins gated to the cycles in which its port has an access,
-which brings the workload's power at the typical corner from 78.1 mW to
-53.6 mW. Function, pins and outline are those of release 1.1; the
-abstract's pins equal a LEF written from release 1.0's pin placement, which
-release 1.1 kept.
-Releases 1.0 and 1.1 are rebuilt from their own commits (Releases, below).
+Release 1.3 is the current signed-off release. It is release 1.2 with a
+mend of the mask loader, which could accept a reload of a wedge slot while a
+waiting command still needed the slot's previous mask (run record Release
+1.3). Release 1.2 gated each of the eleven macro clock pins to the cycles in
+which its port has an access, which brought the workload's power at the
+typical corner from 78.1 mW to 53.6 mW. Pins and outline are those of
+release 1.1, which kept release 1.0's: every pin stands on release 1.0's box
+(`make check-pins`). Releases 1.0 to 1.2 are rebuilt from their own commits
+(Releases, below).
 
-![Run 22 placed: cells by unit, the seven macros with their pin edges and the eleven macro clock gates (black squares), and the ports by interface](runs/images/release12_placed.png)
+![Run 26 placed: cells by unit, the seven macros with their pin edges and the eleven macro clock gates (black squares), and the ports by interface](runs/images/release13_placed.png)
 
 ## Targets and results
 
-The run named in each column made its figures. Run 22 is one uninterrupted
-`make signoff NUM_CORES=12 SIGNOFF_FLAGS=--record` of commit 1f87c09 in a
+The run named in each column made its figures. Run 26 is one uninterrupted
+`make signoff NUM_CORES=12 SIGNOFF_FLAGS=--record` of commit a325d97 in a
 clean clone beside the locked limits, with an empty `HOME`, and it wrote
-`runs/signoff.csv`. Its clock skew with the routed wires comes from the own
-skew check of commit f37e9ee, run on run 22's final database after the
-sign-off: the check of 1f87c09, which `make signoff` ran, timed the routed
-database without its wires (51.2 ps, PASS), a fault found while reading run
-21 (run record Release 1.2). Bench, coverage and mutant figures come from
-the function checks of the same sign-off runs. Run 15 (commit c4e7253)
-signed off release 1.1 and rebuilt release 1.0 (run 14, commit 4ffd709).
-Release 1.2's RTL was frozen at 2903a7e. The run table in `runs/` lists
-every run.
+`runs/signoff.csv`. Bench, coverage and mutant figures come from the
+function checks of the same sign-off runs. Run 22 (commit 1f87c09) signed
+off release 1.2; its clock skew with the routed wires comes from the own
+skew check of commit f37e9ee, run on its final database after the sign-off.
+Run 15 (commit c4e7253) signed off release 1.1. Release 1.3's RTL was
+frozen at dfa29bb. The run table in `runs/` lists every run.
 
-| Target | Specification | Release 1.2 (run 22) | Release 1.1 (run 15) | Release 1.0 (run 14) | State |
+| Target | Specification | Release 1.3 (run 26) | Release 1.2 (run 22) | Release 1.1 (run 15) | State |
 |---|---|---|---|---|---|
-| Bit-exact results under random stalls | every beat equals the model | 12 of 12 bench runs pass, also on the resynthesized and final netlists | 12 of 12, with the two tie runs of ECO 1 | 10 of 10 | met |
+| Bit-exact results under random stalls | every beat equals the model | 12 of 12 bench runs pass, also on the resynthesized and final netlists; `masks` ends with the reload hold cases, which fail on release 1.2's RTL | 12 of 12 | 12 of 12, with the two tie runs of ECO 1 | met |
 | Throughput, three and one passes per sub-block | `pass_cycles` and `pass_cycles_single` at most 184 | 184.00, 184.00 | 184.00, 184.00 | 184.00, 184.00 | met |
-| Power on the workload, typical corner | `power_mw` at most 58 (release 1.2's goal) | 53.63 mW: macros 22.69 (clock pins 11.17), clock network 8.91, leakage 0.99 | 78.12 mW (clock pins 35.52) | 78.12 mW | met |
-| Coverage | 90% lines and branches | 99.6% lines, 99.2% branches | 99.6%, 99.2% | 99.6%, 99.2% | met |
-| Mutants | 85% of 30, 70% of 20 in control | 93.3%, 100%, the same two survivors, proved equivalent under stated input rules | 93.3%, 100% | 93.3%, 100% | met |
-| Planted faults of the gating | each fails `bench` | both caught: `write_gate_on_stream_beat` by `workload`, `read_gate_from_next_slot` by `stalls` seed 1 | none planted | none planted | met |
-| Core clock at SS | setup slack not negative at 833 ps | +17.5 ps | +9.5 ps | +8.6 ps | met |
-| Hold at SS and FF | not negative | +23.4 ps at SS, +8.8 ps at FF | +26.0 ps, +7.2 ps | +25.9 ps, +7.2 ps | met |
-| Clock skew, macro clock pins counted | within 80 ps | clk 58.6 ps and ring_clk 3.9 ps with the wires (52.7 ps by the sign-off) | 56.8 ps and 0.6 ps without the wires (39.5 ps by the sign-off); with them not measured | 56.8 ps, 0.6 ps without the wires (39.9 ps) | met in 1.2; 1.1 and 1.0 not measured with the wires |
-| Port register skew and clock slew | within 41.65 ps of the mean, at most 60 ps at TT | 28.3 ps, 38.9 ps | 18.8 ps, 27.0 ps | 18.7 ps, 27.0 ps | met |
-| Slew at every pin | Liberty's limit (320 ps) | every pin within it; worst 239.7 ps at SS | worst 245.2 ps | the same | met |
-| Routing | no overflow, no marker | 0 overflow, 0 markers, DRC and LVS pass | 0 markers after the ECO's incremental route | 0 overflow, 0 markers | met |
+| Power on the workload, typical corner | `power_mw` at most 58 (release 1.2's goal) | 53.94 mW: macros 22.68, clock network 9.04, leakage 1.02 | 53.63 mW: macros 22.69 (clock pins 11.17), clock network 8.91, leakage 0.99 | 78.12 mW (clock pins 35.52) | met |
+| Coverage | 90% lines and branches | 99.6% lines, 99.2% branches | 99.6% lines, 99.2% branches | 99.6%, 99.2% | met |
+| Mutants | 85% of 30, 70% of 20 in control | 93.3%, 100%, the same two survivors, proved equivalent under stated input rules | 93.3%, 100%, the same two survivors, proved equivalent under stated input rules | 93.3%, 100% | met |
+| Planted faults of the gating | each fails `bench` | both caught, by the same runs as in 1.2 | both caught: `write_gate_on_stream_beat` by `workload`, `read_gate_from_next_slot` by `stalls` seed 1 | none planted | met |
+| Core clock at SS | setup slack not negative at 833 ps | +16.6 ps | +17.5 ps | +9.5 ps | met |
+| Hold at SS and FF | not negative | +17.2 ps at SS, +9.6 ps at FF | +23.4 ps at SS, +8.8 ps at FF | +26.0 ps, +7.2 ps | met |
+| Clock skew, macro clock pins counted | within 80 ps | clk 51.8 ps and ring_clk 2.7 ps with the wires, after the ECO stage moved one macro read gate up (49.0 ps by the sign-off) | clk 58.6 ps and ring_clk 3.9 ps with the wires (52.7 ps by the sign-off) | 56.8 ps and 0.6 ps without the wires (39.5 ps by the sign-off); with them not measured | met in 1.3 and 1.2; 1.1 not measured with the wires |
+| Port register skew and clock slew | within 41.65 ps of the mean, at most 60 ps at TT | 27.9 ps, 38.9 ps | 28.3 ps, 38.9 ps | 18.8 ps, 27.0 ps | met |
+| Slew at every pin | Liberty's limit (320 ps) | every pin within it; worst 251.3 ps at SS | worst 239.7 ps | worst 245.2 ps | met |
+| Routing | no overflow, no marker | 0 overflow, 0 markers after the ECO stage, DRC and LVS pass | 0 overflow, 0 markers, DRC and LVS pass | 0 markers after the ECO's incremental route | met |
 | Scan chains | every chain shifts | 4 chains (2,058, 2,058, 2,058 and 91 flops), no mismatch | the same | the same | met |
 | No unknown control output after reset | four-state simulation | none in 1,200 cycles | none | none | met |
-| Utilization | 52% at placement | 52.2% (56.5% after the clock tree and repair) | release 1.0's placement | 52.2% (56.4%) | met |
-| Outline and pins | 3:2 rectangle; pins as release 1.1 | die 168.48 x 112.32 um; all 450 pins on release 1.0's boxes (`make check-pins`), LEF PIN sections equal | unchanged (frozen check) | die 168.48 x 112.32 um, core 166.32 x 110.16 um | met |
-| Cells | about 50,000 placed | 55,010 (46,320 at placement) | 54,710 | 54,708 | met |
-| SLVT share | at most 28% of cells | 9.7% of 55,010 | 8.3% of 54,710 | 8.3% of 54,708 | met |
-| M7 reservation | one track in three free | 877 of 2,633 tracks blocked | unchanged | 877 of 2,633 | met |
-| Static IR drop | at most 3% per rail with 1.5 mW per macro | by the sign-off 2.23% VDD and 2.07% VSS; 1.85% and 1.75% by `make check-ir` | 2.38%, 2.24%; 1.42%, 1.46% | the same | met |
-| ECO size | at most 1,100 nets rerouted | no ECO (the flow's ECO stage ran with an empty list) | 349 nets, 2 cells added | all 54,978 nets from the guides | met |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS (29 passed); every own check passes; `--release`: `SIGNOFF PASS siquijor_ifs: 30 passed; not applicable: frozen, antenna, rebuilt, levels`, with the record check of 19 figures against `runs/signoff.csv` | SIGNOFF PASS with the frozen check; `--release` PASS | SIGNOFF PASS; `--release` PASS | met |
+| Utilization | 52% at placement | 52.2% (56.4% after the clock tree, repair and ECO) | 52.2% (56.5%) | release 1.0's placement | met |
+| Outline and pins | 3:2 rectangle; pins as release 1.1 | die 168.48 x 112.32 um; all 450 pins on release 1.0's boxes (`make check-pins`) | the same, and LEF PIN sections equal | unchanged (frozen check) | met |
+| Cells | about 50,000 placed | 54,859 (46,342 after synthesis) | 55,010 | 54,710 | met |
+| SLVT share | at most 28% of cells | 14.1% of 54,859 | 9.7% of 55,010 | 8.3% of 54,710 | met |
+| M7 reservation | one track in three free | 877 of 2,633 tracks blocked | the same | unchanged | met |
+| Static IR drop | at most 3% per rail with 1.5 mW per macro | 1.76% VDD and 1.52% VSS by the sign-off; 1.51% and 1.42% by `make check-ir` | 2.23% VDD and 2.07% VSS by the sign-off; 1.85% and 1.75% by `make check-ir` | 2.38%, 2.24%; 1.42%, 1.46% | met |
+| ECO size | at most 1,100 nets rerouted | 1,006 nets rerouted by the ECO stage (one clock pin moved, 27 delay cells), 0 markers | no ECO (the flow's ECO stage ran with an empty list) | 349 nets, 2 cells added | met |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS (29 passed); every own check passes; `--release`: `SIGNOFF PASS siquijor_ifs: 30 passed; not applicable: frozen, antenna, rebuilt, levels`, with the record check of 19 figures against `runs/signoff.csv` | SIGNOFF PASS (29 passed); every own check passes; `--release` PASS with 30 | SIGNOFF PASS with the frozen check; `--release` PASS | met |
 
 ## Closed and open
 
@@ -89,39 +88,57 @@ Closed:
   a fanout limit of 64 in the flow's SDC; every pin fixed at release 1.0's
   place (`flow/pin_placement.tcl`, `make check-pins`); the power breakdown
   (`make power-breakdown`).
-- Sign-off of release 1.2: run 22 gave SIGNOFF PASS from one `make signoff`
-  of 1f87c09 in a clean clone, with `power_mw` at 53.63 mW and both planted
-  faults caught, and every own check passed on its final database.
-  `signoff run --release` in the same clone: `SIGNOFF PASS siquijor_ifs: 30 passed; not applicable: frozen, antenna, rebuilt, levels`, with the record check of 19 figures against `runs/signoff.csv`.
-- Sign-off of release 1.1 (run 15) and release 1.0 (run 14), from their own
-  commits.
+- Release 1.3, the mask reload hold: a last beat that has been taken but
+  not yet written counts its slot as loaded in `ifs_mask_loader`; the
+  reload hold cases at the end of the `masks` run (back to back, behind a
+  write delayed by a mask read, and one cycle apart), which fail on release
+  1.2's RTL; the bench's idle cycles before a stream entry; the ECO stage's
+  list for run 26's netlist and tree (one macro read gate moved up, 27 delay
+  cells); review row 23.
+- The interface specification states the ring reset release edge by edge,
+  the mask order rule for the command that uses the slot itself, the window
+  order across sub-blocks, the readiness bounds of the mask stream, how
+  soon a pass starts, the edge on which a command and a reload meet, when
+  `clk` may stop and what a short reset pulse does; the integration notes
+  and review row 6 agree with it.
+- Sign-off of release 1.3: run 26 gave SIGNOFF PASS from one `make signoff`
+  of a325d97 in a clean clone, and every own check passed on its final
+  database. `signoff run --release` in the same clone: `SIGNOFF PASS siquijor_ifs: 30 passed; not applicable: frozen, antenna, rebuilt, levels`, with the record check of 19 figures against `runs/signoff.csv`.
+- Sign-off of release 1.2 (run 22), release 1.1 (run 15) and release 1.0
+  (run 14), from their own commits.
 
 Open and weak points:
 
+- The macro gate level rule of the clock tree works on placement estimates
+  that misjudge the gate's wires. Release 1.3's placement (run 24) left the
+  read clock of bank 1, reference 1 78 ps behind its neighbours with the
+  routed wires (skew 91.8 ps), and the ECO stage's `eco_clock` moved that
+  gate up one level. Each later placement needs its skew read with the wires
+  and, where it misses, a change list written against its own tree.
+- Hold at FF is +9.6 ps by the sign-off, on a scan path from a reference
+  bank's read register into filter pipe 1, and 7.8 ps by the own group
+  report, on a wedge mask's write data, after the ECO's 27 delay cells. Both
+  are under the 15 ps that the flow aims at, and macro timing rests on
+  typical-only views with 10% derates.
 - The own skew check timed routed databases without their wires until
-  commit f37e9ee. Release 1.2's 58.6 ps is measured with them; the 56.8 ps
-  of releases 1.0 and 1.1 was not, and those databases were not rebuilt to
-  measure it. Run 21 (same flow without fixed pins) read 89.5 ps with the
-  wires, so the macro gate level rule, which works on placement estimates,
-  can leave one macro read clock about 50 ps behind its neighbours. Run 22
-  came out within the target; the next placement change may not. The ECO
-  stage's `eco_clock` change is the scripted repair: on a copy of run 21 it
-  moved that gate up and read 58.4 ps with 0 router markers, but that
-  database was not signed off.
-- Hold at FF is +8.8 ps, on a wedge mask's write data input, whose gated
-  clock arrives after the registers that drive it; the own group report
-  reads 6.3 ps there. Both are under the 15 ps that the flow aims at, and
-  macro timing rests on typical-only views with 10% derates.
+  commit f37e9ee, so the 56.8 ps of releases 1.0 and 1.1 was taken without
+  them, and those databases were not rebuilt to measure it.
+- The readiness bounds of the mask stream and the pass start bound in the
+  interface specification were taken from the RTL and from probe
+  simulations kept out of the repository; no committed run checks them.
+- The `masks` run takes 17.5 s per start on the final netlist, and the
+  twelve runs 39.4 s together, at the sign-off's guidance of 40 s for all
+  runs (run 25).
 - The static IR figures rest on the chip's grid landing on the M8/M9
   crossings that the integration notes list.
-- The LEF of release 1.2 was compared with a LEF written from release 1.0's
-  placed pins, not with release 1.1's issued LEF, whose database was not on
-  the machine.
+- The LEF of release 1.3 was not compared with an issued LEF of release 1.2,
+  whose database is not on the machine; the pins are held by
+  `make check-pins`.
 - No cell-side power recovery was made: leakage at the typical corner is
   0.09 mW, and the registers and clock network draw their power because the
   workload never stalls (run record Release 1.2).
-- The ECO stage's first detailed-routing pass covers the whole die, so an
-  incremental route of a few nets takes 30 min or more.
+- The ECO stage's first detailed-routing pass covers the whole die (16 min
+  on 12 threads in run 26).
 
 The block is flat, so no timing across levels of hierarchy applies. The
 checks that `signoff` does not make are the project's own scripts: the
@@ -136,15 +153,24 @@ checks seen to fail, and Hand-off views and their read-back).
 
 | Release | Commit | Run | Rebuild from a clean clone | Views |
 |---|---|---|---|---|
+| 1.3 | a325d97 | 26 | `git checkout a325d97 && make signoff NUM_CORES=12` | `build/views` |
 | 1.2 | 1f87c09 | 22 | `git checkout 1f87c09 && make signoff NUM_CORES=12` | `build/views` |
 | 1.1 | c4e7253 | 15 | `git checkout c4e7253 && make signoff NUM_CORES=8` | `build/eco1/views` |
 | 1.0 | 4ffd709 | 14 | `git checkout 4ffd709 && make signoff NUM_CORES=8` (c4e7253 rebuilds the same database first) | `build/views` |
 
 Each rebuild needs the locked limits beside the clone, as `signoff lock`
-expects. Release 1.2's took 106 min on 12 threads (96 to the end of the
-sign-off, the rest in the own checks), and releases 1.0 and 1.1 about three
-hours on 8 threads. The flows
-repeat exactly at the same thread count.
+expects. Release 1.3's took 73 min (66 to the end of the sign-off) on 12 threads, release 1.2's 106 min on
+the same count, and releases 1.0 and 1.1 about three hours on 8 threads.
+The flows repeat exactly at the same thread count, and the ECO stage's
+change list names instances and nets of that build.
+
+Release 1.3 is the database of run 26, built from commit a325d97. `make
+signoff` there gave `SIGNOFF PASS siquijor_ifs: 29 passed; not applicable: frozen, antenna, rebuilt, levels, record`, and every own check passed on its final
+database. `signoff run --release` in the same clone: `SIGNOFF PASS siquijor_ifs: 30 passed; not applicable: frozen, antenna, rebuilt, levels`, with the record check of 19 figures against `runs/signoff.csv`. The fault, the cases that find it, the runs that led to
+the release (23 to 26: one stopped, one that missed the skew target and one
+whose FF hold margin the ECO list then restored) and the figures before and
+after are in the run record Release 1.3; the integration notes (Release
+1.3) say what changed for the chip team.
 
 Release 1.2 is the database of run 22, built from commit 1f87c09. `make
 signoff` there gave `SIGNOFF PASS siquijor_ifs: 29 passed; not applicable:
@@ -192,9 +218,11 @@ frozen outline had made the core 3:2 instead, which left the die at
 Floorplan, and the closure record, Outline). The specification's limits hold the die area and the
 sign-off configuration each side. A later RTL change needs a reason from a
 report, a review or a failing test. ECO 1 changed the result unit's winner
-rule, and release 1.2 changes the SRAM wrappers. Release 1.2's RTL is frozen
+rule, and release 1.2 changes the SRAM wrappers. Release 1.2's RTL was frozen
 at commit 2903a7e, the macro clock gating, which passed all twelve bench
-runs on its first run. No RTL file has changed since.
+runs on its first run. Release 1.3 changes the mask loader for bench cases
+that fail on release 1.2's RTL (design review row 23), and its RTL is
+frozen at commit dfa29bb. No RTL file has changed since.
 
 ## Using it
 
