@@ -417,8 +417,8 @@ What changed for the chip team:
   release 1.2 could take it. No other port behaviour changes, and the
   throughput is unchanged.
 - Pins and abstract. Every pin stands on release 1.0's layer and box, as in
-  releases 1.1 and 1.2 (``make check-pins``). The LEF's obstructions follow
-  the floorplan and are unchanged.
+  releases 1.1 and 1.2 (``make check-pins``). The LEF was not compared with
+  release 1.2's issued abstract.
 - Re-issued: the GDS, the scan-inserted netlist, the SPEF, the Liberty
   views at WC and BC and the SDC files. Every cell was placed and routed
   again, so the netlist and SPEF of release 1.2 must not be used with
@@ -431,9 +431,10 @@ What changed for the chip team:
   27 delay cells in front of the weakest hold pins, most of them macro
   write data inputs. Paths into and out of the macros rest on typical-only
   views, as before.
-- Power. The block draws 53.94 mW on the workload at the typical corner (run 26), against
-  53.63 mW in release 1.2. The per-macro figures of release 1.2 above still
-  hold to within 0.1 mW.
+- Power. The block draws 53.94 mW on the workload at the typical corner
+  (run 26), against 53.63 mW in release 1.2. Each macro's total in the
+  table of release 1.2 above holds for release 1.3 to within 0.02 mW
+  (``make power-breakdown`` on run 26).
 
 Sign-off
 --------

@@ -260,3 +260,19 @@ placed database and the pin check's self-test::
     PASS early (201 s)
     PASS check-selftest (14 s)
     9 passed, 0 failed in 1013 s
+
+A clean clone of bccc0e6 (release 1.3: the mask loader's mend, the reload
+hold cases at the end of the ``masks`` run and the ECO list of run 26), with
+an empty ``HOME`` and ``NUM_CORES=14`` on an otherwise idle machine, passed
+all nine steps in 586 s::
+
+    PASS model (4 s)
+    PASS cases (3 s)
+    PASS function (141 s)
+    PASS mutant-proofs (94 s)
+    PASS place (505 s)
+    PASS floorplan (22 s)
+    PASS early (48 s)
+    PASS own-checks (79 s)
+    PASS check-selftest (10 s)
+    9 passed, 0 failed in 586 s
