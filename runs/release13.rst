@@ -96,7 +96,7 @@ costs, the second part at 13 of 37 delays (0, 45, 55, 75, 95, 125 and 150 to
 150 on come after the running pass has ended, where the back-to-back fault
 applies again. With the mend all twelve runs pass (``masks`` in 59,227
 cycles, 0.3 s under Verilator), and so does the sign-off's bench on both
-netlists (runs 24 and 25).
+netlists (runs 24 to 26).
 
 Runs
 ----
@@ -190,14 +190,15 @@ Every own check passed on its final database: the floorplan and scan check
 VDD and 1.42% on VSS, and the read-back of the views. Both planted faults
 were caught by the same runs as in release 1.2. The bank's two macro clock
 pins arrive at 336.6 and 336.7 ps against 299 ps for their neighbours, and
-the worst hold by group is 7.8 ps at a wedge mask's write data. ``signoff run --release`` in the same clone: ``SIGNOFF PASS siquijor_ifs: 30 passed; not applicable: frozen, antenna, rebuilt, levels``, with the record check of 19 figures against ``runs/signoff.csv``.
+the worst hold by group is 7.8 ps at a wedge mask's write data.
+``signoff run --release`` in the same clone: ``SIGNOFF PASS siquijor_ifs: 30 passed; not applicable: frozen, antenna, rebuilt, levels``, with the record check of 19 figures against ``runs/signoff.csv``.
 
 Release 1.3 is run 26's database, commit a325d97.
 
 Figures before and after
 ------------------------
 
-Release 1.2 is run 22 (commit 1f87c09), release 1.3 is run 25.
+Release 1.2 is run 22 (commit 1f87c09), release 1.3 is run 26 (commit a325d97).
 
 ================================  ============  ============  ============  ============
 Figure                            Run 22 (1.2)  Run 24        Run 25        Run 26 (1.3)
