@@ -19,42 +19,42 @@ output comes straight from a register. Every input ends at a register in the
 cycle in which it is sampled, and no input has a combinational path to an
 output.
 
-=================  ===  =======  ========================================================
-Port               Dir  Width    Use
-=================  ===  =======  ========================================================
-``clk``            in   1        Core clock, 1.2 GHz (833 ps)
-``rst_n``          in   1        Core reset, active low, asserted asynchronously
-``ring_clk``       in   1        Register ring clock, 200 MHz, asynchronous to ``clk``
-``ring_rst_n``     in   1        Ring reset, active low, asserted asynchronously
-``ref_tvalid``     in   1        Reference stream (AXI4-Stream)
-``ref_tready``     out  1
-``ref_tdata``      in   128      Twelve 10-bit samples
-``ref_tlast``      in   1        Last beat of a window
-``ref_tuser``      in   1        Reference index (0 or 1)
-``src_tvalid``     in   1        Source stream (AXI4-Stream)
-``src_tready``     out  1
-``src_tdata``      in   64       Six 10-bit samples
-``src_tlast``      in   1        Last beat of a source block
-``mask_tvalid``    in   1        Mask stream (AXI4-Stream)
-``mask_tready``    out  1
-``mask_tdata``     in   64       Eight mask bytes
-``mask_tlast``     in   1        Last beat of a mask
-``mask_tdest``     in   4        Mask macro (bit 3) and slot (bits 2:0)
-``cmd_valid``      in   1        Command port (valid/ready)
-``cmd_ready``      out  1
-``cmd_data``       in   64       Header beat or lane beat
-``res_valid``      out  1        Result port (valid/ready)
-``res_ready``      in   1
-``res_data``       out  64       One result beat per lane
-``ring_in_valid``  in   1        Ring words from the previous node (``ring_clk``)
-``ring_in_data``   in   16
-``ring_out_valid`` out  1        Ring words to the next node (``ring_clk``)
-``ring_out_data``  out  16
-``scan_en``        in   1        Scan shift enable, 0 in functional mode
-``scan_mode``      in   1        Test mode, 0 in functional mode
-``scan_in``        in   4        Chains 0 to 2 on ``clk``, chain 3 on ``ring_clk``
-``scan_out``       out  4        Low in the RTL, chain outputs after scan insertion
-=================  ===  =======  ========================================================
+==================  ===  =======  ========================================================
+Port                Dir  Width    Use
+==================  ===  =======  ========================================================
+``clk``             in   1        Core clock, 1.2 GHz (833 ps)
+``rst_n``           in   1        Core reset, active low, asserted asynchronously
+``ring_clk``        in   1        Register ring clock, 200 MHz, asynchronous to ``clk``
+``ring_rst_n``      in   1        Ring reset, active low, asserted asynchronously
+``ref_tvalid``      in   1        Reference stream (AXI4-Stream)
+``ref_tready``      out  1
+``ref_tdata``       in   128      Twelve 10-bit samples
+``ref_tlast``       in   1        Last beat of a window
+``ref_tuser``       in   1        Reference index (0 or 1)
+``src_tvalid``      in   1        Source stream (AXI4-Stream)
+``src_tready``      out  1
+``src_tdata``       in   64       Six 10-bit samples
+``src_tlast``       in   1        Last beat of a source block
+``mask_tvalid``     in   1        Mask stream (AXI4-Stream)
+``mask_tready``     out  1
+``mask_tdata``      in   64       Eight mask bytes
+``mask_tlast``      in   1        Last beat of a mask
+``mask_tdest``      in   4        Mask macro (bit 3) and slot (bits 2:0)
+``cmd_valid``       in   1        Command port (valid/ready)
+``cmd_ready``       out  1
+``cmd_data``        in   64       Header beat or lane beat
+``res_valid``       out  1        Result port (valid/ready)
+``res_ready``       in   1
+``res_data``        out  64       One result beat per lane
+``ring_in_valid``   in   1        Ring words from the previous node (``ring_clk``)
+``ring_in_data``    in   16
+``ring_out_valid``  out  1        Ring words to the next node (``ring_clk``)
+``ring_out_data``   out  16
+``scan_en``         in   1        Scan shift enable, 0 in functional mode
+``scan_mode``       in   1        Test mode, 0 in functional mode
+``scan_in``         in   4        Chains 0 to 2 on ``clk``, chain 3 on ``ring_clk``
+``scan_out``        out  4        Low in the RTL, chain outputs after scan insertion
+==================  ===  =======  ========================================================
 
 A transfer on a valid/ready port happens at a rising edge of ``clk`` where
 valid and ready are both high. The block never lowers ``res_valid`` or changes
