@@ -46,6 +46,8 @@ RING_IN_RESET = 0x04
 
 NO_LIMIT = 0xFFFFFFFF
 RING_SETTLE_NS = 100
+PASS_CYCLES = 184
+MASK_ORDER_DELAYS = range(0, 180, 3)
 
 
 # SCENE CONTENT
@@ -335,12 +337,13 @@ class Case:
             self.send_window(block, ref_index, filler)
         self.send_source(block, filler)
 
-    def send_mask(self, macro, slot, mask, split=None, idle=0):
-        """idle: cycles with mask_tvalid low between the previous mask transfer and this mask."""
+    def send_mask(self, macro, slot, mask, split=None, idle=0, beat_idle=0):
+        """idle: cycles with mask_tvalid low between the previous mask transfer and this mask.
+        beat_idle: the same before each later beat of the mask."""
         base = self.phase
         for k, (data, last, dest) in enumerate(m.mask_beats(mask, macro, slot)):
             self.split_phase(k, split, base)
-            self.add("mask", last | dest << 1, data, idle if k == 0 else 0)
+            self.add("mask", last | dest << 1, data, idle if k == 0 else beat_idle)
         self.phase = base
         self.slots[macro][slot] = mask
         waiting = []
@@ -904,6 +907,7 @@ def case_masks(name, seed):
 
     # the sign-off allows twelve bench runs, so the reload hold cases follow in this run
     mask_hold(case, content, range(0, 185, 5))
+    mask_reload_order(case, content, MASK_ORDER_DELAYS)
     case.end()
     return case
 
@@ -1327,6 +1331,69 @@ def mask_hold(case, content, delays):
         reload_during_pass(delay, 0b10, 1, False,
                            [m.Lane(m.TYPE_WEDGE, rate(), slot=2), m.Lane(m.TYPE_DIFFERENCE, rate())],
                            [m.Lane(m.TYPE_AVERAGE, rate()), m.Lane(m.TYPE_WEDGE, rate(), slot=4)])
+    case.wait_ns(RING_SETTLE_NS)
+    case.next_phase()
+    case.ring_read(m.REG_PASS_COUNT, expect=case.pass_count())
+
+
+def mask_reload_order(case, content, delays):
+    rng = case.rng
+    pass_index = 0
+
+    # a core reset empties every slot, and LANE_ENABLE is written during it
+    case.core_reset_assert()
+    case.next_phase()
+    case.ring_write(m.REG_LANE_ENABLE, 0b10)
+    case.wait_ring()
+    case.wait_ns(RING_SETTLE_NS)
+    case.core_reset_release()
+
+    windows, source, phases = unrelated_block(content)
+    block = case.new_block(windows, source)
+    case.send_block(block)
+    case.wait_index("ref", case.index("ref"))
+    case.wait_index("src", case.index("src"))
+    case.next_phase()
+
+    def rate():
+        return rng.randrange(100, 900)
+
+    def header(new_block):
+        nonlocal pass_index
+        pass_index += 1
+        return encoder_header(new_block, pass_index, phases)
+
+    # Lane 0 is disabled, so its empty wedge slot is not waited for, while the pass still reads
+    # mask macro 0.
+    def reading_pass(new_block):
+        case.command(header(new_block), [m.Lane(m.TYPE_WEDGE, rate(), slot=2), m.Lane(m.TYPE_AVERAGE, rate())])
+
+    # Mask A for slot 4 comes a set delay after the reading pass started, and mask B for the same
+    # slot follows at once, with seven idle cycles before each of its later beats. A command that
+    # reads slot 4 is sent when B's first beat has been taken, and the next reading pass behind it.
+    # That pass is taken only when the command has started, which must not happen before B's last
+    # beat.
+    reading_pass(1)
+    case.wait_index("cmd", case.index("cmd"))
+    lead = 0
+    for delay in delays:
+        case.wait_cycles(lead + delay)
+        case.next_phase()
+        first_end = case.index("mask") + m.MASK_BEATS
+        first, second = mask_pair(rng)
+        case.send_mask(0, 4, first)
+        case.send_mask(0, 4, second, beat_idle=7)
+        case.wait_index("mask", first_end + 1)
+        case.next_phase()
+        waiting = case.command(header(0), [m.Lane(m.TYPE_AVERAGE, rate()), m.Lane(m.TYPE_WEDGE, rate(), slot=4)])
+        require_mask_matters(waiting, 0, 4, first)
+        behind = case.index("cmd")
+        reading_pass(0)
+        case.wait_index("mask", first_end + m.MASK_BEATS - 1)
+        case.expect_index("cmd", behind)
+        case.wait_index("cmd", case.index("cmd"))
+        lead = PASS_CYCLES
+    case.wait_index("res", case.index("res"))
     case.wait_ns(RING_SETTLE_NS)
     case.next_phase()
     case.ring_read(m.REG_PASS_COUNT, expect=case.pass_count())
