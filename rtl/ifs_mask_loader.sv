@@ -83,16 +83,22 @@ module ifs_mask_loader (
 
   // SLOT STATE
   // A slot becomes not loaded when the first beat of a new mask is taken and
-  // loaded when its last beat is written. The count holds the accepted
-  // commands that still read the slot.
+  // loaded when its last beat is written. A mask read can delay that write
+  // until the first beat of the next mask for the same slot has been taken,
+  // so the write leaves the slot not loaded while that beat waits in the
+  // other entry. After a last beat the other entry can only hold a first
+  // beat. The count holds the accepted commands that still read the slot.
   logic [15:0]      loaded_next;
   logic [15:0][1:0] users;
   logic [15:0][1:0] users_next;
   logic [15:0]      claim_hit;
+  logic             reload_queued;
+
+  assign reload_queued = entries == 2'd2 && entry_dest[!head] == head_dest;
 
   always_comb begin
     loaded_next = loaded;
-    if (write_now && entry_last[head])
+    if (write_now && entry_last[head] && !reload_queued)
       loaded_next[head_dest] = 1'b1;
     if (push && expect_first)
       loaded_next[mask_tdest] = 1'b0;
