@@ -236,6 +236,19 @@ it is covered by bench runs of its own. Row 23 is a fault found in release
        either queue entry.
      - ``masks`` (the reload hold parts at its end fail on release 1.2's
        RTL), on the RTL and on both netlists
+   * - 24
+     - A reload that follows the mask before it for the same slot at once,
+       while a pass reads the macro. A mask read delays the write of the
+       first mask's last beat until the reload's first beat has been taken,
+       so the slot reads loaded for the whole reload. A command accepted
+       after the reload's first beat starts before its last beat and reads
+       parts of both masks.
+     - serious
+     - The write of a last beat leaves the slot not loaded when the first
+       beat of the next mask for the same slot waits in the other queue
+       entry.
+     - ``masks`` (the reload order part at its end fails on release 1.3's
+       RTL), on the RTL and on both netlists
 
 Release 1.2: macro clock gating
 -------------------------------
