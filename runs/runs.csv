@@ -27,3 +27,5 @@ Run,Commit,Stage reached,WNS (ps),TNS (ps),Hold WNS (ps),GR overflow,DRC,Cell ar
 24,c1efcdf (clean clone),GDS (SIGNOFF PASS; own skew check failed at 91.8 ps),17.1,0.0,7.6,0,0,7376.2,56.4%,release13.rst
 25,d4a77eb (clean clone; eco_clock),GDS (SIGNOFF PASS; every own check passed; FF hold 3.3 ps),16.9,0.0,3.3,0,0,7376.2,56.4%,release13.rst
 26,a325d97 (clean clone; eco_clock and 27 delay cells),GDS (SIGNOFF PASS; release 1.3),16.6,0.0,9.6,0,0,7377.7,56.4%,release13.rst
+27,8a37ab7 (clean clone; empty ECO list),GDS (SIGNOFF FAIL: setup -7.5 ps at SS into the mask_tready register; own skew check failed at 94.0 ps),-7.5,-7.5,8.5,0,0,7376.1,56.4%,release14.rst
+28,60abb1f (clean clone; eco_clock twice and one clock buffer),GDS (SIGNOFF PASS; every own check passed; release 1.4),10.6,0.0,3.6,0,0,7376.2,56.4%,release14.rst
