@@ -9,12 +9,12 @@ needs to place, route, power and time one instance. The port behaviour is
 specified in the interface specification and the floorplan is derived in
 the implementation plan (Floorplan).
 
-The current views are those of release 1.3, written by run 26. Release 1.3
-mends the reload hold of the mask loader (see Release 1.3 below). Release
-1.2 gated the macro clocks for power and kept the boundary of release 1.1,
+The current views are those of release 1.4, written by run 28. Releases 1.3
+and 1.4 mend the mask loader (see Release 1.3 and Release 1.4 below).
+Release 1.2 gated the macro clocks for power and kept the boundary of release 1.1,
 which in turn is release 1.0 with ECO 1, a change of one rule of the result
-unit. A figure that names run 13, 14, 15 or 22 describes an earlier release
-and holds for release 1.3 only where the sections below say so. Every
+unit. A figure that names run 13, 14, 15, 22 or 26 describes an earlier
+release and holds for release 1.4 only where the sections below say so. Every
 figure names the run that made it or comes from the constraints.
 
 Outline and pins
@@ -108,10 +108,10 @@ and drives a buffered tree inside the block. The Liberty views carry the
 tree's insertion delay as ``min_clock_tree_path`` and ``max_clock_tree_path``
 arcs on ``clk`` and ``ring_clk``, which the chip's clock tree can balance
 against. The specification holds the skew inside the block within 80 ps,
-counting the macro clock pins. Release 1.3 (run 26) reads 51.8 ps on
-``clk`` and 2.7 ps on ``ring_clk`` by ``make check-skew`` with the routed
-wires (49.0 ps by the sign-off), and release 1.2 (run 22) read 58.6 ps
-and 3.9 ps (52.7 ps). The 56.8 ps and 0.6 ps that run 13 read
+counting the macro clock pins. Release 1.4 (run 28) reads 59.4 ps on
+``clk`` and 2.8 ps on ``ring_clk`` by ``make check-skew`` with the routed
+wires (55.5 ps by the sign-off), release 1.3 (run 26) read 51.8 ps and
+2.7 ps (49.0 ps), and release 1.2 (run 22) 58.6 ps and 3.9 ps (52.7 ps). The 56.8 ps and 0.6 ps that run 13 read
 for releases 1.0 and 1.1 were taken without the wires, a fault of the check
 at the time, and were not measured again.
 
@@ -436,10 +436,59 @@ What changed for the chip team:
   table of release 1.2 above holds for release 1.3 to within 0.02 mW
   (``make power-breakdown`` on run 26).
 
+Release 1.4
+-----------
+
+Release 1.4 is release 1.3 with a second mend of the mask loader. A wedge
+slot could read loaded while the next mask for it was still being written,
+when that mask's first beat followed the previous mask's last beat at once
+and a mask read of the running pass delayed the last beat's write. A
+command accepted after the first beat then started early and read parts of
+both masks. The slot now stays not loaded until the new mask's last beat,
+as the interface specification (Mask stream, Pass start) requires.
+
+What changed for the chip team:
+
+- Function. A command that reads a slot being reloaded waits for the
+  reload to complete, where release 1.3 could start it. No other port
+  behaviour changes, and the throughput is unchanged.
+- Pins and abstract. Every pin stands on release 1.0's layer and box, as in
+  the earlier releases (``make check-pins``). The LEF was not compared with
+  release 1.3's issued abstract.
+- Re-issued: the GDS, the scan-inserted netlist, the SPEF, the Liberty
+  views at WC and BC and the SDC files. Every cell was placed and routed
+  again, so the netlist and SPEF of release 1.3 must not be used with
+  release 1.4. The mean clock arrivals that the SDC files use as reference
+  are ``clk`` at WC 339.6 ps late and 288.2 ps early, and at BC 192.2 and
+  166.8 ps (release 1.3: 319.1 and 271.2, 180.5 and 156.0 ps), so the port
+  budgets in the boundary SDC move with them.
+- Clock. Both read gates of bank 1 hang on the nets of the same bank's
+  write gates, by the ECO stage, so that their pins arrive with their
+  neighbours, and one clock buffer delays the ``mask_tready`` register by
+  about 11 ps. Skew over every clock pin is 59.4 ps with the routed wires,
+  and the port registers lie within 37.6 ps of their mean at SS, against
+  41.65 ps allowed (run 28).
+- Timing. Setup at SS is +10.6 ps, from ``mask_tdest`` into the
+  ``mask_tready`` register, and hold at FF +3.6 ps, at a write data pin of
+  bank 1, reference 1 (run 28). The FF hold margin is below release 1.3's
+  9.6 ps, because release 1.4 has no delay cells in front of the macro
+  inputs. Paths into and out of the macros rest on typical-only views, as
+  before.
+- Power. The block draws 53.89 mW on the workload at the typical corner
+  (run 28), against 53.94 mW in release 1.3. Each macro's total in the
+  table of release 1.2 above holds for release 1.4 to within 0.02 mW
+  (``make power-breakdown`` on run 28).
+
 Sign-off
 --------
 
-Release 1.3 is signed off. Run 26, one ``make signoff`` of commit a325d97
+Release 1.4 is signed off. Run 28, one ``make signoff`` of commit 60abb1f
+from a clean clone, gave ``SIGNOFF PASS siquijor_ifs: 29 passed; not
+applicable: frozen, antenna, rebuilt, levels, record`` and every own check
+passed on its final database. ``signoff run --release`` in the same clone:
+``SIGNOFF PASS siquijor_ifs: 30 passed; not applicable: frozen, antenna, rebuilt, levels``, with the record check of 19 figures against ``runs/signoff.csv``.
+
+Release 1.3 was signed off. Run 26, one ``make signoff`` of commit a325d97
 from a clean clone, gave ``SIGNOFF PASS siquijor_ifs: 29 passed; not applicable: frozen, antenna, rebuilt, levels, record`` and every own check passed on its final
 database. ``signoff run --release`` in the same clone: ``SIGNOFF PASS siquijor_ifs: 30 passed; not applicable: frozen, antenna, rebuilt, levels``, with the record check of 19 figures against ``runs/signoff.csv``.
 
@@ -462,13 +511,17 @@ from a clean clone, with SIGNOFF PASS and no pending item, and
 ``signoff run --release`` on the same database gave SIGNOFF PASS with 29
 checks passed.
 
-Setup at SS is +16.6 ps in release 1.3, +17.5 ps in release 1.2, +9.5 ps
-in release 1.1 and +8.6 ps in release 1.0, and hold at FF +9.6 ps in
-release 1.3, +8.8 ps in release 1.2 and +7.2 ps in both earlier releases.
-In release 1.3 the thinnest setup margin is in lane 0 and the thinnest
-hold margin at FF on a scan path from a reference bank's read register into filter pipe 1, with a wedge mask's write data next (7.8 ps by the own group report), so a chip that times the block by its Liberty views
-should keep the margins given above. The worst pin slew at SS is 251.3 ps in
-release 1.3 (239.7 ps in release 1.2) against Liberty's 320 ps. Two points stand outside
+Setup at SS is +10.6 ps in release 1.4, +16.6 ps in release 1.3, +17.5 ps
+in release 1.2, +9.5 ps in release 1.1 and +8.6 ps in release 1.0, and hold
+at FF +3.6 ps in release 1.4, +9.6 ps in release 1.3, +8.8 ps in release
+1.2 and +7.2 ps in both earlier releases. In release 1.4 the thinnest setup
+margin is on the ``mask_tdest`` input into the ``mask_tready`` register and
+the thinnest hold margin at FF on a write data pin of bank 1, reference 1
+(1.8 ps by the own group report, whose extraction differs), with filter
+pipe 0 next (4.5 ps by that report), so a chip that times the block by its
+Liberty views should keep the margins given above. The worst pin slew at SS
+is 256.5 ps in release 1.4 (251.3 ps in release 1.3) against Liberty's
+320 ps. Two points stand outside
 the sign-off:
 
 - SRAM timing at both corners is an estimate, as above.

@@ -7,56 +7,57 @@ per pass (average, distance weights, a stored wedge mask or difference
 weighting), and returns one SATD-based rate-distortion cost per lane and the
 winning lane, bit-exact to the reference model in `model/`. It is
 implemented flat in ASAP7 at 833 ps (1.2 GHz) with seven SRAM macros on a
-3:2 die of 168.48 x 112.32 um, with 54,859 placed cells (run 26).
+3:2 die of 168.48 x 112.32 um, with 54,936 placed cells (run 28).
 
-Release 1.3 is the current signed-off release. It is release 1.2 with a
-mend of the mask loader, which could accept a reload of a wedge slot while a
-waiting command still needed the slot's previous mask (run record Release
-1.3). Release 1.2 gated each of the eleven macro clock pins to the cycles in
+Release 1.4 is the current signed-off release. It is release 1.3 with a
+second mend of the mask loader, whose slot state could read loaded while the
+next mask for the slot was still being written (run record Release 1.4).
+Release 1.3 mended a reload of a wedge slot that the loader could accept
+while a waiting command still needed the slot's previous mask. Release 1.2 gated each of the eleven macro clock pins to the cycles in
 which its port has an access, which brought the workload's power at the
 typical corner from 78.1 mW to 53.6 mW. Pins and outline are those of
 release 1.1, which kept release 1.0's: every pin stands on release 1.0's box
-(`make check-pins`). Releases 1.0 to 1.2 are rebuilt from their own commits
+(`make check-pins`). Releases 1.0 to 1.3 are rebuilt from their own commits
 (Releases, below).
 
-![Run 26 placed: cells by unit, the seven macros with their pin edges and the eleven macro clock gates (black squares), and the ports by interface](runs/images/release13_placed.png)
+![Run 28 placed: cells by unit, the seven macros with their pin edges and the eleven macro clock gates (black squares), and the ports by interface](runs/images/release14_placed.png)
 
 ## Targets and results
 
-The run named in each column made its figures. Run 26 is one uninterrupted
-`make signoff NUM_CORES=12 SIGNOFF_FLAGS=--record` of commit a325d97 in a
+The run named in each column made its figures. Run 28 is one uninterrupted
+`make signoff NUM_CORES=12 SIGNOFF_FLAGS=--record` of commit 60abb1f in a
 clean clone beside the locked limits, with an empty `HOME`, and it wrote
 `runs/signoff.csv`. Bench, coverage and mutant figures come from the
-function checks of the same sign-off runs. Run 22 (commit 1f87c09) signed
-off release 1.2; its clock skew with the routed wires comes from the own
-skew check of commit f37e9ee, run on its final database after the sign-off.
-Run 15 (commit c4e7253) signed off release 1.1. Release 1.3's RTL was
-frozen at dfa29bb. The run table in `runs/` lists every run.
+function checks of the same sign-off runs. Run 26 (commit a325d97) signed
+off release 1.3 and run 22 (commit 1f87c09) release 1.2; run 22's clock
+skew with the routed wires comes from the own skew check of commit f37e9ee,
+run on its final database after the sign-off. Release 1.4's RTL was frozen
+at 0b86187. The run table in `runs/` lists every run.
 
-| Target | Specification | Release 1.3 (run 26) | Release 1.2 (run 22) | Release 1.1 (run 15) | State |
+| Target | Specification | Release 1.4 (run 28) | Release 1.3 (run 26) | Release 1.2 (run 22) | State |
 |---|---|---|---|---|---|
-| Bit-exact results under random stalls | every beat equals the model | 12 of 12 bench runs pass, also on the resynthesized and final netlists; `masks` ends with the reload hold cases, which fail on release 1.2's RTL | 12 of 12 | 12 of 12, with the two tie runs of ECO 1 | met |
+| Bit-exact results under random stalls | every beat equals the model | 12 of 12 bench runs pass, also on the resynthesized and final netlists; `masks` ends with the reload hold cases and the reload order part, which fail on the RTL of releases 1.2 and 1.3 | 12 of 12, with the reload hold cases | 12 of 12 | met |
 | Throughput, three and one passes per sub-block | `pass_cycles` and `pass_cycles_single` at most 184 | 184.00, 184.00 | 184.00, 184.00 | 184.00, 184.00 | met |
-| Power on the workload, typical corner | `power_mw` at most 58 (release 1.2's goal) | 53.94 mW: macros 22.68, clock network 9.04, leakage 1.02 | 53.63 mW: macros 22.69 (clock pins 11.17), clock network 8.91, leakage 0.99 | 78.12 mW (clock pins 35.52) | met |
-| Coverage | 90% lines and branches | 99.6% lines, 99.2% branches | 99.6% lines, 99.2% branches | 99.6%, 99.2% | met |
-| Mutants | 85% of 30, 70% of 20 in control | 93.3%, 100%, the same two survivors, proved equivalent under stated input rules | 93.3%, 100%, the same two survivors, proved equivalent under stated input rules | 93.3%, 100% | met |
-| Planted faults of the gating | each fails `bench` | both caught, by the same runs as in 1.2 | both caught: `write_gate_on_stream_beat` by `workload`, `read_gate_from_next_slot` by `stalls` seed 1 | none planted | met |
-| Core clock at SS | setup slack not negative at 833 ps | +16.6 ps | +17.5 ps | +9.5 ps | met |
-| Hold at SS and FF | not negative | +17.2 ps at SS, +9.6 ps at FF | +23.4 ps at SS, +8.8 ps at FF | +26.0 ps, +7.2 ps | met |
-| Clock skew, macro clock pins counted | within 80 ps | clk 51.8 ps and ring_clk 2.7 ps with the wires, after the ECO stage moved one macro read gate up (49.0 ps by the sign-off) | clk 58.6 ps and ring_clk 3.9 ps with the wires (52.7 ps by the sign-off) | 56.8 ps and 0.6 ps without the wires (39.5 ps by the sign-off); with them not measured | met in 1.3 and 1.2; 1.1 not measured with the wires |
-| Port register skew and clock slew | within 41.65 ps of the mean, at most 60 ps at TT | 27.9 ps, 38.9 ps | 28.3 ps, 38.9 ps | 18.8 ps, 27.0 ps | met |
-| Slew at every pin | Liberty's limit (320 ps) | every pin within it; worst 251.3 ps at SS | worst 239.7 ps | worst 245.2 ps | met |
-| Routing | no overflow, no marker | 0 overflow, 0 markers after the ECO stage, DRC and LVS pass | 0 overflow, 0 markers, DRC and LVS pass | 0 markers after the ECO's incremental route | met |
+| Power on the workload, typical corner | `power_mw` at most 58 (release 1.2's goal) | 53.89 mW: macros 22.67, clock network 9.06, leakage 1.01 | 53.94 mW: macros 22.68, clock network 9.04, leakage 1.02 | 53.63 mW: macros 22.69 (clock pins 11.17), clock network 8.91, leakage 0.99 | met |
+| Coverage | 90% lines and branches | 99.6% lines, 99.2% branches | 99.6%, 99.2% | 99.6%, 99.2% | met |
+| Mutants | 85% of 30, 70% of 20 in control | 93.3%, 100%, the same two survivors, proved equivalent under stated input rules | the same | the same | met |
+| Planted faults of the gating | each fails `bench` | both caught, by the same runs as in 1.2 | the same | both caught: `write_gate_on_stream_beat` by `workload`, `read_gate_from_next_slot` by `stalls` seed 1 | met |
+| Core clock at SS | setup slack not negative at 833 ps | +10.6 ps | +16.6 ps | +17.5 ps | met |
+| Hold at SS and FF | not negative | +18.0 ps at SS, +3.6 ps at FF | +17.2 ps, +9.6 ps | +23.4 ps, +8.8 ps | met |
+| Clock skew, macro clock pins counted | within 80 ps | clk 59.4 ps and ring_clk 2.8 ps with the wires, after the ECO stage moved both read gates of bank 1 to their write gates' nets (55.5 ps by the sign-off) | clk 51.8 ps and ring_clk 2.7 ps, after one read gate moved up (49.0 ps by the sign-off) | clk 58.6 ps and ring_clk 3.9 ps (52.7 ps by the sign-off) | met |
+| Port register skew and clock slew | within 41.65 ps of the mean, at most 60 ps at TT | 37.6 ps, 32.4 ps | 27.9 ps, 38.9 ps | 28.3 ps, 38.9 ps | met |
+| Slew at every pin | Liberty's limit (320 ps) | every pin within it; worst 256.5 ps at SS | worst 251.3 ps | worst 239.7 ps | met |
+| Routing | no overflow, no marker | 0 overflow, 0 markers after the ECO stage, DRC and LVS pass | the same | 0 overflow, 0 markers, DRC and LVS pass | met |
 | Scan chains | every chain shifts | 4 chains (2,058, 2,058, 2,058 and 91 flops), no mismatch | the same | the same | met |
 | No unknown control output after reset | four-state simulation | none in 1,200 cycles | none | none | met |
-| Utilization | 52% at placement | 52.2% (56.4% after the clock tree, repair and ECO) | 52.2% (56.5%) | release 1.0's placement | met |
-| Outline and pins | 3:2 rectangle; pins as release 1.1 | die 168.48 x 112.32 um; all 450 pins on release 1.0's boxes (`make check-pins`) | the same, and LEF PIN sections equal | unchanged (frozen check) | met |
-| Cells | about 50,000 placed | 54,859 (46,342 after synthesis) | 55,010 | 54,710 | met |
-| SLVT share | at most 28% of cells | 14.1% of 54,859 | 9.7% of 55,010 | 8.3% of 54,710 | met |
-| M7 reservation | one track in three free | 877 of 2,633 tracks blocked | the same | unchanged | met |
-| Static IR drop | at most 3% per rail with 1.5 mW per macro | 1.76% VDD and 1.52% VSS by the sign-off; 1.51% and 1.42% by `make check-ir` | 2.23% VDD and 2.07% VSS by the sign-off; 1.85% and 1.75% by `make check-ir` | 2.38%, 2.24%; 1.42%, 1.46% | met |
-| ECO size | at most 1,100 nets rerouted | 1,006 nets rerouted by the ECO stage (one clock pin moved, 27 delay cells), 0 markers | no ECO (the flow's ECO stage ran with an empty list) | 349 nets, 2 cells added | met |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS (29 passed); every own check passes; `--release`: `SIGNOFF PASS siquijor_ifs: 30 passed; not applicable: frozen, antenna, rebuilt, levels`, with the record check of 19 figures against `runs/signoff.csv` | SIGNOFF PASS (29 passed); every own check passes; `--release` PASS with 30 | SIGNOFF PASS with the frozen check; `--release` PASS | met |
+| Utilization | 52% at placement | 52.2% (56.4% after the clock tree, repair and ECO) | 52.2% (56.4%) | 52.2% (56.5%) | met |
+| Outline and pins | 3:2 rectangle; pins as release 1.1 | die 168.48 x 112.32 um; all 450 pins on release 1.0's boxes (`make check-pins`) | the same | the same, and LEF PIN sections equal | met |
+| Cells | about 50,000 placed | 54,936 (46,428 after synthesis) | 54,859 (46,342) | 55,010 | met |
+| SLVT share | at most 28% of cells | 13.9% of 54,936 | 14.1% of 54,859 | 9.7% of 55,010 | met |
+| M7 reservation | one track in three free | 877 of 2,633 tracks blocked | the same | the same | met |
+| Static IR drop | at most 3% per rail with 1.5 mW per macro | 1.77% VDD and 1.71% VSS by the sign-off; 1.48% and 1.55% by `make check-ir` | 1.76% and 1.52%; 1.51% and 1.42% | 2.23% and 2.07%; 1.85% and 1.75% | met |
+| ECO size | at most 1,100 nets rerouted | 492 nets rerouted by the ECO stage (two macro clock pins moved, one clock buffer), 0 markers | 1,006 nets (one clock pin moved, 27 delay cells) | no ECO (the flow's ECO stage ran with an empty list) | met |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS (29 passed); every own check passes; `--release`: `SIGNOFF PASS siquijor_ifs: 30 passed; not applicable: frozen, antenna, rebuilt, levels`, with the record check of 19 figures against `runs/signoff.csv` | SIGNOFF PASS (29 passed); every own check passes; `--release` PASS with 30 | SIGNOFF PASS (29 passed); every own check passes; `--release` PASS with 30 | met |
 
 ## Closed and open
 
@@ -92,53 +93,74 @@ Closed:
   not yet written counts its slot as loaded in `ifs_mask_loader`; the
   reload hold cases at the end of the `masks` run (back to back, behind a
   write delayed by a mask read, and one cycle apart), which fail on release
-  1.2's RTL; the bench's idle cycles before a stream entry; the ECO stage's
-  list for run 26's netlist and tree (one macro read gate moved up, 27 delay
-  cells); review row 23.
+  1.2's RTL; the bench's idle cycles before a stream entry; review row 23.
+  The ECO stage's list for run 26's netlist and tree (one macro read gate
+  moved up, 27 delay cells) is kept in `eco/release_1_3_changes.tcl`,
+  outside the build, and runs as `flow/eco_changes.tcl` at commit a325d97.
+- Release 1.4, the mask slot state order: the write of a mask's last beat
+  leaves its slot not loaded while the first beat of the next mask for the
+  same slot waits in the loader's queue; the reload order part at the end
+  of the `masks` run, which fails on release 1.3's RTL; review row 24; the
+  ECO stage's list in `flow/eco_changes.tcl` for the netlist and tree of
+  commit 60abb1f (both read gates of bank 1 moved to their write gates'
+  nets, one clock buffer in front of the `mask_tready` register).
 - The interface specification states the ring reset release edge by edge,
   the mask order rule for the command that uses the slot itself, the window
   order across sub-blocks, the readiness bounds of the mask stream, how
   soon a pass starts, the edge on which a command and a reload meet, when
   `clk` may stop and what a short reset pulse does; the integration notes
   and review row 6 agree with it.
-- Sign-off of release 1.3: run 26 gave SIGNOFF PASS from one `make signoff`
-  of a325d97 in a clean clone, and every own check passed on its final
+- Sign-off of release 1.4: run 28 gave SIGNOFF PASS from one `make signoff`
+  of 60abb1f in a clean clone, and every own check passed on its final
   database. `signoff run --release` in the same clone: `SIGNOFF PASS siquijor_ifs: 30 passed; not applicable: frozen, antenna, rebuilt, levels`, with the record check of 19 figures against `runs/signoff.csv`.
-- Sign-off of release 1.2 (run 22), release 1.1 (run 15) and release 1.0
-  (run 14), from their own commits.
+- Sign-off of release 1.3 (run 26), release 1.2 (run 22), release 1.1 (run
+  15) and release 1.0 (run 14), from their own commits.
 
 Open and weak points:
 
 - The macro gate level rule of the clock tree works on placement estimates
   that misjudge the gate's wires. Release 1.3's placement (run 24) left the
   read clock of bank 1, reference 1 78 ps behind its neighbours with the
-  routed wires (skew 91.8 ps), and the ECO stage's `eco_clock` moved that
-  gate up one level. Each later placement needs its skew read with the wires
-  and, where it misses, a change list written against its own tree.
-- Hold at FF is +9.6 ps by the sign-off, on a scan path from a reference
-  bank's read register into filter pipe 1, and 7.8 ps by the own group
-  report, on a wedge mask's write data, after the ECO's 27 delay cells. Both
-  are under the 15 ps that the flow aims at, and macro timing rests on
-  typical-only views with 10% derates.
+  routed wires (skew 91.8 ps), and release 1.4's (run 27) both read clocks
+  of bank 1 up to 69 ps behind them (skew 94.0 ps). Each time the ECO
+  stage's `eco_clock` moved the gates. Each later placement needs its skew
+  read with the wires and, where it misses, a change list written against
+  its own tree.
+- Hold at FF is +3.6 ps by the sign-off, at a write data pin of bank 1,
+  reference 1, whose write gate's net also drives the bank's read gates
+  since the ECO stage, and 1.8 ps at the same pin by the own group report.
+  Filter pipe 0 has 4.5 ps by that report. These are under the 15 ps that
+  the flow aims at, and macro timing rests on typical-only views with 10%
+  derates. Release 1.4 has no delay cells, because on copies of run 27's
+  database the delay cells for the pins under 8 ps made the ECO stage
+  reroute 1,506 to 2,235 nets, over the 1,100 that it is held to.
+- Setup at SS is +10.6 ps, on the ready logic from `mask_tdest` into the
+  `mask_tready` register, which meets it only with the ECO stage's clock
+  buffer (about 11 ps of capture delay). The same buffer puts that register
+  37.6 ps from the mean clock arrival of the port registers, against the
+  41.65 ps allowed.
 - The own skew check timed routed databases without their wires until
   commit f37e9ee, so the 56.8 ps of releases 1.0 and 1.1 was taken without
   them, and those databases were not rebuilt to measure it.
 - The readiness bounds of the mask stream and the pass start bound in the
   interface specification were taken from the RTL and from probe
   simulations kept out of the repository; no committed run checks them.
-- The `masks` run takes 17.5 s per start on the final netlist, and the
-  twelve runs 39.4 s together, at the sign-off's guidance of 40 s for all
-  runs (run 25).
+- The `masks` run takes 30.8 to 33.3 s per start on the final netlist,
+  and the twelve runs 54.1 to 55.6 s together, over the sign-off's guidance
+  of 40 s for all runs (run 28). The reload order part made it longer.
+- The slot state fault of release 1.3 can also occur on mask macro 1 with
+  lanes 0 and 1 disabled and lane 2 a wedge lane. That needs three lanes,
+  the bench runs at two, and no committed run reaches it.
 - The static IR figures rest on the chip's grid landing on the M8/M9
   crossings that the integration notes list.
-- The LEF of release 1.3 was not compared with an issued LEF of release 1.2,
-  whose database is not on the machine; the pins are held by
-  `make check-pins`.
+- The LEFs of releases 1.3 and 1.4 were not compared with the issued LEF
+  of the release before, whose database was not on the machine; the pins
+  are held by `make check-pins`.
 - No cell-side power recovery was made: leakage at the typical corner is
   0.09 mW, and the registers and clock network draw their power because the
   workload never stalls (run record Release 1.2).
-- The ECO stage's first detailed-routing pass covers the whole die (16 min
-  on 12 threads in run 26).
+- The ECO stage's first detailed-routing pass covers the whole die (15 min
+  on 12 threads in run 28).
 
 The block is flat, so no timing across levels of hierarchy applies. The
 checks that `signoff` does not make are the project's own scripts: the
@@ -153,16 +175,27 @@ checks seen to fail, and Hand-off views and their read-back).
 
 | Release | Commit | Run | Rebuild from a clean clone | Views |
 |---|---|---|---|---|
+| 1.4 | 60abb1f | 28 | `git checkout 60abb1f && make signoff NUM_CORES=12` | `build/views` |
 | 1.3 | a325d97 | 26 | `git checkout a325d97 && make signoff NUM_CORES=12` | `build/views` |
 | 1.2 | 1f87c09 | 22 | `git checkout 1f87c09 && make signoff NUM_CORES=12` | `build/views` |
 | 1.1 | c4e7253 | 15 | `git checkout c4e7253 && make signoff NUM_CORES=8` | `build/eco1/views` |
 | 1.0 | 4ffd709 | 14 | `git checkout 4ffd709 && make signoff NUM_CORES=8` (c4e7253 rebuilds the same database first) | `build/views` |
 
 Each rebuild needs the locked limits beside the clone, as `signoff lock`
-expects. Release 1.3's took 73 min (66 to the end of the sign-off) on 12 threads, release 1.2's 106 min on
-the same count, and releases 1.0 and 1.1 about three hours on 8 threads.
+expects. Release 1.4's took 77 min (64 to the end of the sign-off) on 12
+threads, release 1.3's 73 min (66) and release 1.2's 106 min on the same
+count, and releases 1.0 and 1.1 about three hours on 8 threads.
 The flows repeat exactly at the same thread count, and the ECO stage's
 change list names instances and nets of that build.
+
+Release 1.4 is the database of run 28, built from commit 60abb1f. `make
+signoff` there gave `SIGNOFF PASS siquijor_ifs: 29 passed; not applicable:
+frozen, antenna, rebuilt, levels, record`, and every own check passed on its
+final database. `signoff run --release` in the same clone: `SIGNOFF PASS siquijor_ifs: 30 passed; not applicable: frozen, antenna, rebuilt, levels`, with the record check of 19 figures against `runs/signoff.csv`.
+The fault, the case that finds it, the runs that led to the release (27,
+which missed setup by 7.5 ps and the skew target, and 28) and the figures
+before and after are in the run record Release 1.4; the integration notes
+(Release 1.4) say what changed for the chip team.
 
 Release 1.3 is the database of run 26, built from commit a325d97. `make
 signoff` there gave `SIGNOFF PASS siquijor_ifs: 29 passed; not applicable: frozen, antenna, rebuilt, levels, record`, and every own check passed on its final
@@ -221,8 +254,10 @@ report, a review or a failing test. ECO 1 changed the result unit's winner
 rule, and release 1.2 changes the SRAM wrappers. Release 1.2's RTL was frozen
 at commit 2903a7e, the macro clock gating, which passed all twelve bench
 runs on its first run. Release 1.3 changes the mask loader for bench cases
-that fail on release 1.2's RTL (design review row 23), and its RTL is
-frozen at commit dfa29bb. No RTL file has changed since.
+that fail on release 1.2's RTL (design review row 23), and its RTL was
+frozen at commit dfa29bb. Release 1.4 changes the mask loader's slot state
+for a case that fails on release 1.3's RTL (design review row 24), and its
+RTL is frozen at commit 0b86187. No RTL file has changed since.
 
 ## Using it
 
