@@ -13,9 +13,10 @@ Release 1.4 is the current signed-off release. It is release 1.3 with a
 second mend of the mask loader, whose slot state could read loaded while the
 next mask for the slot was still being written (run record Release 1.4).
 Release 1.3 mended a reload of a wedge slot that the loader could accept
-while a waiting command still needed the slot's previous mask. Release 1.2 gated each of the eleven macro clock pins to the cycles in
-which its port has an access, which brought the workload's power at the
-typical corner from 78.1 mW to 53.6 mW. Pins and outline are those of
+while a waiting command still needed the slot's previous mask. Release 1.2
+gated each of the eleven macro clock pins to the cycles in which its port
+has an access, which brought the workload's power at the typical corner
+from 78.1 mW to 53.6 mW. Pins and outline are those of
 release 1.1, which kept release 1.0's: every pin stands on release 1.0's box
 (`make check-pins`). Releases 1.0 to 1.3 are rebuilt from their own commits
 (Releases, below).
@@ -32,7 +33,8 @@ function checks of the same sign-off runs. Run 26 (commit a325d97) signed
 off release 1.3 and run 22 (commit 1f87c09) release 1.2; run 22's clock
 skew with the routed wires comes from the own skew check of commit f37e9ee,
 run on its final database after the sign-off. Release 1.4's RTL was frozen
-at 0b86187. The run table in `runs/` lists every run.
+at 0b86187, and the commits after 60abb1f change only documents and run
+records. The run table in `runs/` lists every run.
 
 | Target | Specification | Release 1.4 (run 28) | Release 1.3 (run 26) | Release 1.2 (run 22) | State |
 |---|---|---|---|---|---|
