@@ -48,6 +48,7 @@ NO_LIMIT = 0xFFFFFFFF
 RING_SETTLE_NS = 100
 PASS_CYCLES = 184
 MASK_ORDER_DELAYS = range(0, 180, 3)
+SHORT_RESET_DELAYS = range(0, 200, 8)
 
 
 # SCENE CONTENT
@@ -1004,6 +1005,7 @@ def case_core_reset(name, seed):
     case.ring_read(m.REG_PASS_COUNT, expect=case.pass_count())
     case.ring_read(m.REG_LAMBDA)
     case.ring_read(m.REG_LANE_ENABLE)
+    short_reset_in_pass(case, content, SHORT_RESET_DELAYS)
     case.end()
     return case
 
@@ -1393,6 +1395,52 @@ def mask_reload_order(case, content, delays):
         case.expect_index("cmd", behind)
         case.wait_index("cmd", case.index("cmd"))
         lead = PASS_CYCLES
+    case.wait_index("res", case.index("res"))
+    case.wait_ns(RING_SETTLE_NS)
+    case.next_phase()
+    case.ring_read(m.REG_PASS_COUNT, expect=case.pass_count())
+
+
+def short_reset_in_pass(case, content, delays):
+    # Core reset pulses of about one cycle (rst_n low for 1.24 cycles, shorter than the two cycles
+    # that the interface gives the same outcome as a long pulse) while a pass runs. After each
+    # pulse, sub-block A goes into source half 0 and sub-block B into half 1, one pass each, and
+    # the next pulse comes a set delay after A's first result beat was taken, while B's pass runs
+    # on half 1. Every pulse is followed at once by the restart traffic, so the first sub-block
+    # after it loads half 0 while anything left over from the cut pass drains. The lanes wait for
+    # no mask, since a reset empties every slot.
+    rng = case.rng
+    pass_index = 0
+
+    def lanes():
+        return [blend_lane(rng, rng.choice((m.TYPE_AVERAGE, m.TYPE_DISTANCE))),
+                m.Lane(m.TYPE_DIFFERENCE, rng.randrange(300, 1200), invert=rng.randrange(2))]
+
+    def sub_block():
+        nonlocal pass_index
+        windows, source, phases = content.random_block()
+        block = case.new_block(windows, source)
+        case.send_block(block)
+        pass_index += 1
+        return case.command(encoder_header(1, pass_index, phases), lanes())
+
+    case.change_ring([(m.REG_LANE_ENABLE, 0b11)])
+    for delay in delays:
+        case.core_reset_assert()
+        case.core_reset_release()
+        case.next_phase()
+        first = sub_block()
+        sub_block()
+        case.wait_index("ref", case.index("ref"))
+        case.wait_index("src", case.index("src"))
+        case.wait_index("cmd", case.index("cmd"))
+        case.wait_index("res", first.res_start + 1)
+        case.wait_cycles(delay)
+    case.core_reset_assert()
+    case.core_reset_release()
+    case.next_phase()
+    sub_block()
+    sub_block()
     case.wait_index("res", case.index("res"))
     case.wait_ns(RING_SETTLE_NS)
     case.next_phase()
