@@ -150,6 +150,12 @@ Open and weak points:
 - The `masks` run takes 30.8 to 33.3 s per start on the final netlist,
   and the twelve runs 54.1 to 55.6 s together, over the sign-off's guidance
   of 40 s for all runs (run 28). The reload order part made it longer.
+- Without its reset, `capture_valid` in the filter pipe or `in_valid` in
+  the broadcast still passes all twelve bench runs (a probe on changed
+  copies of the RTL, outside the repository). Whether either can change an
+  output was not analysed. Each other valid flag of the filter pipe and the
+  broadcast fails `core_reset` without its reset (Testbench cases, Short
+  core resets while a pass runs).
 - The slot state fault of release 1.3 can also occur on mask macro 1 with
   lanes 0 and 1 disabled and lane 2 a wedge lane. That needs three lanes,
   the bench runs at two, and no committed run reaches it.
