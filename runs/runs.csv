@@ -29,3 +29,4 @@ Run,Commit,Stage reached,WNS (ps),TNS (ps),Hold WNS (ps),GR overflow,DRC,Cell ar
 26,a325d97 (clean clone; eco_clock and 27 delay cells),GDS (SIGNOFF PASS; release 1.3),16.6,0.0,9.6,0,0,7377.7,56.4%,release13.rst
 27,8a37ab7 (clean clone; empty ECO list),GDS (SIGNOFF FAIL: setup -7.5 ps at SS into the mask_tready register; own skew check failed at 94.0 ps),-7.5,-7.5,8.5,0,0,7376.1,56.4%,release14.rst
 28,60abb1f (clean clone; eco_clock twice and one clock buffer),GDS (SIGNOFF PASS; every own check passed; release 1.4),10.6,0.0,3.6,0,0,7376.2,56.4%,release14.rst
+29,f4d1c35 (clean clone; the short-reset part of core_reset; RTL and flow as 60abb1f),GDS (SIGNOFF PASS; every own check passed; release 1.4 repeated),10.6,0.0,3.6,0,0,7376.2,56.4%,reset_pulses.rst
