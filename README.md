@@ -29,16 +29,21 @@ The run named in each column made its figures. Run 28 is one uninterrupted
 `make signoff NUM_CORES=12 SIGNOFF_FLAGS=--record` of commit 60abb1f in a
 clean clone beside the locked limits, with an empty `HOME`, and it wrote
 `runs/signoff.csv`. Bench, coverage and mutant figures come from the
-function checks of the same sign-off runs. Run 26 (commit a325d97) signed
+function checks of the same sign-off runs. Run 29, the same command on
+commit f4d1c35, which adds the short-reset part of the `core_reset` bench
+run and changes no RTL, constraint or flow file, repeated every figure of
+run 28 and its placement, and gave SIGNOFF PASS and `--release` PASS (run
+record Short core resets on the netlists). Run 26 (commit a325d97) signed
 off release 1.3 and run 22 (commit 1f87c09) release 1.2; run 22's clock
 skew with the routed wires comes from the own skew check of commit f37e9ee,
 run on its final database after the sign-off. Release 1.4's RTL was frozen
-at 0b86187, and the commits after 60abb1f change only documents and run
-records. The run table in `runs/` lists every run.
+at 0b86187. The commits after 60abb1f change the bench cases, documents
+and run records, and those after f4d1c35 documents and run records only.
+The run table in `runs/` lists every run.
 
 | Target | Specification | Release 1.4 (run 28) | Release 1.3 (run 26) | Release 1.2 (run 22) | State |
 |---|---|---|---|---|---|
-| Bit-exact results under random stalls | every beat equals the model | 12 of 12 bench runs pass, also on the resynthesized and final netlists; `masks` ends with the reload hold cases and the reload order part, which fail on the RTL of releases 1.2 and 1.3 | 12 of 12, with the reload hold cases | 12 of 12 | met |
+| Bit-exact results under random stalls | every beat equals the model | 12 of 12 bench runs pass, also on the resynthesized and final netlists; `masks` ends with the reload hold cases and the reload order part, which fail on the RTL of releases 1.2 and 1.3; `core_reset` ends with 26 short core resets (run 29) | 12 of 12, with the reload hold cases | 12 of 12 | met |
 | Throughput, three and one passes per sub-block | `pass_cycles` and `pass_cycles_single` at most 184 | 184.00, 184.00 | 184.00, 184.00 | 184.00, 184.00 | met |
 | Power on the workload, typical corner | `power_mw` at most 58 (release 1.2's goal) | 53.89 mW: macros 22.67, clock network 9.06, leakage 1.01 | 53.94 mW: macros 22.68, clock network 9.04, leakage 1.02 | 53.63 mW: macros 22.69 (clock pins 11.17), clock network 8.91, leakage 0.99 | met |
 | Coverage | 90% lines and branches | 99.6% lines, 99.2% branches | 99.6%, 99.2% | 99.6%, 99.2% | met |
@@ -115,6 +120,11 @@ Closed:
 - Sign-off of release 1.4: run 28 gave SIGNOFF PASS from one `make signoff`
   of 60abb1f in a clean clone, and every own check passed on its final
   database. `signoff run --release` in the same clone: `SIGNOFF PASS siquijor_ifs: 30 passed; not applicable: frozen, antenna, rebuilt, levels`, with the record check of 19 figures against `runs/signoff.csv`.
+- The short-reset part of the `core_reset` run: 26 core reset pulses of
+  1.24 cycles, 25 of them while a pass runs, each followed at once by two
+  new sub-blocks. It fails when the filter pipe's `select_valid` keeps its
+  value through a reset, which no other run does, and passes on the RTL and
+  on both netlists of run 29, whose sign-off repeated run 28's.
 - Sign-off of release 1.3 (run 26), release 1.2 (run 22), release 1.1 (run
   15) and release 1.0 (run 14), from their own commits.
 
@@ -147,9 +157,10 @@ Open and weak points:
 - The readiness bounds of the mask stream and the pass start bound in the
   interface specification were taken from the RTL and from probe
   simulations kept out of the repository; no committed run checks them.
-- The `masks` run takes 30.8 to 33.3 s per start on the final netlist,
-  and the twelve runs 54.1 to 55.6 s together, over the sign-off's guidance
-  of 40 s for all runs (run 28). The reload order part made it longer.
+- The `masks` run takes 27.4 to 30.8 s per start on the final netlist,
+  and the twelve runs 54.5 to 58.4 s together, over the sign-off's guidance
+  of 40 s for all runs (run 29; 30.8 to 33.3 s and 54.1 to 55.6 s in run
+  28). `core_reset` takes 4.2 to 4.6 s of it.
 - Without its reset, `capture_valid` in the filter pipe or `in_valid` in
   the broadcast still passes all twelve bench runs (a probe on changed
   copies of the RTL, outside the repository). Whether either can change an
