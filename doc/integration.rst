@@ -158,9 +158,9 @@ chip it comes down to this:
 No port accepts a transfer while the logic behind it is in reset. Every bench
 run starts with both domains in reset and releases the ring first. The runs
 ``core_reset`` and ``ring_reset`` reset one domain in mid-traffic and check
-the first access after each release; ``core_reset`` also pulses ``rst_n``
-low for 1.24 cycles while a pass runs, 26 times. A release of the core before the ring
-is not run by the bench.
+the first access after each release. ``core_reset`` also pulses ``rst_n``
+low for 1.24 cycles 26 times, 25 of them while a pass runs. A release of
+the core before the ring is not run by the bench.
 
 Reserved M7 tracks
 ------------------
